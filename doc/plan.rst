@@ -1,0 +1,497 @@
+siceq design plan
+=================
+
+siceq is the soft interference-cancellation chip equalizer of the gateway
+demodulator, hardened in IHP SG13G2 as one macro. The gateway chip places four
+copies in a row, one per aeronautical uplink carrier. The packet detector lies to
+the north and the channel decoder to the south. Each copy abuts an identical twin
+to the west and east. Samples and register traffic enter on the west edge and
+leave, registered, on the east edge, so the four copies form a chain.
+
+This document is the specification. It fixes every format, rounding step and
+state that can be seen at the ports, so that the reference model and the RTL
+agree bit for bit. The ports and registers are listed in the interface guide
+(``doc/interface.rst``).
+
+Signal model
+------------
+
+A packet holds 2,048 chips of up to eight users. Each user sends 128 QPSK
+symbols at spreading factor 16, so symbol ``k`` covers chips ``16k`` to
+``16k+15``. Symbols 0 to 7 are the pilot and symbols 8 to 127 carry data.
+
+Every complex value below is a pair of two's complement integers (I, Q). A
+QPSK symbol or code chip is written as ``(a, b)`` with ``a`` and ``b`` in
+{+1, -1}.
+
+The transmitted chip of a user is ``t[n] = s[k] * c[n] / 2``, where ``s[k]``
+is the symbol, ``c[n]`` the scrambling chip and ``*`` the complex product. It
+always lies in {+1, -1, +j, -j}. The received sample is the sum over users of
+the user's channel ``h`` convolved with ``t``, plus noise, in units of one
+sample LSB. The block needs no other assumption about the channel, and a
+channel tap ``h[l]`` is estimated directly in sample LSBs.
+
+Arithmetic rules
+----------------
+
+Two operators are used for every narrowing.
+
+``rnd(x, m)``
+    Divides ``x`` by ``2^m`` and rounds to the nearest integer, with ties away
+    from zero. For ``m = 0`` it returns ``x``. In RTL it is
+    ``(x + 2^(m-1) - (x < 0)) >>> m`` with enough guard bits.
+
+``sat(x, N)``
+    Clamps ``x`` to the range of an ``N``-bit two's complement number,
+    ``-2^(N-1)`` to ``2^(N-1) - 1``.
+
+Both act on each component of a complex value separately. Every sum and product
+in this document is exact unless ``rnd`` or ``sat`` is written. One package
+(``siceq_pkg``) holds both operators for the RTL, and the reference model has
+its own copy written from this section.
+
+Scrambling code
+---------------
+
+Each user beat of a descriptor carries a 16-bit code number ``C``. The code
+generator is a 17-bit Fibonacci shift register ``g[16:0]``.
+
+1. Load ``g = {1'b1, C}`` at chip 0.
+2. Chip ``n`` takes ``ci = g[0]`` and ``cq = g[9]``, and the scrambling chip
+   is ``c[n] = (1 - 2 ci, 1 - 2 cq)``.
+3. Step once per chip: ``g = {g[0] ^ g[3], g[16:1]}``.
+
+The register never reaches zero, because bit 16 is set at the start and the
+recurrence ``x^17 + x^3 + 1`` is primitive. Chip ``n`` of a user is always the
+state after ``n`` steps, whatever unit asks for it.
+
+Pilot
+-----
+
+Every pilot symbol is ``P = (+1, +1)``. In soft-symbol units it is
+``(+16, +16)`` (see below).
+
+Packet tag and descriptors
+--------------------------
+
+The first sample of a packet carries a 4-bit packet tag, which names the
+packet's slot in the uplink frame. Tags count up by one per packet, modulo 16.
+A descriptor carries the same tag, a user count from 1 to 8, and one beat per
+user with an 8-bit user tag and the code number. The descriptor order of the
+users is the order of their beats.
+
+Processing a packet
+-------------------
+
+The block works on one packet while the next one fills the other half of the
+chip buffers. The steps below are numbered as they run.
+
+1. Fill
+~~~~~~~
+
+A sample whose carrier field equals ``strap_pos`` is captured. Chip ``n`` of
+the packet is stored as the 16-bit residual ``res[n] = 16 * x[n]``, where
+``x[n]`` is the 12-bit sample. The packet is complete when chip 2047 is
+stored.
+
+2. Configuration fetch
+~~~~~~~~~~~~~~~~~~~~~~
+
+Processing of a packet begins when the packet is complete, its descriptor is
+held, and the previous packet's last pass has ended. The core then fetches the
+configuration (iteration count and noise variance) from the register side and
+holds it until this packet's last pass has ended. A register write made while
+a packet is processed applies from the next packet. The core also fetches the
+configuration once after its own reset ends.
+
+3. Channel estimation
+~~~~~~~~~~~~~~~~~~~~~
+
+For each user in descriptor order, the six taps ``l = 0..5`` are
+
+::
+
+    m[n]   = (1 - j) * conj(c[n])               (lies in {+2, -2, +2j, -2j})
+    acc[l] = sum over n = 0..127 of x[n + l] * m[n]
+    h[l]   = sat(rnd(acc[l], 8), 10)
+
+``x`` is the original 12-bit sample. Because ``m[n]`` is twice the conjugate of
+the pilot chip, an ideal channel gives ``acc[l] = 256 h[l]``. The user's
+energy is
+
+::
+
+    E = sum over l = 0..5 of (h_i[l]^2 + h_q[l]^2)          (unsigned, 22 bits)
+
+4. User order
+~~~~~~~~~~~~~
+
+Users are sorted by ``E``, largest first. Equal energies keep descriptor order.
+Position ``p`` in this order is the processing position. The passes, the
+solves and the output follow it. The stores keep each user at its descriptor
+index.
+
+5. Weight solve
+~~~~~~~~~~~~~~~
+
+The equalizer has ``L = EQ_TAPS`` complex weights and the decision delay
+``d = floor((L + 5) / 2)``.
+
+=========  ===  ===  ===  ===  ===
+``L``       4    5    6    7    8
+``d``       4    5    5    6    6
+=========  ===  ===  ===  ===  ===
+
+The weights approximately solve the Toeplitz system ``R w = p`` with
+
+::
+
+    a[k]   = sum over l of h[l + k] * conj(h[l])      (k = 0..5, zero beyond)
+    R[i][j] = a[i - j] for i >= j, conj(a[j - i]) for i < j, plus nv on the diagonal
+    p[i]   = conj(h[d - i]) where 0 <= d - i <= 5, else 0
+
+``nv`` is the noise variance register. The diagonal is ``R0 = E + nv``, a
+23-bit unsigned number, and the solve uses one reciprocal per user:
+
+::
+
+    s  = number of significant bits of R0            (1..23)
+    q  = min(floor(2^(s + 15) / R0), 65535)          (32768..65535)
+    fs = floor(s / 2)
+
+From these the normalised coefficients are
+
+::
+
+    rho[k] = sat(rnd(a[k] * q, s), 18)               for k = 1..L-1 (zero for k >= 6)
+    pi[i]  = rnd(p[i] * q, ceil(s / 2) + 7)          for i = 0..L-1
+
+``rho[k]`` is ``a[k] / R0`` in units of ``2^-15``. ``pi[i]`` is ``p[i] / R0``
+in units of ``2^-(8 + fs)``, which is also the unit of the weights. The
+per-user exponent ``fs`` keeps the weights of weak and strong users in range.
+
+Four Gauss-Seidel sweeps follow. All weights start at zero, and each sweep
+updates ``i = 0, 1, .., L-1`` in turn, using the newest value of every other
+weight:
+
+::
+
+    acc  = pi[i] * 2^15 - sum over j != i of r(i - j) * w[j]
+    w[i] = sat(rnd(acc, 15), 10)
+
+    r(k) = rho[k] for k > 0, conj(rho[-k]) for k < 0
+
+A user with ``R0 = 0`` (no channel and ``nv = 0``) has ``s = 0``. Its weights
+are all zero and ``fs = 0``, so its data soft symbols are zero. A user with a
+zero channel and ``nv > 0`` gets zero weights from the same formulas.
+
+The strongest user is solved before the first pass. The others are solved in
+processing order while the first pass runs.
+
+6. Passes
+~~~~~~~~~
+
+Iteration ``it`` runs from 1 to the iteration count ``NI``, and within each
+iteration the users run in processing order. A pass streams chips 0 to 2047 of
+the packet through the pass engine at one chip a cycle and writes the new
+residual back in place. For the user of the pass, with its taps ``h``,
+weights ``w``, exponent ``fs`` and code ``c``:
+
+Add back
+    The previous replica is ``ro[n]``, regenerated from the soft symbols of
+    the previous iteration (zero in iteration 1). The working value is
+    ``a[n] = sat(res[n] + ro[n], 16)``, and the equalizer input is
+    ``y[n] = sat(rnd(a[n], 4), 12)``. Outside 0..2047, ``y`` is zero.
+
+Equalize
+    ``z[n] = sum over i = 0..L-1 of w[i] * y[n + d - i]``, exact.
+
+Despread
+    ``D[k] = sum over n = 16k..16k+15 of z[n] * conj(c[n])``, exact.
+
+Soft symbol
+    ``v[k] = sat(rnd(D[k], 8 + fs), 6)`` for each component. A clean symbol
+    gives about ``+-16``. For ``k < 8`` the pilot ``(+16, +16)`` takes the
+    place of ``v[k]`` in everything that follows.
+
+Regenerate
+    With ``u[n] = v[k(n)] * c[n]`` (zero for ``n < 0``), the replica is
+    ``rn[n] = rnd(sum over l = 0..5 of h[l] * u[n - l], 1)``. The old replica
+    ``ro`` is formed the same way from the previous iteration's symbols.
+
+Subtract
+    ``res[n] = sat(a[n] - rn[n], 16)`` is written back.
+
+The soft symbols ``v`` of the pass replace the user's previous ones in the
+symbol store.
+
+7. Output
+~~~~~~~~~
+
+After a user's pass in the last iteration, its data symbols 8 to 127 leave
+south in index order, tagged with the user tag and symbol index. The users
+leave in processing order. ``sym_last`` marks symbol 127 of each user.
+
+Timing of a pass
+----------------
+
+The pass engine never stalls. A pass starts only when every resource that it
+needs is free, including the drain of the symbol store region that it will
+overwrite, and then runs to its end at one chip a cycle. South backpressure
+therefore stops the sequencer between passes.
+
+A chip buffer word holds two chips, so a pass reads a word every second cycle
+and writes one back on the cycles between. This needs a fixed, odd latency
+from the clock edge that reads a word to the edge that writes it back. The
+limit is 40 cycles.
+
+==========================================  ===============
+step                                        cycles
+==========================================  ===============
+bank read and capture at the macro pins     2
+transport to the spine                      1
+add back and round to 12 bits               1
+equalizer lookahead                         ``d``
+wait for the last chip of the symbol        15
+equalizer products and sum                  3
+despread accumulate                         1
+soft symbol scale, round and saturate       2
+replica products and sum                    3
+subtract, round and saturate                1
+pair assembly and write                     2
+total                                       31 + ``d``, made odd
+==========================================  ===============
+
+The worst chip is the first of a symbol, because its new replica needs the
+whole symbol. At ``L = 6`` the latency is 37 cycles, and at ``L = 8`` it is
+37 as well (``d = 6`` gives 37 exactly). The unit bench of the pass engine
+prints the latency at every ``EQ_TAPS`` from 4 to 8, and an assertion in the
+RTL holds that no chip buffer sees a read and a write in one cycle.
+
+Throughput
+----------
+
+==================================================  ===============
+phase (8 users, 3 iterations)                       cycles
+==================================================  ===============
+configuration fetch                                 10
+estimation, 8 x (133 chips + pipeline)              1,150
+ordering                                            10
+solve of the strongest user                         200
+24 passes x (2,048 + 37 drain + 20 set-up)          50,520
+output of the last user                             130
+total                                               52,020
+==================================================  ===============
+
+The budget is one packet airtime, 60,000 cycles. The figure ``packet_cycles``
+counts from the later of two cycles, the one after the packet's last sample
+enters ``smp_w_*`` and the one in which its ``desc_last`` beat is accepted, to
+the cycle in which its last soft symbol is accepted south. The sample chain
+from ``smp_w_*`` to ``smp_e_*`` takes 2 cycles (``chain_cycles``), against a
+limit of 3.
+
+Packet slots and descriptors
+----------------------------
+
+Slots
+~~~~~
+
+The chip buffers hold two packet slots, A (buffers 0 and 1) and B (buffers 2
+and 3). A slot is free, filling, full (complete and waiting) or busy (being
+processed). Fill writes go only to a filling slot, never to the busy one.
+
+A start of packet (``smp_w_sop`` with a matching carrier) takes a slot as
+follows.
+
+=====================================================  =================================================
+situation at the start of packet                        outcome
+=====================================================  =================================================
+a slot is filling                                        its partial packet is dropped (short packet, ``fill_errors``) and the slot restarts with the new tag
+a slot is free                                           it starts filling (slot A first if both are free)
+no slot free, the full slot's descriptor is held        the new packet is dropped (overrun, ``pkt_dropped``)
+no slot free, the full slot has no descriptor held      the full packet is dropped (``pkt_dropped``) and its slot starts filling
+=====================================================  =================================================
+
+Samples that arrive while no slot is filling are ignored. The first such
+sample after a packet completes counts once in ``fill_errors`` (over-long
+packet). Samples before the first start of packet after a reset are ignored
+and not counted.
+
+Descriptors
+~~~~~~~~~~~
+
+The block holds one complete descriptor at a time, and ``desc_ready`` is low
+while it does. Beat bit 31 is 1 in a header beat and 0 in a user beat. After a
+reset, and after any fault, the parser discards beats until a header arrives.
+
+==========================================================  =============================================
+beat                                                          outcome
+==========================================================  =============================================
+header while idle                                             starts a descriptor
+user beat while idle                                          discarded
+user beat inside a descriptor                                 stored
+header inside a descriptor                                    the partial descriptor is dropped (``desc_dropped``), and a new one starts
+``desc_last`` with as many user beats as the count            the descriptor is held
+``desc_last`` early, a ninth user beat, count 0 or over 8     the descriptor is dropped (``desc_dropped``)
+==========================================================  =============================================
+
+Binding
+~~~~~~~
+
+The held descriptor with tag ``t`` is compared each cycle with every full slot
+of tag ``f``, using ``delta = (f - t) mod 16``.
+
+=================  ===================================================================
+``delta``          outcome
+=================  ===================================================================
+0                  the packet is processed with this descriptor once the engine is free
+1 to 7             the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
+8 to 15            the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
+=================  ===================================================================
+
+An early descriptor (its packet still filling) waits. A late descriptor finds
+its packet already dropped, and is dropped when the next packet completes.
+
+Symbol store
+------------
+
+The symbol store holds two soft symbols a word. The user with descriptor index
+``u`` owns words ``64u`` to ``64u + 63``, and symbol ``k`` is in word
+``64u + k/2``, bits ``[11:0]`` for even ``k`` and ``[23:12]`` for odd ``k``
+(each symbol is ``{Q, I}``, 6 bits each). The pass engine reads and writes the
+store once in 32 cycles at most. The output drain uses the cycles between. The
+first pass of a new packet for user ``u`` waits until the previous packet's
+drain of region ``u`` has ended.
+
+Tap store
+---------
+
+The tap store has one region of 128 words for each packet slot, 16 words a
+user, indexed by descriptor index. Words 0 to 5 hold ``h[0..5]``, words 6 to
+13 the weights, and word 14 holds ``fs``. Each complex word is
+``{6'b0, Q[9:0], 6'b0, I[9:0]}``.
+
+Clocks, resets and modes
+------------------------
+
+========== ===================  ========  ========  ================  ================
+clock       port                 func      shift     setup uncertainty hold uncertainty
+========== ===================  ========  ========  ================  ================
+clk_core    ``clk_core``         8.333 ns  40 ns     0.25 ns           0.05 ns
+clk_cfg     ``clk_cfg``          20 ns     40 ns     0.6 ns            0.05 ns
+========== ===================  ========  ========  ================  ================
+
+The two clocks are asynchronous in ``func``. In ``shift`` the tester drives
+both pins at 25 MHz in phase. The modes are ``func`` (``test_mode`` = 0,
+``scan_en`` = 0) and ``shift`` (both 1).
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_cfg_n`` are active low. Each passes through a
+two-stage synchronizer in its own domain, which asserts and releases on clock
+edges, so a port stops accepting at the edge at which its logic enters reset.
+``test_mode`` bypasses both synchronizers. A reset must last at least 16
+cycles of both clocks, with both running. The four copies are reset together
+at power-up.
+
+The chain stages of the sample chain and the register port are not reset, so a
+reset of one copy never cuts off its eastern neighbours. Sixteen cycles flush
+stale values along the whole row of four.
+
+A core reset alone empties both slots, drops the held descriptor and any
+partial one, stops the pass and the output (``sym_valid`` low, ``desc_ready``
+low while in reset), clears the status counters and returns the core's half of
+both handshakes to idle. The register file is kept. After the reset the core
+fetches the configuration again, so the next packet runs with the values that
+the registers hold.
+
+A configuration reset alone returns every register to its reset value and the
+register side of both handshakes to idle. The core keeps the configuration it
+holds until its next fetch. The last status copy is kept.
+
+Handshakes between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration reaches the core as a held word under a four-phase request and
+acknowledge. The core raises the request, the register side loads the held
+word from the registers and then raises the acknowledge, the core captures the
+word and drops the request, and the register side drops the acknowledge. The
+held word is a register without reset that changes only when a new request is
+served, before its acknowledge rises. A reset on either side returns only the
+handshake state to idle, so a capture in flight sees either the whole old word
+or the whole new one. Status reaches the register side in the same way, with
+the core as the source, and the core repeats it continuously. A register read
+returns the last copy and never waits on the core.
+
+If the configuration side is in reset when the core fetches, processing waits
+until it leaves reset.
+
+Error cases
+-----------
+
+======================================  ===========================================================
+case                                     outcome
+======================================  ===========================================================
+register write during a packet           applies from the next packet's fetch
+long stall on the south link             the sequencer waits between passes; filling goes on, and packets that find no slot are dropped and counted
+zero channel or zero noise variance      see the weight solve; no division by zero occurs
+``CTRL.iterations`` = 0                  one iteration, as for 1
+======================================  ===========================================================
+
+Floorplan
+---------
+
+The macro area is 729,600 um2. The kit has no adder cell, and a scan flop
+takes 63.5 um2, so with about 5,000 flops a cell averages about 18 um2 and
+34,000 cells take about 610,000 um2. Utilization counts standard cells and
+macros over the core, so 52% gives a core of about 2.58 mm2, about 3,000 by
+860 um at 3.5 to 1. The first synthesis fixes the real figure, which is
+recorded in the run records.
+
+::
+
+   north: clk_core at the centre; desc_*, strap_pos, clk_cfg, resets, scan_en, test_mode to the north-east
+   +---------+-----------------+----+-----------------+-----------------+
+   | tap     | chip buffer 0   | ch | chip buffer 1   |  descriptor     |
+   | store   | slot A, R0      |    | slot A, R0      |  logic          |
+   +---------+-----------------+----+-----------------+-----------------+
+   W chain in, fill, register file | estimator, solver, pass engine | drain, chain out E
+   +-----------------+-----------------+----+-----------------+--------+
+   | fill logic      | chip buffer 2   | ch | chip buffer 3   | symbol |
+   |                 | slot B, MX      |    | slot B, MX      | store  |
+   +-----------------+-----------------+----+-----------------+--------+
+   south: sym_* east of the symbol store
+
+Macros sit in two rows flush with the north and south core edges, with their
+pin edges facing the central spine (R0 in the north row, MX in the south row).
+The chip buffers are centred, so every read bus reaches the pass engine at the
+spine's centre in one transport cycle. Channels between macros are at least 40
+um. West and east pins lie on Metal3 across the spine's height, each west pin
+at the same offset as its east partner. North and south pins lie only where no
+macro is beneath them.
+
+Clock tree and power grid
+-------------------------
+
+``clk_core`` enters at the north centre, drops down the channel between chip
+buffers 0 and 1, and drives a balanced trunk along the spine's centre line
+with 8 taps, each feeding a local tree. Leaves drive at most 8 sinks, because
+the kit's fanout limit of 8 binds clocks too. The plan is at most 2.4 ns of
+insertion and 0.3 ns of skew at the slow corner, against limits of 2.7 and 0.6
+ns. ``clk_cfg`` has its own small tree reaching both edges.
+
+The grid uses Metal1 rails, Metal5 horizontal straps that also cross the
+SRAMs' Metal4 supply pins, and TopMetal1 vertical straps that are the block's
+supply pins. Nothing of the block is drawn on TopMetal2. Static drop is at most
+3% per rail.
+
+Scan
+----
+
+Eight chains run from ``scan_w_si[k]`` on the west edge to ``scan_e_so[k]`` on
+the east edge, stitched by location and balanced in length. Flops are swapped
+to scan flops before the power grid is built. A chain that passes from one
+clock domain to the other does so through a lockup latch, and no chain ends on
+a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+``clk_gate``, held open by ``scan_en``.
