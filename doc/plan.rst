@@ -493,5 +493,23 @@ Eight chains run from ``scan_w_si[k]`` on the west edge to ``scan_e_so[k]`` on
 the east edge, stitched by location and balanced in length. Flops are swapped
 to scan flops before the power grid is built. A chain that passes from one
 clock domain to the other does so through a lockup latch, and no chain ends on
-a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+a synchronizer's first stage. Every chain ends in a lockup latch ahead of
+``scan_e_so``, clocked by the last flop's clock and open while that clock is
+low, so the next copy in the row captures the bit half a shift cycle later
+whichever of its trees is faster. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clk_gate``, held open by ``scan_en``.
+
+Two abutted copies
+------------------
+
+The links between neighbours (sample chain, register port and scan chains)
+run from a register in one copy to a register in the next. Budgets count
+from the mean clock arrival at the registers. Every input of these links
+carries at least 0.2 ns of delay ahead of its first register at the fast
+corner, with a minimum input delay of 0 ns.
+
+The two-copy check times two copies with their Liberty models at every
+corner, in both modes, for setup and hold. It applies 5% derates to both
+trees and a chip-level skew allowance of 0.5 ns between the clock pins of
+neighbouring copies, because the chip's own tree brings the pins of two
+copies 3 mm apart to different arrival times.

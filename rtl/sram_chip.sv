@@ -1,0 +1,47 @@
+// Chip buffer wrapper
+module sram_chip (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK(clk),
+    .A_MEN(en),
+    .A_WEN(en & we),
+    .A_REN(en & ~we),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0)
+  );
+
+  // Capture at the pins on every edge. The macro holds its output between
+  // reads, and the path from the pins has no room for an enable mux.
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+  // Check the access type
+  always_ff @(posedge clk) begin
+    if (en) begin
+      assert ((we === 1'b0) || (we === 1'b1))
+        else $error("sram_chip: access with unknown we");
+    end
+  end
+
+endmodule
