@@ -1,0 +1,257 @@
+siceq verification
+==================
+
+siceq is checked at its ports against a bit-exact reference model. The model
+and both testbenches were written from the design plan and the interface
+guide alone, so a mismatch points at a difference between the RTL and the
+specification and not at shared code. This guide tells you what each part
+checks, how to run it and what it measured.
+
+Reference model
+---------------
+
+The model is the package ``siceq_model`` in ``tb/siceq_model.sv``. Its class
+``packet_model`` takes the 2,048 samples of a packet, the user count, user
+tags and code numbers, ``CTRL.iterations``, ``NOISE_VAR`` and ``EQ_TAPS``, and
+``run()`` returns the soft-symbol beats of every user in south order (users in
+processing order, symbols 8 to 127, each beat laid out as ``sym_data``). It
+uses only integer arithmetic, with its own ``rnd`` and ``sat``.
+
+The intermediate values stay in the object after ``run()``, so you can
+diagnose a failing comparison without rerunning anything.
+
+===========================================  =============================================
+member                                       contents
+===========================================  =============================================
+``chip_i``, ``chip_q``                       scrambling chips of each user, +1 or -1
+``tap_i``, ``tap_q``, ``energy``             estimated taps and energy, by descriptor index
+``order``                                    descriptor index at each processing position
+``r0``, ``significant``, ``reciprocal``      ``R0``, ``s`` and ``q`` of the weight solve
+``rho_*``, ``pi_*``, ``weight_*``, ``fs``    normalised terms, weights and exponent
+``soft_by_iteration_i``, ``_q``              soft symbols after each iteration
+``beat``, ``beat_count``                     the expected south beats
+===========================================  =============================================
+
+``report()`` prints all of them for one packet. The testbenches call it on
+every mismatch.
+
+The same package holds ``packet_source``, which builds test packets: random
+QPSK data behind the pilot, a six-tap complex channel per user in sample LSBs,
+Gaussian noise and 12-bit saturation. It is stimulus only and plays no part in
+the expected values.
+
+Model self-check
+~~~~~~~~~~~~~~~~
+
+``tests/model/run.sh`` builds ``tests/model/model_check_tb.sv`` with Verilator
+into ``build/tb/model`` and exits non-zero unless the last line is ``MODEL
+PASS``. It checks ``rnd``, ``sat``, the decision delay and the first chips of
+code 0 against values worked by hand, then two packet cases.
+
+Case a1 is one user on a clean single-path channel ``h = (2, 0)`` with
+``nv = 0``. Every intermediate value can be worked by hand: the taps are
+``(2, 0, 0, 0, 0, 0)``, ``E = R0 = 4``, ``s = 3``, ``q`` is clamped to 65535,
+``fs = 1`` and the only nonzero weight is ``w[d] = 256``. Every data symbol
+then comes out exactly as +16 or -16 times the sent data, in every iteration.
+
+Case a2 uses ``h = (200, 0)`` and ``nv = 256``. Over the 128 pilot chips the
+code's own correlation at lags 1 to 5 leaks into the estimate, so the model
+gives small extra taps (up to about 25 LSB) and a 5% larger energy. Every
+soft symbol is then exactly 15 in magnitude with the right sign, not 16.
+
+Case b runs six packets of eight users with main taps from 300 down to 160
+LSB, 10% multipath and a noise deviation of 4 LSB. The symbol error count must
+fall from iteration 1 to 2 and again to 3.
+
+==========================================  =========
+figure                                      value
+==========================================  =========
+``a1_inexact_symbols``                      0
+``a2_soft_min``, ``a2_soft_max``            15, 15
+``b_symbol_errors_iteration_1``             1248
+``b_symbol_errors_iteration_2``             951
+``b_symbol_errors_iteration_3``             908
+``b_weak_user_errors_iteration_1`` to 3     843, 691, 666
+``b_symbols``                               5760
+==========================================  =========
+
+The error rate of case b is high because eight users at spreading factor 16
+load the channel estimate with the other users' pilots. The figures show the
+cancellation working, and they are not a performance target.
+
+Top-level testbench
+-------------------
+
+``tb/siceq_tb.sv`` holds the module ``siceq_tb`` with one instance ``dut`` of
+``siceq`` at its default parameters. It reads ``EQ_TAPS`` from the ``ID``
+register and gives it to the model.
+
+``clk_core`` runs at ``+period_ns`` and ``clk_cfg`` at 20 ns. Every input is
+driven 1 ns (core) or 2 ns (register side) after a rising edge, and every
+output is sampled at the edge. Both resets are held for 20 ``clk_cfg`` cycles
+at the start, and later resets are held for 16 ``clk_cfg`` edges, the
+minimum. ``scan_en``, ``test_mode`` and ``scan_w_si`` stay at 0. No output is
+judged before the first reset has been asserted for four cycles.
+
+These checks run in every cycle of every run:
+
+* Each field at ``smp_e_*`` equals the west input two cycles earlier. The
+  latency is first measured over cycles 6 to 40 and reported as
+  ``chain_cycles``.
+* Every ``cfg_e_*`` field equals ``cfg_w_*`` one cycle earlier. While the copy
+  has nothing of its own in flight, ``cfg_w_ack`` and ``cfg_w_rdata`` equal the
+  eastern inputs one cycle earlier.
+* Every accepted soft symbol equals the model's next beat, including
+  ``sym_last``. A beat held with ``sym_ready`` low must not change.
+* After four cycles of core reset, ``desc_ready`` and ``sym_valid`` are low.
+* Every register access takes exactly ``2k + 3`` cycles to the rising and to
+  the falling acknowledge, where ``k`` is the distance of the addressed copy.
+
+The eastern neighbours (copies ``strap_pos + 1`` to 3) are modelled in the
+bench cycle by cycle, with their own registers.
+
+On a mismatch the bench prints the packet, processing position, user, symbol
+index, expected and received values and the model's intermediate values, then
+``BENCH FAIL``. A watchdog in each run ends it with ``BENCH FAIL`` if the
+expected output never arrives.
+
+Runs
+~~~~
+
+============================  ===================================================================================
+plusargs                      checks
+============================  ===================================================================================
+``+test=workload``            Two back-to-back eight-user packets at three iterations. Samples of this carrier
+                              come on average every 29.297 cycles, with the other three carriers at the same
+                              rate in between. ``sym_ready`` is always high. Prints ``packet_cycles`` and
+                              ``chain_cycles``.
+``+test=random +seed=N``      Six packets with 1 to 8 users, random channels, powers, noise, ``CTRL`` 0 to 3 and
+                              ``NOISE_VAR`` (0, matched or any 20-bit value). ``strap_pos`` is ``N mod 4``. The
+                              south link has random backpressure and stalls, the north link has gaps and
+                              nonzero ignored fields, and other carriers share the chain. ``STATUS`` is checked
+                              in mid-run and at the end. Seeds 1 to 3 are in the run list.
+``+test=r1``                  An early descriptor, a core reset in mid-fill with the descriptor held, a stale
+                              descriptor, a packet dropped because a later descriptor arrives, and a late
+                              descriptor dropped when the next packet completes. Every later packet and
+                              ``STATUS`` are checked.
+``+test=r2``                  A core reset after one write and after two writes. A configuration reset that
+                              covers the start of a fetch. Configuration resets at eight points from 0 to 16
+                              cycles after the last sample. A configuration write while a packet runs.
+``+test=r4``                  A core reset in mid-output with the next packet filling, its descriptor held and
+                              the following header offered. A configuration reset with a write and a read
+                              raised inside it. A core reset with filler beats offered. ``desc_valid`` and
+                              ``sym_ready`` stay high and samples keep flowing.
+``+test=errors``              A short packet, an over-long packet, a full packet displaced, an overrun, a count of
+                              0, a count of 9, a ninth user beat, an early ``desc_last`` (two forms), a header
+                              inside a descriptor and user beats ahead of any header after a reset.
+``+test=corner``              A user with ``R0 = 0``, a zero channel with a noise variance, ``nv = 0`` with a
+                              zero-channel user among others, pilot-only packets with ``CTRL`` 0, clipped
+                              samples with saturated soft symbols, and a 6,000-cycle stall of the south link
+                              with a following packet.
+``+test=registers``           Reset values, writable fields, read-only writes, 24 unused addresses with no
+                              aliasing, requests for copies 2 and 3 answered through this copy, a request for
+                              copy 0 left unclaimed, and alternating accesses to copies 1 and 3.
+============================  ===================================================================================
+
+Reading the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The benches rely on these readings where the documents leave a choice.
+
+* A configuration reset that is already active when a fetch starts makes the
+  packet run with the reset values, because processing waits for the register
+  side and then loads the word from the registers. A configuration reset that
+  lands inside a fetch may give either the whole old or the whole new word.
+  The bench accepts either and fails on any mix.
+* Samples of a packet dropped for overrun are not counted in ``fill_errors``.
+  A start of packet ends the window in which an extra sample counts as an
+  over-long packet, whatever happens to that start of packet.
+* Soft symbols leave in packet order. A packet's users never interleave with
+  those of the packet before it.
+* ``desc_ready`` must rise within 8 cycles after ``rst_core_n`` rises, and a
+  request held through a configuration reset must be acknowledged within 8
+  ``clk_cfg`` cycles after ``rst_cfg_n`` rises. The documents give no figure,
+  and the RTL takes 4 in both cases.
+
+Row testbench
+-------------
+
+``tests/siceq_row_tb.sv`` holds ``siceq_row_tb``, four abutted copies with
+straps 0 to 3. The register master drives the west end of copy 0, and copy
+3's eastern acknowledge and read data are tied low. Each copy has its own
+resets, north link and south link. The bench checks every chain hop, every
+forwarding stage of the register port, and every soft symbol. It also fails
+on any acknowledge at the west end while no request is outstanding.
+
+At the start, every input takes random values for a random 5 to 40 cycles.
+The resets are then held for 16 to 24 ``clk_cfg`` cycles, and each copy's
+two resets are released at random times within 80 ns. The seed also sets the
+phase of ``clk_cfg`` and the start of ``clk_core``.
+
+=================================  ================================================================================
+plusargs                           checks
+=================================  ================================================================================
+``+test=registers``                ``ID``, ``CTRL`` and ``NOISE_VAR`` of each copy, 96 back-to-back accesses
+                                   alternating between copies 0 and 3 with every value and every ``2k + 3`` timing
+                                   checked, and copies 2 and 3 reached while copy 1 is in both resets.
+``+test=resets +seed=N``           A core reset of copy 1 alone while copy 2 fills through it. Then 24 offsets of
+                                   each reset against the release of the other, each followed by a ``STATUS`` check
+                                   of all four copies. Then both resets together at minimum length, and a packet
+                                   through every copy with its own settings. No false packet, acknowledge or
+                                   symbol may appear. Seeds 1 and 2.
+=================================  ================================================================================
+
+The signoff tool accepts this bench as an ``[[extra_bench]]`` (``top =
+"siceq_row_tb"``, files ``tb/siceq_model.sv`` and ``tests/siceq_row_tb.sv``).
+Such a bench counts for coverage and mutants. ``--only design,bench`` runs
+only the bench of ``design.json``.
+
+Running
+-------
+
+Run the model self-check from the repository root:
+
+::
+
+   tests/model/run.sh
+
+Build the top-level bench with Verilator. The SRAM models need
+``FUNCTIONAL``, and the clock gate needs the kit's cell and UDP models:
+
+::
+
+   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   C=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+   verilator --binary --timing -j 4 -Wno-fatal --top-module siceq_tb -Mdir build/tb/obj -Irtl -DFUNCTIONAL \
+     $S/RM_IHPSG13_1P_core_behavioral_bm_bist.v $S/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+     $S/RM_IHPSG13_1P_512x32_c2_bm_bist.v $S/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+     $C/sg13g2_udp.v $C/sg13g2_stdcell.v rtl/siceq_pkg.sv rtl/*.sv tb/siceq_model.sv tb/siceq_tb.sv
+   build/tb/obj/Vsiceq_tb +test=workload +period_ns=8.333
+
+The row bench builds the same way with ``--top-module siceq_row_tb`` and
+``tests/siceq_row_tb.sv`` in place of the top-level bench. The run list for
+``design.json`` is:
+
+::
+
+   "+test=workload", "+test=random +seed=1", "+test=random +seed=2",
+   "+test=random +seed=3", "+test=r1", "+test=r2", "+test=r4",
+   "+test=errors", "+test=corner", "+test=registers"
+
+Results
+-------
+
+=======================================  ============  ==========
+figure or run                            result        limit
+=======================================  ============  ==========
+``packet_cycles`` (workload)             51,841        60,000
+``chain_cycles`` (every run)             2             3
+ten top-level runs                       all pass      
+simulation time of the ten runs          7.5 s         40 s
+three row runs                           all pass      
+line coverage, all runs                  99.35%        90%
+branch coverage, all runs                97.85%        90%
+=======================================  ============  ==========
+
+The coverage figures come from the signoff tool with the run list above and
+the row bench as an extra bench.

@@ -1,0 +1,15 @@
+# Port budgets after the clock tree
+
+# Read the constraints again now that the tree exists, so that every port
+# budget counts from the mean clock arrival at the registers, then repair
+# against them. The stock repair in the tree step runs before this and is
+# switched off.
+set ::clock_tree_built 1
+read_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

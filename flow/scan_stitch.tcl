@@ -1,0 +1,222 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SICEQ_SCAN_CHAINS)
+
+# Follow a net back through buffers, inverters and clock gates to a port or
+# a register. Returns {port NAME} or {cell INSTANCE} or {none {}}.
+proc net_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list none {}]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*gcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return [list none {}]
+}
+
+proc location {inst axis} {
+  lassign [$inst getLocation] x y
+  return [expr {$axis eq "x" ? $x : $y}]
+}
+
+# Collect the scan flops with their clock port, and mark those whose data
+# input comes straight from a port or from a register of the other clock.
+# Every synchronizer's first stage is among them.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock [lindex [net_source [[$inst findITerm CLK] getNet]] 1]
+  lappend flops $inst
+  set domain($inst) $clock
+}
+set first_stages 0
+foreach inst $flops {
+  set synchronizer($inst) 0
+  lassign [net_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    set synchronizer($inst) 1
+  } elseif {$kind eq "cell" && [info exists domain($source)] && $domain($source) ne $domain($inst)} {
+    set synchronizer($inst) 1
+  }
+  incr first_stages $synchronizer($inst)
+}
+
+# Order the clocks by the mean x of their flops, west first.
+set clocks {}
+foreach clock [lsort -unique [lmap inst $flops {set domain($inst)}]] {
+  set members [lmap inst $flops {expr {$domain($inst) eq $clock ? [location $inst x] : [continue]}}]
+  lappend clocks [list $clock [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]]
+}
+set clocks [lmap pair [lsort -real -index 1 $clocks] {lindex $pair 0}]
+puts "siceq scan: [llength $flops] scan flops on [join $clocks {, }], $first_stages fed from a port or the other clock"
+
+# Split the flops into bands of equal count from south to north, one chain
+# a band, and order each chain west to east, one clock after the other, so
+# that a chain changes clock at most once.
+set by_height [lsort -integer -index 1 [lmap inst $flops {list $inst [location $inst y]}]]
+set total [llength $by_height]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lmap pair [lrange $by_height $first $last] {lindex $pair 0}]
+  set ordered {}
+  foreach clock $clocks {
+    set group [lmap inst $members {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+    set group [lsort -integer -index 1 [lmap inst $group {list $inst [location $inst x]}]]
+    lappend ordered {*}[lmap pair $group {lindex $pair 0}]
+  }
+
+  # Never end a chain on a synchronizer's first stage.
+  set end [expr {[llength $ordered] - 1}]
+  for {set index $end} {$index > 0 && $synchronizer([lindex $ordered $index])} {incr index -1} {}
+  if {$index != $end} {
+    set keep [lindex $ordered $index]
+    set ordered [linsert [lreplace $ordered $index $index] end $keep]
+  }
+  set chains($chain) $ordered
+}
+
+# Tie cell for the lockup latches' reset
+proc tie_high {name x y} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] $name]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$tie findITerm L_HI] connect $net
+  return $net
+}
+
+# Add a lockup latch behind a flop, open while the flop's clock is low.
+proc lockup {flop name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect [output_net $flop]
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm RESET_B] connect [tie_high ${name}_tie $x $y]
+  return $latch
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
+  }
+  return [$iterm getNet]
+}
+
+# Remove cells left driving nothing, such as the tie behind a scan output.
+proc remove_dangling {inst} {
+  while {$inst ne "NULL"} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+        return
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    set next "NULL"
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst $next
+  }
+}
+
+# Stitch each chain from scan_w_si[k] to scan_e_so[k].
+set enable [[$block findBTerm scan_en] getNet]
+set latches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set input [$block findBTerm "scan_w_si\[$chain\]"]
+  set output [$block findBTerm "scan_e_so\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    utl::error FLW 930 "scan ports of chain $chain are missing"
+  }
+  set previous [$input getNet]
+  set previous_flop "NULL"
+  set index 0
+  foreach flop $chains($chain) {
+    if {$previous_flop ne "NULL" && $domain($previous_flop) ne $domain($flop)} {
+      set latch [lockup $previous_flop "scan_lockup_${chain}_$index"]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${index}_q"]
+      [$latch findITerm Q] connect $previous
+      incr latches
+    }
+    foreach pin {SCE SCD} {
+      set iterm [$flop findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        set old [$iterm getNet]
+        $iterm disconnect
+        foreach other [$old getITerms] {
+          if {[$other isOutputSignal]} {
+            remove_dangling [$other getInst]
+          }
+        }
+      }
+    }
+    [$flop findITerm SCE] connect $enable
+    [$flop findITerm SCD] connect $previous
+    set previous [output_net $flop]
+    set previous_flop $flop
+    incr index
+  }
+
+  # End every chain in a lockup latch so that the eastern twin captures the
+  # bit half a shift cycle later, whichever of the two trees is faster.
+  set latch [lockup $previous_flop "scan_lockup_${chain}_end"]
+  incr latches
+  set port_net [$output getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      remove_dangling $driver
+    }
+  }
+  [$latch findITerm Q] connect $port_net
+  puts "siceq scan: chain $chain has [llength $chains($chain)] flops, from [[lindex $chains($chain) 0] getName] to [[lindex $chains($chain) end] getName]"
+}
+puts "siceq scan: stitched $chain_count chains with $latches lockup latches"
+
+# Join the supply pins of the latches, ties and the placer's new buffers.
+global_connect

@@ -1,0 +1,60 @@
+include = "signoff/siceq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/siceq/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/siceq/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/siceq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/siceq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siceq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Resets in system use
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside pins, asserted and released through a two-stage synchronizer in each domain that uses them"
+
+# Handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_req", "u_cfg_sync.config_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes"
+
+# Held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.config_word", "u_cfg_sync.status_word"]
+reason = "held words, loaded before the acknowledge rises and captured behind a clock gate that the synchronized acknowledge opens"
+
+# Position strap
+[[crossing]]
+scheme = "static"
+from = ["strap_pos"]
+reason = "tied at the chip level for each copy and never changed while a clock runs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_w_si*", "scan_e_so*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, open while the clock of the flop ahead is low"

@@ -1,0 +1,1841 @@
+// siceq top-level testbench
+
+module siceq_tb;
+
+  import siceq_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CFG_PERIOD = 20.0;
+  localparam real CORE_SKEW = 1.0;
+  localparam real CFG_SKEW = 2.0;
+  localparam int RESET_CYCLES = 16;
+  localparam int STATUS_SETTLE = 30;
+  localparam int MAX_PACKETS = 64;
+  localparam int MAX_DESCRIPTORS = 128;
+  localparam int REAL_RATE_STEP = 4096;
+  localparam int REAL_RATE_PERIOD = 120000;
+  localparam int PORT_STOP_CYCLES = 4;
+  localparam int READY_AFTER_RESET = 8;
+  localparam int CLAIM_AFTER_RESET = 8;
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CTRL = 8'h01;
+  localparam bit [7:0] ADDR_NOISE_VAR = 8'h02;
+  localparam bit [7:0] ADDR_STATUS = 8'h03;
+  localparam int CTRL_RESET = 3;
+  localparam int NOISE_VAR_RESET = 256;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int OTHER_NONE = 0;
+  localparam int OTHER_RANDOM = 1;
+  localparam int OTHER_REAL = 2;
+
+  // Design ports
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic [1:0] strap_pos = 2'd0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_w_si = 8'd0;
+  logic [7:0] scan_e_so;
+  logic smp_w_valid = 1'b0;
+  logic smp_w_sop = 1'b0;
+  logic [1:0] smp_w_carrier = 2'd0;
+  logic [3:0] smp_w_tag = 4'd0;
+  logic [11:0] smp_w_i = 12'd0;
+  logic [11:0] smp_w_q = 12'd0;
+  logic smp_e_valid;
+  logic smp_e_sop;
+  logic [1:0] smp_e_carrier;
+  logic [3:0] smp_e_tag;
+  logic [11:0] smp_e_i;
+  logic [11:0] smp_e_q;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic desc_last = 1'b0;
+  logic [31:0] desc_data = 32'd0;
+  logic sym_valid;
+  logic sym_ready = 1'b0;
+  logic sym_last;
+  logic [26:0] sym_data;
+  logic cfg_w_req = 1'b0;
+  logic cfg_w_we = 1'b0;
+  logic [9:0] cfg_w_addr = 10'd0;
+  logic [31:0] cfg_w_wdata = 32'd0;
+  logic cfg_w_ack;
+  logic [31:0] cfg_w_rdata;
+  logic cfg_e_req;
+  logic cfg_e_we;
+  logic [9:0] cfg_e_addr;
+  logic [31:0] cfg_e_wdata;
+  logic cfg_e_ack = 1'b0;
+  logic [31:0] cfg_e_rdata = 32'd0;
+
+  siceq dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .strap_pos     (strap_pos),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_w_si     (scan_w_si),
+    .scan_e_so     (scan_e_so),
+    .smp_w_valid   (smp_w_valid),
+    .smp_w_sop     (smp_w_sop),
+    .smp_w_carrier (smp_w_carrier),
+    .smp_w_tag     (smp_w_tag),
+    .smp_w_i       (smp_w_i),
+    .smp_w_q       (smp_w_q),
+    .smp_e_valid   (smp_e_valid),
+    .smp_e_sop     (smp_e_sop),
+    .smp_e_carrier (smp_e_carrier),
+    .smp_e_tag     (smp_e_tag),
+    .smp_e_i       (smp_e_i),
+    .smp_e_q       (smp_e_q),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_last     (desc_last),
+    .desc_data     (desc_data),
+    .sym_valid     (sym_valid),
+    .sym_ready     (sym_ready),
+    .sym_last      (sym_last),
+    .sym_data      (sym_data),
+    .cfg_w_req     (cfg_w_req),
+    .cfg_w_we      (cfg_w_we),
+    .cfg_w_addr    (cfg_w_addr),
+    .cfg_w_wdata   (cfg_w_wdata),
+    .cfg_w_ack     (cfg_w_ack),
+    .cfg_w_rdata   (cfg_w_rdata),
+    .cfg_e_req     (cfg_e_req),
+    .cfg_e_we      (cfg_e_we),
+    .cfg_e_addr    (cfg_e_addr),
+    .cfg_e_wdata   (cfg_e_wdata),
+    .cfg_e_ack     (cfg_e_ack),
+    .cfg_e_rdata   (cfg_e_rdata)
+  );
+
+  // Run settings
+  string test_name = "";
+  int seed = 1;
+  real core_period = 8.333;
+  real watchdog_ns = 1.0e6;
+  int eq_taps = 6;
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.333;
+    end
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(CFG_PERIOD / 2.0);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog expired at %0t with %0d symbols still expected", $realtime, sym_expected.size()));
+  end
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("ERROR at %0t: %s", $realtime, message);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Core side links
+
+  typedef struct packed {
+    logic valid;
+    logic sop;
+    logic [1:0] carrier;
+    logic [3:0] tag;
+    logic [11:0] i;
+    logic [11:0] q;
+  } chain_beat_t;
+
+  typedef struct {
+    chain_beat_t beat;
+    int packet;
+    int chip;
+  } own_sample_t;
+
+  typedef struct {
+    bit last;
+    bit [31:0] data;
+    int descriptor;
+  } desc_beat_t;
+
+  typedef struct {
+    bit [26:0] data0;
+    bit [26:0] data1;
+    int packet;
+    int position;
+    int user;
+  } sym_expect_t;
+
+  event core_tick;
+  longint core_cycle = 0;
+
+  // Sample chain state
+  own_sample_t own_queue[$];
+  chain_beat_t chain_history[8];
+  bit chain_match[8];
+  int chain_latency = 0;
+  bit own_rate_real = 1'b0;
+  int own_percent = 100;
+  int own_phase = 0;
+  int own_packet_on_port = -1;
+  int own_chip_on_port = -1;
+  int other_mode = OTHER_RANDOM;
+  int other_percent = 30;
+  int other_phase[4];
+  bit other_pending[4];
+
+  // Descriptor link state
+  desc_beat_t desc_queue[$];
+  desc_beat_t desc_current;
+  bit desc_offering = 1'b0;
+  bit desc_filler = 1'b0;
+  int desc_gap_percent = 0;
+  bit desc_junk_fields = 1'b0;
+  int descriptor_count = 0;
+  longint desc_last_cycle[MAX_DESCRIPTORS];
+
+  // Soft-symbol link state
+  sym_expect_t sym_expected[$];
+  int sym_ready_mode = READY_ALWAYS;
+  int sym_ready_percent = 100;
+  bit sym_holding = 1'b0;
+  logic [26:0] sym_held_data = 27'd0;
+  logic sym_held_last = 1'b0;
+  longint symbols_checked = 0;
+
+  // Reset observation
+  bit core_judging = 1'b0;
+  int core_reset_edges = 0;
+  int core_release_edges = -1;
+  int ready_rise_latency = -1;
+  int worst_ready_rise = 0;
+
+  // Packets
+  packet_source source_of[MAX_PACKETS];
+  packet_model model_of[MAX_PACKETS];
+  int packet_count = 0;
+  int packet_tag[MAX_PACKETS];
+  int packet_ctrl[MAX_PACKETS][2];
+  int packet_noise[MAX_PACKETS][2];
+  int packet_alternatives[MAX_PACKETS];
+  bit packet_alive[MAX_PACKETS][2];
+  int packet_descriptor[MAX_PACKETS];
+  longint packet_last_sample_cycle[MAX_PACKETS];
+  longint packet_first_beat_cycle[MAX_PACKETS];
+  longint packet_done_cycle[MAX_PACKETS];
+  int packet_beats_checked[MAX_PACKETS];
+  int packet_beats_total[MAX_PACKETS];
+  int packet_sent_chip[MAX_PACKETS];
+  bit packet_killed[MAX_PACKETS];
+
+  // Expected status counters
+  int expect_done = 0;
+  int expect_pkt_dropped = 0;
+  int expect_desc_dropped = 0;
+  int expect_fill_errors = 0;
+
+  initial begin
+    foreach (chain_history[k]) begin
+      chain_history[k] = '0;
+      chain_match[k] = 1'b1;
+    end
+    foreach (other_phase[k]) begin
+      other_phase[k] = k * 29000;
+      other_pending[k] = 1'b0;
+    end
+    foreach (desc_last_cycle[k]) begin
+      desc_last_cycle[k] = -1;
+    end
+    for (int p = 0; p < MAX_PACKETS; p++) begin
+      packet_last_sample_cycle[p] = -1;
+      packet_first_beat_cycle[p] = -1;
+      packet_done_cycle[p] = -1;
+      packet_beats_checked[p] = 0;
+      packet_beats_total[p] = 0;
+      packet_sent_chip[p] = -1;
+      packet_killed[p] = 1'b0;
+      packet_descriptor[p] = -1;
+      packet_alternatives[p] = 1;
+      packet_alive[p][0] = 1'b0;
+      packet_alive[p][1] = 1'b0;
+    end
+    desc_current = '{last: 1'b0, data: 32'd0, descriptor: -1};
+  end
+
+  function automatic chain_beat_t west_beat();
+    return '{valid: smp_w_valid, sop: smp_w_sop, carrier: smp_w_carrier, tag: smp_w_tag, i: smp_w_i, q: smp_w_q};
+  endfunction
+
+  function automatic chain_beat_t east_beat();
+    return '{valid: smp_e_valid, sop: smp_e_sop, carrier: smp_e_carrier, tag: smp_e_tag, i: smp_e_i, q: smp_e_q};
+  endfunction
+
+  function automatic chain_beat_t idle_beat();
+    chain_beat_t beat;
+    beat = chain_beat_t'($urandom);
+    beat.valid = 1'b0;
+    return beat;
+  endfunction
+
+  function automatic chain_beat_t other_beat(int carrier);
+    chain_beat_t beat;
+    beat = chain_beat_t'($urandom);
+    beat.valid = 1'b1;
+    beat.carrier = 2'(carrier);
+    beat.sop = ($urandom_range(0, 511) == 0);
+    return beat;
+  endfunction
+
+  // Check the chain and record the own samples that entered
+  function automatic void sample_chain();
+    chain_beat_t east;
+    chain_history[core_cycle % 8] = west_beat();
+    if (own_packet_on_port >= 0) begin
+      packet_sent_chip[own_packet_on_port] = own_chip_on_port;
+      if (own_chip_on_port == CHIPS - 1) begin
+        packet_last_sample_cycle[own_packet_on_port] = core_cycle;
+      end
+    end
+    if (core_cycle < 6) begin
+      return;
+    end
+    east = east_beat();
+
+    // Find the latency over the first cycles, then hold it to two
+    if (core_cycle <= 40) begin
+      for (int lag = 1; lag < 6; lag++) begin
+        if (east !== chain_history[(core_cycle - lag) % 8]) begin
+          chain_match[lag] = 1'b0;
+        end
+      end
+      if (core_cycle == 40) begin
+        chain_latency = 0;
+        for (int lag = 5; lag >= 1; lag--) begin
+          if (chain_match[lag]) begin
+            chain_latency = lag;
+          end
+        end
+        $display("chain: west to east in %0d cycles", chain_latency);
+        if (chain_latency != 2) begin
+          fail($sformatf("sample chain latency is %0d cycles, the interface guide gives 2", chain_latency));
+        end
+      end
+    end else if (east !== chain_history[(core_cycle - 2) % 8]) begin
+      fail($sformatf("sample chain at cycle %0d: east %h, west two cycles earlier %h",
+                     core_cycle, east, chain_history[(core_cycle - 2) % 8]));
+    end
+  endfunction
+
+  // Pick the next beat of the sample chain
+  function automatic void drive_chain();
+    chain_beat_t beat;
+    bit own_slot;
+    bit sent;
+    own_sample_t sample;
+    beat = idle_beat();
+    own_packet_on_port = -1;
+    own_chip_on_port = -1;
+    sent = 1'b0;
+
+    // Decide whether the own carrier has a sample this cycle
+    if (own_rate_real) begin
+      own_phase += REAL_RATE_STEP;
+      own_slot = (own_phase >= REAL_RATE_PERIOD);
+      if (own_slot) begin
+        own_phase -= REAL_RATE_PERIOD;
+      end
+    end else begin
+      own_slot = ($urandom_range(1, 100) <= own_percent);
+    end
+    if (own_slot && own_queue.size() > 0) begin
+      sample = own_queue.pop_front();
+      beat = sample.beat;
+      own_packet_on_port = sample.packet;
+      own_chip_on_port = sample.chip;
+      sent = 1'b1;
+    end
+
+    // Fill free cycles with the other carriers
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      if (carrier != int'(strap_pos) && other_mode == OTHER_REAL) begin
+        other_phase[carrier] += REAL_RATE_STEP;
+        if (other_phase[carrier] >= REAL_RATE_PERIOD) begin
+          other_phase[carrier] -= REAL_RATE_PERIOD;
+          other_pending[carrier] = 1'b1;
+        end
+      end
+    end
+    if (!sent && other_mode == OTHER_REAL) begin
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        if (!sent && other_pending[carrier]) begin
+          beat = other_beat(carrier);
+          other_pending[carrier] = 1'b0;
+          sent = 1'b1;
+        end
+      end
+    end
+    if (!sent && other_mode == OTHER_RANDOM && $urandom_range(1, 100) <= other_percent) begin
+      beat = other_beat((int'(strap_pos) + $urandom_range(1, 3)) % 4);
+    end
+
+    smp_w_valid = beat.valid;
+    smp_w_sop = beat.sop;
+    smp_w_carrier = beat.carrier;
+    smp_w_tag = beat.tag;
+    smp_w_i = beat.i;
+    smp_w_q = beat.q;
+  endfunction
+
+  // Take descriptor beats at the edge
+  function automatic void sample_desc();
+    if (desc_valid && desc_ready === 1'b1) begin
+      if (desc_current.descriptor >= 0 && desc_current.last) begin
+        desc_last_cycle[desc_current.descriptor] = core_cycle;
+      end
+      desc_offering = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_desc();
+    if (!desc_offering) begin
+      if (desc_queue.size() > 0 && $urandom_range(1, 100) > desc_gap_percent) begin
+        desc_current = desc_queue.pop_front();
+        desc_offering = 1'b1;
+      end else if (desc_filler && desc_queue.size() == 0) begin
+        desc_current = '{last: 1'b0, data: {1'b0, 7'd0, 8'($urandom), 16'($urandom)}, descriptor: -1};
+        desc_offering = 1'b1;
+      end
+    end
+    desc_valid = desc_offering;
+    desc_last = desc_offering ? desc_current.last : 1'($urandom);
+    desc_data = desc_offering ? desc_current.data : 32'($urandom);
+  endfunction
+
+  function automatic string soft_text(bit [26:0] beat);
+    return $sformatf("tag 0x%02h symbol %0d I %0d Q %0d", beat[26:19], beat[18:12],
+                     signed_field(beat[5:0], 6), signed_field(beat[11:6], 6));
+  endfunction
+
+  // Compare a taken soft symbol with the model
+  function automatic void check_symbol();
+    sym_expect_t expected;
+    int p;
+    bit any;
+    bit expected_last;
+    if (sym_expected.size() == 0) begin
+      fail($sformatf("soft symbol taken with no packet expected: %s last %0b", soft_text(sym_data), sym_last));
+    end
+    expected = sym_expected.pop_front();
+    p = expected.packet;
+    expected_last = (expected.data0[18:12] == 7'd127);
+    if (sym_data !== expected.data0 || sym_last !== expected_last) begin
+      packet_alive[p][0] = 1'b0;
+    end
+    if (sym_data !== expected.data1 || sym_last !== expected_last) begin
+      packet_alive[p][1] = 1'b0;
+    end
+    any = packet_alive[p][0] || (packet_alternatives[p] > 1 && packet_alive[p][1]);
+    if (!any) begin
+      $display("MISMATCH packet %0d (tag %0d), position %0d, user %0d, symbol %0d, beat %0d of the packet",
+               p, packet_tag[p], expected.position, expected.user, expected.data0[18:12], packet_beats_checked[p]);
+      $display("  expected %s last %0b (CTRL %0d, NOISE_VAR %0d)", soft_text(expected.data0), expected_last,
+               packet_ctrl[p][0], packet_noise[p][0]);
+      if (packet_alternatives[p] > 1) begin
+        $display("  or       %s last %0b (CTRL %0d, NOISE_VAR %0d)", soft_text(expected.data1), expected_last,
+                 packet_ctrl[p][1], packet_noise[p][1]);
+      end
+      $display("  got      %s last %0b", soft_text(sym_data), sym_last);
+      model_of[p].report();
+      fail("soft symbol differs from the model");
+    end
+    symbols_checked++;
+    if (packet_beats_checked[p] == 0) begin
+      packet_first_beat_cycle[p] = core_cycle;
+    end
+    packet_beats_checked[p]++;
+    if (packet_beats_checked[p] == packet_beats_total[p]) begin
+      packet_done_cycle[p] = core_cycle;
+      expect_done++;
+      $display("packet %0d (tag %0d, %0d users): %0d symbols checked, done at cycle %0d, %0d symbols in the run",
+               p, packet_tag[p], source_of[p].user_count, packet_beats_total[p], core_cycle, symbols_checked);
+    end
+  endfunction
+
+  function automatic void sample_sym();
+    if (!core_judging) begin
+      return;
+    end
+    if (rst_core_n && sym_holding) begin
+      if (sym_valid !== 1'b1 || sym_data !== sym_held_data || sym_last !== sym_held_last) begin
+        fail($sformatf("sym_valid beat changed before it was taken: held %s, now valid %0b %s",
+                       soft_text(sym_held_data), sym_valid, soft_text(sym_data)));
+      end
+    end
+    if (sym_valid === 1'b1 && sym_ready) begin
+      check_symbol();
+    end
+    sym_holding = (sym_valid === 1'b1) && !sym_ready;
+    sym_held_data = sym_data;
+    sym_held_last = sym_last;
+  endfunction
+
+  function automatic void drive_sym();
+    case (sym_ready_mode)
+      READY_ALWAYS: sym_ready = 1'b1;
+      READY_LOW: sym_ready = 1'b0;
+      default: sym_ready = ($urandom_range(1, 100) <= sym_ready_percent);
+    endcase
+  endfunction
+
+  // Follow the core reset as the ports see it
+  function automatic void sample_reset();
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      core_release_edges = -1;
+      if (core_reset_edges >= PORT_STOP_CYCLES) begin
+        if (desc_ready !== 1'b0 || sym_valid !== 1'b0) begin
+          fail($sformatf("core reset for %0d cycles but desc_ready %b sym_valid %b", core_reset_edges,
+                         desc_ready, sym_valid));
+        end
+      end
+      if (core_reset_edges == PORT_STOP_CYCLES) begin
+        core_judging = 1'b1;
+        for (int i = 0; i < sym_expected.size(); i++) begin
+          packet_killed[sym_expected[i].packet] = 1'b1;
+        end
+        sym_expected.delete();
+        sym_holding = 1'b0;
+        expect_done = 0;
+        expect_pkt_dropped = 0;
+        expect_desc_dropped = 0;
+        expect_fill_errors = 0;
+      end
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges >= 0) begin
+        core_release_edges++;
+        if (desc_ready === 1'b1 && ready_rise_latency < 0) begin
+          ready_rise_latency = core_release_edges;
+          worst_ready_rise = (ready_rise_latency > worst_ready_rise) ? ready_rise_latency : worst_ready_rise;
+        end
+      end
+      if (core_judging && ($isunknown(desc_ready) || $isunknown(sym_valid))) begin
+        fail($sformatf("unknown on desc_ready %b or sym_valid %b after reset", desc_ready, sym_valid));
+      end
+    end
+  endfunction
+
+  initial begin : core_loop
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      sample_chain();
+      sample_reset();
+      sample_desc();
+      sample_sym();
+      ->core_tick;
+      #(CORE_SKEW);
+      drive_chain();
+      drive_desc();
+      drive_sym();
+    end
+  end
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(core_tick);
+  endtask
+
+  // Register master and eastern copies
+
+  longint cfg_cycle = 0;
+  logic prev_w_req = 1'b0;
+  logic prev_w_we = 1'b0;
+  logic [9:0] prev_w_addr = 10'd0;
+  logic [31:0] prev_w_wdata = 32'd0;
+  logic prev_e_ack = 1'b0;
+  logic [31:0] prev_e_rdata = 32'd0;
+  int master_copy = 0;
+  int cycles_since_own = 100;
+  bit cfg_judging = 1'b0;
+  int cfg_reset_edges = 0;
+
+  // Eastern copies at distance 1 to 3
+  bit east_req[4];
+  bit east_we[4];
+  bit [9:0] east_addr[4];
+  bit [31:0] east_wdata[4];
+  bit east_own_ack[4];
+  bit [31:0] east_own_rdata[4];
+  bit east_out_ack[4];
+  bit [31:0] east_out_rdata[4];
+  bit [31:0] east_regs[4][4];
+  int east_writes[4];
+
+  initial begin
+    for (int m = 0; m < 4; m++) begin
+      east_req[m] = 1'b0;
+      east_we[m] = 1'b0;
+      east_addr[m] = 10'd0;
+      east_wdata[m] = 32'd0;
+      east_own_ack[m] = 1'b0;
+      east_own_rdata[m] = 32'd0;
+      east_out_ack[m] = 1'b0;
+      east_out_rdata[m] = 32'd0;
+      east_writes[m] = 0;
+      east_regs[m][0] = 32'h51ce_0106;
+      east_regs[m][1] = 32'(CTRL_RESET);
+      east_regs[m][2] = 32'(NOISE_VAR_RESET);
+      east_regs[m][3] = 32'h0;
+    end
+  end
+
+  function automatic int east_count();
+    return 3 - int'(strap_pos);
+  endfunction
+
+  // Step the eastern copies by one clk_cfg edge
+  function automatic void step_east();
+    bit next_req[4];
+    bit next_we[4];
+    bit [9:0] next_addr[4];
+    bit [31:0] next_wdata[4];
+    bit next_own_ack[4];
+    bit [31:0] next_own_rdata[4];
+    bit next_out_ack[4];
+    bit [31:0] next_out_rdata[4];
+    bit claim;
+    for (int m = 1; m <= east_count(); m++) begin
+      if (m == 1) begin
+        next_req[m] = cfg_e_req;
+        next_we[m] = cfg_e_we;
+        next_addr[m] = cfg_e_addr;
+        next_wdata[m] = cfg_e_wdata;
+      end else begin
+        next_req[m] = east_req[m - 1];
+        next_we[m] = east_we[m - 1];
+        next_addr[m] = east_addr[m - 1];
+        next_wdata[m] = east_wdata[m - 1];
+      end
+      claim = east_req[m] && (int'(east_addr[m][9:8]) == int'(strap_pos) + m);
+      next_own_ack[m] = claim;
+      next_own_rdata[m] = claim ? east_own_rdata[m] : 32'd0;
+      if (claim && !east_own_ack[m]) begin
+        if (east_we[m]) begin
+          east_writes[m]++;
+          if (east_addr[m][7:0] == ADDR_CTRL) begin
+            east_regs[m][1] = east_wdata[m] & 32'h3;
+          end else if (east_addr[m][7:0] == ADDR_NOISE_VAR) begin
+            east_regs[m][2] = east_wdata[m] & 32'hfffff;
+          end
+          next_own_rdata[m] = 32'd0;
+        end else begin
+          next_own_rdata[m] = (east_addr[m][7:0] < 8'd4) ? east_regs[m][east_addr[m][1:0]] : 32'd0;
+        end
+      end
+      next_out_ack[m] = east_own_ack[m] | ((m < east_count()) ? east_out_ack[m + 1] : 1'b0);
+      next_out_rdata[m] = east_own_rdata[m] | ((m < east_count()) ? east_out_rdata[m + 1] : 32'd0);
+    end
+    for (int m = 1; m <= east_count(); m++) begin
+      east_req[m] = next_req[m];
+      east_we[m] = next_we[m];
+      east_addr[m] = next_addr[m];
+      east_wdata[m] = next_wdata[m];
+      east_own_ack[m] = next_own_ack[m];
+      east_own_rdata[m] = next_own_rdata[m];
+      east_out_ack[m] = next_out_ack[m];
+      east_out_rdata[m] = next_out_rdata[m];
+    end
+  endfunction
+
+  // Check the forwarded request and the returned acknowledge
+  function automatic void sample_cfg();
+    if (cfg_cycle > 3) begin
+      if (cfg_e_req !== prev_w_req || cfg_e_we !== prev_w_we || cfg_e_addr !== prev_w_addr ||
+          cfg_e_wdata !== prev_w_wdata) begin
+        fail($sformatf("cfg_e_* at clk_cfg cycle %0d is req %b we %b addr %h wdata %h, west one cycle earlier %b %b %h %h",
+                       cfg_cycle, cfg_e_req, cfg_e_we, cfg_e_addr, cfg_e_wdata, prev_w_req, prev_w_we,
+                       prev_w_addr, prev_w_wdata));
+      end
+    end
+    if (!rst_cfg_n) begin
+      cfg_reset_edges++;
+      if (cfg_reset_edges >= PORT_STOP_CYCLES) begin
+        cfg_judging = 1'b1;
+      end
+    end else begin
+      cfg_reset_edges = 0;
+    end
+    if (cfg_w_req && master_copy == int'(strap_pos)) begin
+      cycles_since_own = 0;
+    end else if (cycles_since_own < 100) begin
+      cycles_since_own++;
+    end
+
+    // Hold the west outputs to the eastern ones while this copy has nothing of its own
+    if (cfg_judging && cycles_since_own > 6) begin
+      if (cfg_w_ack !== prev_e_ack || cfg_w_rdata !== prev_e_rdata) begin
+        fail($sformatf("cfg_w_ack %b rdata %h at clk_cfg cycle %0d, but the eastern copy gave %b %h and this copy has no claim",
+                       cfg_w_ack, cfg_w_rdata, cfg_cycle, prev_e_ack, prev_e_rdata));
+      end
+    end
+    prev_w_req = cfg_w_req;
+    prev_w_we = cfg_w_we;
+    prev_w_addr = cfg_w_addr;
+    prev_w_wdata = cfg_w_wdata;
+    prev_e_ack = cfg_e_ack;
+    prev_e_rdata = cfg_e_rdata;
+  endfunction
+
+  initial begin : cfg_loop
+    forever begin
+      @(posedge clk_cfg);
+      cfg_cycle++;
+      sample_cfg();
+      step_east();
+      #(CFG_SKEW);
+      cfg_e_ack = (east_count() > 0) ? east_out_ack[1] : 1'b0;
+      cfg_e_rdata = (east_count() > 0) ? east_out_rdata[1] : 32'd0;
+    end
+  end
+
+  task automatic cfg_wait(int cycles);
+    repeat (cycles) @(posedge clk_cfg);
+  endtask
+
+  // Run one four-phase request and measure both acknowledge edges
+  task automatic reg_access(input bit write, input int copy, input bit [7:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output int rise, output int fall);
+    int cycles;
+    @(posedge clk_cfg);
+    #(CFG_SKEW);
+    master_copy = copy;
+    cfg_w_we = write;
+    cfg_w_addr = {2'(copy), address};
+    cfg_w_wdata = wdata;
+    cfg_w_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge clk_cfg);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("no acknowledge for copy %0d address 0x%02h", copy, address));
+      end
+    end while (cfg_w_ack !== 1'b1);
+    rise = cycles - 1;
+    rdata = cfg_w_rdata;
+    #(CFG_SKEW);
+    cfg_w_req = 1'b0;
+    cfg_w_we = 1'($urandom);
+    cfg_w_addr = 10'($urandom);
+    cfg_w_wdata = $urandom;
+    cycles = 0;
+    do begin
+      @(posedge clk_cfg);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("acknowledge stuck high for copy %0d address 0x%02h", copy, address));
+      end
+    end while (cfg_w_ack !== 1'b0);
+    fall = cycles - 1;
+  endtask
+
+  // Access a register and hold the acknowledge to 2k + 3 cycles
+  task automatic reg_timed(input bit write, input int copy, input bit [7:0] address, input bit [31:0] wdata,
+                           output bit [31:0] rdata);
+    int rise;
+    int fall;
+    int expected;
+    reg_access(write, copy, address, wdata, rdata, rise, fall);
+    expected = 2 * (copy - int'(strap_pos)) + 3;
+    if (rise != expected || fall != expected) begin
+      fail($sformatf("copy %0d address 0x%02h: acknowledge rose after %0d and fell after %0d cycles, expected %0d",
+                     copy, address, rise, fall, expected));
+    end
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] value);
+    bit [31:0] unused;
+    reg_timed(1'b1, int'(strap_pos), address, value, unused);
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] value);
+    reg_timed(1'b0, int'(strap_pos), address, 32'($urandom), value);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic set_config(int ctrl, int noise_var);
+    reg_write(ADDR_CTRL, 32'(ctrl));
+    reg_write(ADDR_NOISE_VAR, 32'(noise_var));
+  endtask
+
+  // Read STATUS once the status copy has settled
+  task automatic check_status(string when);
+    bit [31:0] value;
+    bit [31:0] expected;
+    cfg_wait(STATUS_SETTLE);
+    reg_read(ADDR_STATUS, value);
+    expected = {8'(expect_done), 8'(expect_pkt_dropped), 8'(expect_desc_dropped), 8'(expect_fill_errors)};
+    $display("status %s: pkt_done %0d pkt_dropped %0d desc_dropped %0d fill_errors %0d", when,
+             value[31:24], value[23:16], value[15:8], value[7:0]);
+    if (value !== expected) begin
+      fail($sformatf("STATUS %s reads done %0d dropped %0d desc_dropped %0d fill_errors %0d, expected %0d %0d %0d %0d",
+                     when, value[31:24], value[23:16], value[15:8], value[7:0], expect_done,
+                     expect_pkt_dropped, expect_desc_dropped, expect_fill_errors));
+    end
+  endtask
+
+  // Packets and expected output
+
+  // Draw a packet with a main tap falling from top by step a user
+  function automatic int new_packet(int users, int tag, int top, int step, int spread, int sigma);
+    int p;
+    p = packet_count;
+    if (p >= MAX_PACKETS) begin
+      fail("too many packets in one run");
+    end
+    packet_count++;
+    source_of[p] = new();
+    source_of[p].randomize_users(users);
+    for (int u = 0; u < users; u++) begin
+      source_of[p].random_channel(u, (top - step * u > 4) ? top - step * u : 4, spread);
+    end
+    source_of[p].noise_sigma = sigma;
+    packet_tag[p] = tag & 15;
+    return p;
+  endfunction
+
+  function automatic void zero_channel(int p, int u);
+    for (int l = 0; l < CHANNEL_TAPS; l++) begin
+      source_of[p].channel_i[u][l] = 0;
+      source_of[p].channel_q[u][l] = 0;
+    end
+  endfunction
+
+  function automatic int random_packet(int users, int tag);
+    int p;
+    p = new_packet(users, tag, $urandom_range(120, 420), $urandom_range(0, 40), $urandom_range(0, 40),
+                   $urandom_range(0, 12));
+    for (int u = 0; u < users; u++) begin
+      if ($urandom_range(0, 5) == 0) begin
+        source_of[p].random_channel(u, $urandom_range(8, 60), $urandom_range(0, 60));
+      end
+    end
+    source_of[p].transmit();
+    return p;
+  endfunction
+
+  function automatic void queue_samples(int p, int first, int count);
+    own_sample_t sample;
+    for (int n = first; n < first + count && n < CHIPS; n++) begin
+      sample.beat.valid = 1'b1;
+      sample.beat.sop = (n == 0);
+      sample.beat.carrier = strap_pos;
+      sample.beat.tag = (n == 0) ? 4'(packet_tag[p]) : 4'($urandom);
+      sample.beat.i = 12'(source_of[p].x_i[n]);
+      sample.beat.q = 12'(source_of[p].x_q[n]);
+      sample.packet = p;
+      sample.chip = n;
+      own_queue.push_back(sample);
+    end
+  endfunction
+
+  // Add own-carrier samples that belong to no packet
+  function automatic void queue_extra_samples(int count);
+    own_sample_t sample;
+    for (int n = 0; n < count; n++) begin
+      sample.beat = other_beat(int'(strap_pos));
+      sample.beat.sop = 1'b0;
+      sample.packet = -1;
+      sample.chip = -1;
+      own_queue.push_back(sample);
+    end
+  endfunction
+
+  function automatic bit [31:0] header_beat(int tag, int count);
+    bit [22:0] junk;
+    junk = desc_junk_fields ? 23'($urandom) : 23'd0;
+    return {1'b1, junk, 4'(tag), 4'(count)};
+  endfunction
+
+  function automatic bit [31:0] user_beat(bit [7:0] tag, bit [15:0] code);
+    bit [6:0] junk;
+    junk = desc_junk_fields ? 7'($urandom) : 7'd0;
+    return {1'b0, junk, tag, code};
+  endfunction
+
+  function automatic int next_descriptor();
+    int id;
+    id = descriptor_count;
+    descriptor_count++;
+    desc_last_cycle[id] = -1;
+    return id;
+  endfunction
+
+  function automatic void push_beat(bit [31:0] data, bit last, int id);
+    desc_queue.push_back('{last: last, data: data, descriptor: id});
+  endfunction
+
+  // Queue the descriptor of a packet, under another tag when asked
+  function automatic int queue_descriptor_tagged(int p, int tag);
+    int id;
+    id = next_descriptor();
+    push_beat(header_beat(tag, source_of[p].user_count), 1'b0, id);
+    for (int u = 0; u < source_of[p].user_count; u++) begin
+      push_beat(user_beat(source_of[p].user_tag[u], source_of[p].code_number[u]),
+                u == source_of[p].user_count - 1, id);
+    end
+    return id;
+  endfunction
+
+  function automatic int queue_descriptor(int p);
+    packet_descriptor[p] = queue_descriptor_tagged(p, packet_tag[p]);
+    return packet_descriptor[p];
+  endfunction
+
+  // Run the model for a packet and queue its soft symbols
+  function automatic void expect_packet(int p, int ctrl, int noise_var);
+    expect_packet_either(p, ctrl, noise_var, ctrl, noise_var);
+    packet_alternatives[p] = 1;
+  endfunction
+
+  function automatic void expect_packet_either(int p, int ctrl0, int noise0, int ctrl1, int noise1);
+    packet_model second;
+    sym_expect_t entry;
+    model_of[p] = new();
+    source_of[p].load(model_of[p]);
+    model_of[p].eq_taps = eq_taps;
+    model_of[p].ctrl_iterations = ctrl0;
+    model_of[p].noise_var = noise0;
+    model_of[p].run();
+    second = model_of[p];
+    if (ctrl1 != ctrl0 || noise1 != noise0) begin
+      second = new();
+      source_of[p].load(second);
+      second.eq_taps = eq_taps;
+      second.ctrl_iterations = ctrl1;
+      second.noise_var = noise1;
+      second.run();
+    end
+    packet_ctrl[p][0] = ctrl0;
+    packet_noise[p][0] = noise0;
+    packet_ctrl[p][1] = ctrl1;
+    packet_noise[p][1] = noise1;
+    packet_alternatives[p] = 2;
+    packet_alive[p][0] = 1'b1;
+    packet_alive[p][1] = 1'b1;
+    packet_beats_total[p] = model_of[p].beat_count;
+    packet_beats_checked[p] = 0;
+    for (int b = 0; b < model_of[p].beat_count; b++) begin
+      entry.data0 = model_of[p].beat[b];
+      entry.data1 = second.beat[b];
+      entry.packet = p;
+      entry.position = b / DATA_SYMBOLS;
+      entry.user = model_of[p].order[b / DATA_SYMBOLS];
+      sym_expected.push_back(entry);
+    end
+  endfunction
+
+  task automatic wait_filled(int p);
+    while (packet_last_sample_cycle[p] < 0) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_chip(int p, int chip);
+    while (packet_sent_chip[p] < chip) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_samples_sent();
+    while (own_queue.size() > 0) begin
+      @(core_tick);
+    end
+    core_wait(2);
+  endtask
+
+  task automatic wait_descriptor(int id);
+    while (desc_last_cycle[id] < 0) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_desc_queue_empty();
+    while (desc_queue.size() > 0 || (desc_offering && desc_current.descriptor >= 0)) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_first_beat(int p);
+    while (packet_first_beat_cycle[p] < 0) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_beats(int p, int beats);
+    while (packet_beats_checked[p] < beats) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_done(int p);
+    while (packet_done_cycle[p] < 0) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic wait_output_done();
+    while (sym_expected.size() > 0) begin
+      @(core_tick);
+    end
+  endtask
+
+  task automatic report_alternative(int p, string what);
+    if (packet_alive[p][0] && packet_alive[p][1]) begin
+      $display("%s: packet %0d output is the same under either configuration", what, p);
+    end else if (packet_alive[p][0]) begin
+      $display("%s: packet %0d ran with CTRL %0d NOISE_VAR %0d", what, p, packet_ctrl[p][0], packet_noise[p][0]);
+    end else begin
+      $display("%s: packet %0d ran with CTRL %0d NOISE_VAR %0d", what, p, packet_ctrl[p][1], packet_noise[p][1]);
+    end
+  endtask
+
+  // Resets
+
+  task automatic assert_core_reset();
+    @(core_tick);
+    #(CORE_SKEW);
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(core_tick);
+    #(CORE_SKEW);
+    rst_core_n = 1'b1;
+    ready_rise_latency = -1;
+    core_release_edges = 0;
+  endtask
+
+  task automatic assert_cfg_reset();
+    @(posedge clk_cfg);
+    #(CFG_SKEW);
+    rst_cfg_n = 1'b0;
+  endtask
+
+  task automatic release_cfg_reset();
+    @(posedge clk_cfg);
+    #(CFG_SKEW);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Pulse the core reset for the minimum of sixteen clk_cfg edges
+  task automatic pulse_core_reset();
+    assert_core_reset();
+    cfg_wait(RESET_CYCLES);
+    release_core_reset();
+    $display("core reset: released at cycle %0d", core_cycle);
+  endtask
+
+  task automatic check_ready_after_reset();
+    while (ready_rise_latency < 0 && core_release_edges <= READY_AFTER_RESET + 1) begin
+      @(core_tick);
+    end
+    if (ready_rise_latency < 0 || ready_rise_latency > READY_AFTER_RESET) begin
+      fail($sformatf("desc_ready did not rise within %0d cycles of the core reset release", READY_AFTER_RESET));
+    end
+    $display("core reset: desc_ready rose %0d cycles after rst_core_n", ready_rise_latency);
+  endtask
+
+  // Raise a request inside a configuration reset and time the claim after it
+  task automatic reg_through_cfg_reset(input bit write, input bit [7:0] address, input bit [31:0] wdata,
+                                       output bit [31:0] rdata);
+    int cycles;
+    int after;
+    assert_cfg_reset();
+    cfg_wait(2);
+    #(CFG_SKEW);
+    master_copy = int'(strap_pos);
+    cfg_w_we = write;
+    cfg_w_addr = {strap_pos, address};
+    cfg_w_wdata = wdata;
+    cfg_w_req = 1'b1;
+    for (cycles = 2; cycles < RESET_CYCLES; cycles++) begin
+      @(posedge clk_cfg);
+      if (cfg_w_ack !== 1'b0) begin
+        fail($sformatf("acknowledge %b during configuration reset", cfg_w_ack));
+      end
+    end
+    #(CFG_SKEW);
+    rst_cfg_n = 1'b1;
+    after = 0;
+    do begin
+      @(posedge clk_cfg);
+      after++;
+      if (after > CLAIM_AFTER_RESET + 2) begin
+        fail("request held through a configuration reset was not claimed after it");
+      end
+    end while (cfg_w_ack !== 1'b1);
+    rdata = cfg_w_rdata;
+    $display("configuration reset: request acknowledged %0d cycles after rst_cfg_n rose", after - 1);
+    if (after - 1 > CLAIM_AFTER_RESET) begin
+      fail($sformatf("claim after configuration reset took %0d cycles", after - 1));
+    end
+    #(CFG_SKEW);
+    cfg_w_req = 1'b0;
+    do begin
+      @(posedge clk_cfg);
+    end while (cfg_w_ack !== 1'b0);
+  endtask
+
+  // Runs
+
+  task automatic start_run(int strap);
+    bit [31:0] id;
+    strap_pos = 2'(strap);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    cfg_wait(RESET_CYCLES + 4);
+    #(CFG_SKEW);
+    rst_cfg_n = 1'b1;
+    release_core_reset();
+    cfg_wait(4);
+
+    // Read the identity and take EQ_TAPS from it
+    reg_read(ADDR_ID, id);
+    if (id[31:16] !== 16'h51ce || id[15:8] !== 8'h01 || id[7:4] !== 4'h0 || id[3:0] < 4 || id[3:0] > 8) begin
+      fail($sformatf("ID reads 0x%08h", id));
+    end
+    eq_taps = int'(id[3:0]);
+    for (int m = 0; m < 4; m++) begin
+      east_regs[m][0] = id;
+    end
+    $display("run %s: strap_pos %0d, EQ_TAPS %0d, decision delay %0d", test_name, strap, eq_taps,
+             decision_delay(eq_taps));
+  endtask
+
+  task automatic finish_run();
+    wait_output_done();
+    $display("run %s: %0d packets, %0d soft symbols checked, desc_ready after core reset within %0d cycles",
+             test_name, packet_count, symbols_checked, worst_ready_rise);
+    $display("FIGURE chain_cycles %0d", chain_latency);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Back-to-back eight-user packets at the chip rate
+  task automatic run_workload();
+    int p[2];
+    longint start;
+    longint cycles;
+    longint worst;
+    watchdog_ns = 2.0e6;
+    start_run(2);
+    own_rate_real = 1'b1;
+    other_mode = OTHER_REAL;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(3, 32);
+    for (int k = 0; k < 2; k++) begin
+      p[k] = new_packet(8, 9 + k, 300, 20, 10, 4);
+      source_of[p[k]].transmit();
+      queue_samples(p[k], 0, CHIPS);
+      void'(queue_descriptor(p[k]));
+      expect_packet(p[k], 3, 32);
+      $display("workload: packet %0d queued, tag %0d, 8 users", p[k], packet_tag[p[k]]);
+    end
+    worst = 0;
+    for (int k = 0; k < 2; k++) begin
+      wait_done(p[k]);
+      start = packet_last_sample_cycle[p[k]] + 1;
+      if (desc_last_cycle[packet_descriptor[p[k]]] > start) begin
+        start = desc_last_cycle[packet_descriptor[p[k]]];
+      end
+      cycles = packet_done_cycle[p[k]] - start;
+      worst = (cycles > worst) ? cycles : worst;
+      $display("workload: packet %0d last sample at cycle %0d, desc_last at %0d, last symbol at %0d, %0d cycles",
+               p[k], packet_last_sample_cycle[p[k]], desc_last_cycle[packet_descriptor[p[k]]],
+               packet_done_cycle[p[k]], cycles);
+    end
+    $display("FIGURE packet_cycles %0d", worst);
+    check_status("after the workload");
+    finish_run();
+  endtask
+
+  // Random users, channels, settings, backpressure and traffic
+  task automatic run_random();
+    int packets;
+    int p[6];
+    int ctrl[6];
+    int noise[6];
+    int tag;
+    int choice;
+    watchdog_ns = 4.0e6;
+    start_run(seed % 4);
+    packets = 6;
+    own_percent = $urandom_range(40, 100);
+    other_mode = OTHER_RANDOM;
+    other_percent = $urandom_range(0, 60);
+    sym_ready_mode = READY_RANDOM;
+    sym_ready_percent = $urandom_range(20, 100);
+    desc_gap_percent = $urandom_range(0, 50);
+    desc_junk_fields = 1'b1;
+    tag = $urandom_range(0, 15);
+    $display("random: %0d packets, own rate %0d%%, other carriers %0d%%, sym_ready %0d%%", packets,
+             own_percent, other_percent, sym_ready_percent);
+    for (int k = 0; k < packets; k++) begin
+      p[k] = random_packet($urandom_range(1, 8), tag + k);
+      ctrl[k] = $urandom_range(0, 3);
+      choice = $urandom_range(0, 9);
+      noise[k] = (choice < 2) ? 0 : (choice < 7) ? $urandom_range(1, 600) : int'($urandom_range(0, 20'hfffff));
+      $display("random: packet %0d tag %0d, %0d users, CTRL %0d, NOISE_VAR %0d, %0d clipped samples", p[k],
+               packet_tag[p[k]], source_of[p[k]].user_count, ctrl[k], noise[k], source_of[p[k]].clipped);
+    end
+    for (int k = 0; k < packets; k++) begin
+
+      // Start filling once the slot of two packets back is free
+      if (k >= 2) begin
+        wait_done(p[k - 2]);
+      end
+      if ($urandom_range(0, 2) == 0) begin
+        sym_ready_mode = READY_LOW;
+        core_wait($urandom_range(100, 3000));
+        sym_ready_mode = READY_RANDOM;
+      end
+      queue_samples(p[k], 0, CHIPS);
+
+      // Change the settings only after the previous packet has fetched them
+      if (k >= 1) begin
+        wait_first_beat(p[k - 1]);
+      end
+      set_config(ctrl[k], noise[k]);
+      expect_packet(p[k], ctrl[k], noise[k]);
+
+      // Send the descriptor before, during or after the fill
+      choice = $urandom_range(0, 2);
+      if (choice == 1) begin
+        wait_chip(p[k], $urandom_range(1, CHIPS - 1));
+      end else if (choice == 2) begin
+        wait_filled(p[k]);
+        core_wait($urandom_range(0, 200));
+      end
+      void'(queue_descriptor(p[k]));
+      if (k == 1) begin
+        check_status("in mid-run");
+      end
+    end
+    wait_output_done();
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  // Reset in mid-fill, dropped packet, early, late and stale descriptors
+  task automatic run_r1();
+    int p[8];
+    int id;
+    watchdog_ns = 2.0e6;
+    start_run(1);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    set_config(1, 200);
+
+    // Early descriptor
+    p[0] = random_packet(2, 3);
+    void'(queue_descriptor(p[0]));
+    wait_desc_queue_empty();
+    queue_samples(p[0], 0, CHIPS);
+    expect_packet(p[0], 1, 200);
+    wait_output_done();
+    check_status("after the early descriptor");
+
+    // Core reset in mid-fill, with the descriptor held
+    p[1] = random_packet(2, 4);
+    void'(queue_descriptor(p[1]));
+    queue_samples(p[1], 0, CHIPS);
+    wait_chip(p[1], 1000);
+    pulse_core_reset();
+    check_ready_after_reset();
+    wait_samples_sent();
+    check_status("after the core reset in mid-fill");
+
+    // Stale descriptor: the killed packet's tag before the next packet
+    p[2] = random_packet(2, 5);
+    void'(queue_descriptor_tagged(p[1], 4));
+    void'(queue_descriptor(p[2]));
+    queue_samples(p[2], 0, CHIPS);
+    expect_packet(p[2], 1, 200);
+    expect_desc_dropped++;
+    wait_output_done();
+    check_status("after the stale descriptor");
+
+    // Dropped packet: no descriptor, then the next packet's descriptor
+    p[3] = random_packet(1, 6);
+    p[4] = random_packet(3, 7);
+    queue_samples(p[3], 0, CHIPS);
+    wait_filled(p[3]);
+    core_wait(50);
+    queue_samples(p[4], 0, CHIPS);
+    wait_chip(p[4], 100);
+    void'(queue_descriptor(p[4]));
+    expect_packet(p[4], 1, 200);
+    expect_pkt_dropped++;
+    wait_output_done();
+    check_status("after the dropped packet");
+
+    // Late descriptor: the dropped packet's descriptor arrives after it
+    p[5] = random_packet(2, 8);
+    id = queue_descriptor(p[3]);
+    wait_descriptor(id);
+    void'(queue_descriptor(p[5]));
+    queue_samples(p[5], 0, CHIPS);
+    expect_packet(p[5], 1, 200);
+    expect_desc_dropped++;
+    wait_output_done();
+    check_status("after the late descriptor");
+    finish_run();
+  endtask
+
+  // Configuration kept or replaced across resets and fetches
+  task automatic run_r2();
+    int p[16];
+    int k;
+    int offsets[8] = '{0, 4, 7, 8, 9, 10, 12, 16};
+    watchdog_ns = 3.0e6;
+    start_run(0);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+
+    // Core reset after one write
+    reg_write(ADDR_CTRL, 32'd1);
+    pulse_core_reset();
+    check_ready_after_reset();
+    p[0] = random_packet(2, 0);
+    void'(queue_descriptor(p[0]));
+    queue_samples(p[0], 0, CHIPS);
+    expect_packet(p[0], 1, NOISE_VAR_RESET);
+    wait_output_done();
+    $display("r2: core reset after one write, packet ran with the written CTRL");
+
+    // Core reset after two writes
+    reg_write(ADDR_NOISE_VAR, 32'd4000);
+    reg_write(ADDR_CTRL, 32'd2);
+    pulse_core_reset();
+    check_ready_after_reset();
+    p[1] = random_packet(2, 1);
+    void'(queue_descriptor(p[1]));
+    queue_samples(p[1], 0, CHIPS);
+    expect_packet(p[1], 2, 4000);
+    wait_output_done();
+    $display("r2: core reset after two writes, packet ran with both written values");
+
+    // Configuration reset covering the start of a fetch gives the reset values
+    set_config(1, 9000);
+    p[2] = random_packet(2, 2);
+    void'(queue_descriptor(p[2]));
+    queue_samples(p[2], 0, CHIPS);
+    expect_packet(p[2], CTRL_RESET, NOISE_VAR_RESET);
+    wait_chip(p[2], CHIPS - 16);
+    assert_cfg_reset();
+    cfg_wait(RESET_CYCLES + 8);
+    release_cfg_reset();
+    wait_output_done();
+    $display("r2: configuration reset over the fetch, packet ran with the reset values");
+
+    // Configuration reset at points inside a fetch gives the whole old or the whole new word
+    k = 3;
+    foreach (offsets[n]) begin
+      set_config(1, 9000);
+      p[k] = random_packet(2, k);
+      void'(queue_descriptor(p[k]));
+      queue_samples(p[k], 0, CHIPS);
+      expect_packet_either(p[k], 1, 9000, CTRL_RESET, NOISE_VAR_RESET);
+      wait_filled(p[k]);
+      core_wait(offsets[n]);
+      #(CORE_SKEW);
+      rst_cfg_n = 1'b0;
+      cfg_wait(RESET_CYCLES);
+      release_cfg_reset();
+      wait_output_done();
+      report_alternative(p[k], $sformatf("r2: configuration reset %0d cycles after the last sample", offsets[n]));
+      k++;
+    end
+
+    // Write while a packet runs: that packet keeps its settings, the next one takes the new
+    set_config(3, 500);
+    p[k] = random_packet(2, k);
+    p[k + 1] = random_packet(2, k + 1);
+    void'(queue_descriptor(p[k]));
+    void'(queue_descriptor(p[k + 1]));
+    queue_samples(p[k], 0, CHIPS);
+    queue_samples(p[k + 1], 0, CHIPS);
+    expect_packet(p[k], 3, 500);
+    expect_packet(p[k + 1], 1, 70);
+    wait_first_beat(p[k]);
+    if (packet_last_sample_cycle[p[k + 1]] < 0) begin
+      fail("the second packet was not complete when the first produced output");
+    end
+    set_config(1, 70);
+    wait_output_done();
+    $display("r2: write during a packet applied from the next packet");
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  // Each reset alone with traffic at every port
+  task automatic run_r4();
+    int p[6];
+    int id;
+    bit [31:0] value;
+    watchdog_ns = 2.0e6;
+    start_run(3);
+    own_percent = 50;
+    other_mode = OTHER_RANDOM;
+    other_percent = 40;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 300);
+
+    // Core reset in mid-output, with the next packet filling and its descriptor held
+    p[0] = random_packet(2, 1);
+    p[1] = random_packet(2, 2);
+    p[2] = random_packet(2, 3);
+    void'(queue_descriptor(p[0]));
+    void'(queue_descriptor(p[1]));
+    id = queue_descriptor(p[2]);
+    queue_samples(p[0], 0, CHIPS);
+    queue_samples(p[1], 0, CHIPS);
+    expect_packet(p[0], 1, 300);
+    wait_beats(p[0], 40);
+    if (packet_sent_chip[p[1]] < 1 || packet_sent_chip[p[1]] >= CHIPS - 1) begin
+      fail($sformatf("the next packet is at chip %0d, not in mid-fill, at the reset", packet_sent_chip[p[1]]));
+    end
+    if (!desc_valid || desc_current.descriptor != id) begin
+      fail("the descriptor link is not offering the next header at the reset");
+    end
+    pulse_core_reset();
+    fork
+      begin
+        bit [31:0] status;
+        reg_read(ADDR_STATUS, status);
+        if (status !== 32'd0) begin
+          fail($sformatf("STATUS read at the core reset release is 0x%08h", status));
+        end
+        $display("r4: register read raised at the core reset release served");
+      end
+    join_none
+    check_ready_after_reset();
+    if (desc_last_cycle[id] < 0) begin
+      wait_descriptor(id);
+    end
+    $display("r4: header offered through the core reset taken at cycle %0d", desc_last_cycle[id]);
+    if (!packet_killed[p[0]]) begin
+      fail("the packet in mid-output survived the core reset");
+    end
+    wait_samples_sent();
+    check_status("after the core reset");
+
+    // The header taken first after the reset binds the next packet
+    queue_samples(p[2], 0, CHIPS);
+    expect_packet(p[2], 1, 300);
+    desc_filler = 1'b1;
+
+    // Configuration reset alone while the packet is output and the next one fills
+    p[3] = random_packet(3, 4);
+    wait_first_beat(p[2]);
+    queue_samples(p[3], 0, CHIPS);
+    reg_write(ADDR_NOISE_VAR, 32'd700);
+    reg_through_cfg_reset(1'b0, ADDR_STATUS, 32'd0, value);
+    if (value !== {8'(expect_done), 8'(expect_pkt_dropped), 8'(expect_desc_dropped), 8'(expect_fill_errors)}) begin
+      fail($sformatf("STATUS after a configuration reset reads 0x%08h", value));
+    end
+    reg_through_cfg_reset(1'b1, ADDR_CTRL, 32'd2, value);
+    expect_register(ADDR_CTRL, 32'd2, "CTRL written at the end of a configuration reset");
+    expect_register(ADDR_NOISE_VAR, 32'(NOISE_VAR_RESET), "NOISE_VAR after a configuration reset");
+    void'(queue_descriptor(p[3]));
+    expect_packet(p[3], 2, NOISE_VAR_RESET);
+    wait_output_done();
+    $display("r4: output continued through the configuration reset");
+
+    // Core reset with only filler beats offered, then a descriptor in the first cycle
+    p[4] = random_packet(1, 5);
+    pulse_core_reset();
+    check_ready_after_reset();
+    void'(queue_descriptor(p[4]));
+    queue_samples(p[4], 0, CHIPS);
+    expect_packet(p[4], 2, NOISE_VAR_RESET);
+    wait_output_done();
+    desc_filler = 1'b0;
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  // Short, long and overrun packets, malformed descriptors
+  task automatic run_errors();
+    int p[12];
+    int id;
+    watchdog_ns = 3.0e6;
+    start_run(2);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    set_config(1, 150);
+
+    // Short packet replaced by the next start of packet
+    p[0] = random_packet(2, 0);
+    p[1] = random_packet(2, 1);
+    void'(queue_descriptor(p[0]));
+    void'(queue_descriptor(p[1]));
+    queue_samples(p[0], 0, 1000);
+    queue_samples(p[1], 0, CHIPS);
+    expect_packet(p[1], 1, 150);
+    expect_fill_errors++;
+    expect_desc_dropped++;
+    wait_output_done();
+    check_status("after a short packet");
+
+    // Over-long packet counts once
+    p[2] = random_packet(2, 2);
+    void'(queue_descriptor(p[2]));
+    queue_samples(p[2], 0, CHIPS);
+    queue_extra_samples(5);
+    expect_packet(p[2], 1, 150);
+    expect_fill_errors++;
+    wait_output_done();
+    check_status("after an over-long packet");
+
+    // Hold the south link so that the next packet stays busy
+    p[3] = random_packet(1, 3);
+    p[4] = random_packet(1, 4);
+    p[5] = random_packet(1, 5);
+    p[6] = random_packet(1, 6);
+    p[7] = random_packet(1, 7);
+    sym_ready_mode = READY_LOW;
+    void'(queue_descriptor(p[3]));
+    void'(queue_descriptor(p[4]));
+    queue_samples(p[3], 0, CHIPS);
+    expect_packet(p[3], 1, 150);
+    queue_samples(p[4], 0, CHIPS);
+    expect_packet(p[4], 1, 150);
+    while (sym_valid !== 1'b1) begin
+      @(core_tick);
+    end
+    wait_filled(p[4]);
+    wait_desc_queue_empty();
+    core_wait(400);
+
+    // Full packet without a descriptor is displaced by the next start of packet
+    queue_samples(p[5], 0, CHIPS);
+    wait_filled(p[5]);
+    core_wait(20);
+    queue_samples(p[6], 0, CHIPS);
+    expect_pkt_dropped++;
+    wait_filled(p[6]);
+    id = queue_descriptor(p[6]);
+    wait_descriptor(id);
+    core_wait(20);
+
+    // Overrun: no slot free and the full slot has its descriptor
+    queue_samples(p[7], 0, CHIPS);
+    expect_pkt_dropped++;
+    wait_filled(p[7]);
+    core_wait(20);
+    expect_packet(p[6], 1, 150);
+    sym_ready_mode = READY_ALWAYS;
+    wait_output_done();
+    check_status("after the overrun cases");
+
+    // Malformed descriptors on an idle link
+    id = next_descriptor();
+    push_beat(header_beat(8, 0), 1'b0, id);
+    push_beat(user_beat(8'h11, 16'h1234), 1'b1, id);
+    expect_desc_dropped++;
+    id = next_descriptor();
+    push_beat(header_beat(8, 9), 1'b0, id);
+    for (int u = 0; u < 9; u++) begin
+      push_beat(user_beat(8'(u), 16'(u * 77)), u == 8, id);
+    end
+    expect_desc_dropped++;
+    id = next_descriptor();
+    push_beat(header_beat(8, 8), 1'b0, id);
+    for (int u = 0; u < 9; u++) begin
+      push_beat(user_beat(8'(u), 16'(u * 91)), u == 8, id);
+    end
+    expect_desc_dropped++;
+    id = next_descriptor();
+    push_beat(header_beat(8, 3), 1'b0, id);
+    push_beat(user_beat(8'h21, 16'h0101), 1'b0, id);
+    push_beat(user_beat(8'h22, 16'h0202), 1'b1, id);
+    expect_desc_dropped++;
+    id = next_descriptor();
+    push_beat(header_beat(8, 2), 1'b1, id);
+    expect_desc_dropped++;
+    wait_desc_queue_empty();
+    check_status("after malformed descriptors");
+
+    // Header inside a descriptor: the second one is kept and used
+    p[8] = random_packet(2, 8);
+    id = next_descriptor();
+    push_beat(header_beat(8, 3), 1'b0, id);
+    push_beat(user_beat(8'h31, 16'h0303), 1'b0, id);
+    expect_desc_dropped++;
+    void'(queue_descriptor(p[8]));
+    queue_samples(p[8], 0, CHIPS);
+    expect_packet(p[8], 1, 150);
+    wait_output_done();
+    check_status("after a header inside a descriptor");
+
+    // User beats before any header after a reset are discarded
+    pulse_core_reset();
+    check_ready_after_reset();
+    p[9] = random_packet(2, 9);
+    id = next_descriptor();
+    push_beat(user_beat(8'h41, 16'h0404), 1'b0, id);
+    push_beat(user_beat(8'h42, 16'h0505), 1'b1, id);
+    void'(queue_descriptor(p[9]));
+    queue_samples(p[9], 0, CHIPS);
+    expect_packet(p[9], 1, 150);
+    wait_output_done();
+    check_status("after user beats ahead of a header");
+    finish_run();
+  endtask
+
+  // Zero channel, zero noise variance, single user, pilot only, long stall
+  task automatic run_corner();
+    int p[10];
+    watchdog_ns = 3.0e6;
+    start_run(0);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+
+    // Single user with no channel and no noise variance
+    set_config(1, 0);
+    p[0] = new_packet(1, 0, 0, 0, 0, 0);
+    zero_channel(p[0], 0);
+    source_of[p[0]].transmit();
+    void'(queue_descriptor(p[0]));
+    queue_samples(p[0], 0, CHIPS);
+    expect_packet(p[0], 1, 0);
+    wait_output_done();
+    $display("corner: R0 = 0 gives fs %0d and soft symbol 8 of (%0d, %0d)", model_of[p[0]].fs[0],
+             model_of[p[0]].soft_i[0][8], model_of[p[0]].soft_q[0][8]);
+
+    // Single user with no channel and a noise variance
+    set_config(1, 256);
+    p[1] = new_packet(1, 1, 0, 0, 0, 0);
+    zero_channel(p[1], 0);
+    source_of[p[1]].transmit();
+    void'(queue_descriptor(p[1]));
+    queue_samples(p[1], 0, CHIPS);
+    expect_packet(p[1], 1, 256);
+    wait_output_done();
+
+    // Three users with no noise variance, one of them with no channel
+    set_config(2, 0);
+    p[2] = new_packet(3, 2, 350, 80, 20, 2);
+    zero_channel(p[2], 1);
+    source_of[p[2]].transmit();
+    void'(queue_descriptor(p[2]));
+    queue_samples(p[2], 0, CHIPS);
+    expect_packet(p[2], 2, 0);
+    wait_output_done();
+
+    // Pilot only, with CTRL.iterations 0
+    set_config(0, 100);
+    p[3] = new_packet(3, 3, 300, 50, 20, 3);
+    source_of[p[3]].pilot_only = 1'b1;
+    source_of[p[3]].transmit();
+    void'(queue_descriptor(p[3]));
+    queue_samples(p[3], 0, CHIPS);
+    expect_packet(p[3], 0, 100);
+    wait_output_done();
+
+    // Strong users that clip the samples and saturate the soft symbols
+    set_config(3, 16);
+    p[4] = new_packet(2, 4, 1400, 500, 40, 0);
+    source_of[p[4]].transmit();
+    $display("corner: strong packet has %0d clipped samples", source_of[p[4]].clipped);
+    void'(queue_descriptor(p[4]));
+    queue_samples(p[4], 0, CHIPS);
+    expect_packet(p[4], 3, 16);
+    wait_output_done();
+
+    // Long stall on the south link with a following packet
+    set_config(2, 120);
+    p[5] = random_packet(2, 5);
+    p[6] = random_packet(3, 6);
+    void'(queue_descriptor(p[5]));
+    void'(queue_descriptor(p[6]));
+    queue_samples(p[5], 0, CHIPS);
+    queue_samples(p[6], 0, CHIPS);
+    expect_packet(p[5], 2, 120);
+    expect_packet(p[6], 2, 120);
+    wait_beats(p[5], 10);
+    sym_ready_mode = READY_LOW;
+    core_wait(6000);
+    $display("corner: south link held for 6000 cycles");
+    sym_ready_mode = READY_ALWAYS;
+    wait_output_done();
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  // Every register, unused addresses and requests for other copies
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [7:0] unused[$];
+    int rise;
+    int fall;
+    watchdog_ns = 1.0e6;
+    start_run(1);
+
+    // Reset values
+    expect_register(ADDR_CTRL, 32'(CTRL_RESET), "CTRL reset value");
+    expect_register(ADDR_NOISE_VAR, 32'(NOISE_VAR_RESET), "NOISE_VAR reset value");
+    expect_register(ADDR_STATUS, 32'd0, "STATUS reset value");
+
+    // Writable fields only
+    reg_write(ADDR_CTRL, 32'hffff_fffc);
+    expect_register(ADDR_CTRL, 32'd0, "CTRL after writing ones above the field");
+    reg_write(ADDR_CTRL, 32'hffff_ffff);
+    expect_register(ADDR_CTRL, 32'd3, "CTRL after writing all ones");
+    reg_write(ADDR_CTRL, 32'd1);
+    expect_register(ADDR_CTRL, 32'd1, "CTRL after writing 1");
+    reg_write(ADDR_NOISE_VAR, 32'hffff_ffff);
+    expect_register(ADDR_NOISE_VAR, 32'h000f_ffff, "NOISE_VAR after writing all ones");
+    reg_write(ADDR_NOISE_VAR, 32'h0005_a5a5);
+    expect_register(ADDR_NOISE_VAR, 32'h0005_a5a5, "NOISE_VAR after a pattern");
+
+    // Read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0000_0000);
+    expect_register(ADDR_ID, east_regs[0][0], "ID after a write");
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    expect_register(ADDR_STATUS, 32'd0, "STATUS after a write");
+
+    // Unused addresses read zero and leave the others alone
+    unused = '{8'h04, 8'h05, 8'h07, 8'h08, 8'h0f, 8'h10, 8'h3f, 8'h40, 8'h41, 8'h42, 8'h7f, 8'h80, 8'h81,
+               8'h82, 8'h83, 8'hc1, 8'hfe, 8'hff};
+    for (int k = 0; k < 6; k++) begin
+      unused.push_back(8'($urandom_range(4, 255)));
+    end
+    foreach (unused[k]) begin
+      reg_write(unused[k], $urandom);
+      expect_register(unused[k], 32'd0, $sformatf("unused address 0x%02h", unused[k]));
+    end
+    expect_register(ADDR_CTRL, 32'd1, "CTRL after writes to unused addresses");
+    expect_register(ADDR_NOISE_VAR, 32'h0005_a5a5, "NOISE_VAR after writes to unused addresses");
+    $display("registers: %0d unused addresses read zero and alias nothing", unused.size());
+
+    // Requests for the eastern copies are forwarded and answered through this one
+    for (int copy = 2; copy <= 3; copy++) begin
+      reg_timed(1'b1, copy, ADDR_CTRL, 32'(copy - 2), value);
+      reg_timed(1'b1, copy, ADDR_NOISE_VAR, 32'(copy * 1111), value);
+      reg_timed(1'b0, copy, ADDR_NOISE_VAR, 32'd0, value);
+      if (value !== 32'(copy * 1111)) begin
+        fail($sformatf("copy %0d NOISE_VAR reads 0x%08h through this copy", copy, value));
+      end
+      reg_timed(1'b0, copy, ADDR_ID, 32'd0, value);
+      if (value !== east_regs[0][0]) begin
+        fail($sformatf("copy %0d ID reads 0x%08h through this copy", copy, value));
+      end
+      if (east_writes[copy - 1] != 2) begin
+        fail($sformatf("copy %0d saw %0d writes, expected 2", copy, east_writes[copy - 1]));
+      end
+      $display("registers: copy %0d answered in %0d cycles through this copy", copy, 2 * (copy - 1) + 3);
+    end
+    expect_register(ADDR_CTRL, 32'd1, "CTRL after writes to other copies");
+    expect_register(ADDR_NOISE_VAR, 32'h0005_a5a5, "NOISE_VAR after writes to other copies");
+
+    // A request for the western copy is never claimed
+    @(posedge clk_cfg);
+    #(CFG_SKEW);
+    master_copy = 0;
+    cfg_w_we = 1'b1;
+    cfg_w_addr = {2'd0, ADDR_CTRL};
+    cfg_w_wdata = 32'd2;
+    cfg_w_req = 1'b1;
+    repeat (30) begin
+      @(posedge clk_cfg);
+      if (cfg_w_ack !== 1'b0) begin
+        fail("a request for copy 0 was acknowledged by copy 1");
+      end
+    end
+    #(CFG_SKEW);
+    cfg_w_req = 1'b0;
+    cfg_wait(10);
+    expect_register(ADDR_CTRL, 32'd1, "CTRL after a request for another copy");
+    $display("registers: request for copy 0 left unclaimed for 30 cycles");
+
+    // Back-to-back reads and writes alternating between copies
+    for (int k = 0; k < 8; k++) begin
+      reg_access(1'b1, 1, ADDR_NOISE_VAR, 32'(k * 4099), value, rise, fall);
+      reg_access(1'b0, 3, ADDR_NOISE_VAR, 32'd0, value, rise, fall);
+      if (value !== 32'(3 * 1111) || rise != 7 || fall != 7) begin
+        fail($sformatf("copy 3 read 0x%08h rise %0d fall %0d", value, rise, fall));
+      end
+      reg_access(1'b0, 1, ADDR_NOISE_VAR, 32'd0, value, rise, fall);
+      if (value !== 32'(k * 4099) || rise != 3 || fall != 3) begin
+        fail($sformatf("copy 1 read 0x%08h rise %0d fall %0d", value, rise, fall));
+      end
+    end
+    $display("registers: alternating accesses checked");
+    finish_run();
+  endtask
+
+  // Run selection
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("run %s: seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "r1": run_r1();
+      "r2": run_r2();
+      "r4": run_r4();
+      "errors": run_errors();
+      "corner": run_corner();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
