@@ -37,8 +37,8 @@ module canceller
     twice_q = wide_t'($signed(line[DELAY-1][31:16])) <<< 1;
     replica_i = wide_t'($signed(replica[REPLICA_W-1:0]));
     replica_q = wide_t'($signed(replica[2*REPLICA_W-1:REPLICA_W]));
-    twice_i = twice_i - replica_i + wide_t'(replica_i[WIDE_W-1]);
-    twice_q = twice_q - replica_q + wide_t'(replica_q[WIDE_W-1]);
+    twice_i = twice_i - replica_i + ((replica_i < 0) ? wide_t'(1) : wide_t'(0));
+    twice_q = twice_q - replica_q + ((replica_q < 0) ? wide_t'(1) : wide_t'(0));
     residual[15:0] = RES_W'(sat(twice_i >>> 1, RES_W));
     residual[31:16] = RES_W'(sat(twice_q >>> 1, RES_W));
   end

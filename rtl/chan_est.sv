@@ -56,13 +56,11 @@ module chan_est
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cb_en <= 1'b0;
+      cb_addr <= '0;
     end else begin
       cb_en <= read_req;
+      cb_addr <= {3'b0, tick[7:1]};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    cb_addr <= {3'b0, tick[7:1]};
   end
 
   // register the sample bits of the read bus before any logic

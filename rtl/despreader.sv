@@ -9,9 +9,8 @@ module despreader
   input  logic [23:0]             sample,
   input  logic [2*EQ_TAPS-1:0]    code,
   input  logic [EQ_TAPS-1:0]      close,
-  input  logic                    issue,
+  input  logic                    launch,
   output logic [2*DESPREAD_W-1:0] despread,
-  output logic [2:0]              tap,
   output logic                    tap_valid,
   output logic                    tap_first,
   output logic                    tap_last
@@ -24,18 +23,8 @@ module despreader
   assign sample_q = $signed(sample[23:12]);
 
   // Each window tap i sums y[m] * conj(c[m - d + i]) over its own 16 chips,
-  // so the taps close one cycle apart and share one multiplier. With
-  // c = (1 + j) j^r the term is (1 - j) y rotated by j^-r, so every tap picks
-  // and negates a component of one shared pair. A negation is an inversion
-  // plus a carry-in.
-  localparam int PAIR_W = SAMPLE_W + 1;
-
-  logic signed [PAIR_W-1:0] pair_sum;
-  logic signed [PAIR_W-1:0] pair_difference;
-
-  assign pair_sum = PAIR_W'(sample_i) + PAIR_W'(sample_q);
-  assign pair_difference = PAIR_W'(sample_q) - PAIR_W'(sample_i);
-
+  // so the taps close one cycle apart and share one multiplier. A negation
+  // is an inversion plus a carry-in.
   logic signed [DESPREAD_W-1:0] acc_i [EQ_TAPS];
   logic signed [DESPREAD_W-1:0] acc_q [EQ_TAPS];
   logic signed [DESPREAD_W-1:0] next_i [EQ_TAPS];
@@ -45,14 +34,18 @@ module despreader
     for (int i = 0; i < EQ_TAPS; i++) begin
       logic flip_i;
       logic flip_q;
-      logic signed [PAIR_W-1:0] part_i;
-      logic signed [PAIR_W-1:0] part_q;
+      logic signed [DESPREAD_W-1:0] part_ii;
+      logic signed [DESPREAD_W-1:0] part_iq;
+      logic signed [DESPREAD_W-1:0] part_qq;
+      logic signed [DESPREAD_W-1:0] part_qi;
       flip_i = code[2*i];
       flip_q = code[2*i+1];
-      part_i = (flip_i == flip_q) ? pair_sum : pair_difference;
-      part_q = (flip_i == flip_q) ? pair_difference : pair_sum;
-      next_i[i] = acc_i[i] + DESPREAD_W'($signed(part_i ^ {PAIR_W{flip_q}})) + DESPREAD_W'(flip_q);
-      next_q[i] = acc_q[i] + DESPREAD_W'($signed(part_q ^ {PAIR_W{flip_i}})) + DESPREAD_W'(flip_i);
+      part_ii = DESPREAD_W'($signed(sample_i ^ {SAMPLE_W{flip_i}}));
+      part_iq = DESPREAD_W'($signed(sample_q ^ {SAMPLE_W{flip_q}}));
+      part_qq = DESPREAD_W'($signed(sample_q ^ {SAMPLE_W{flip_i}}));
+      part_qi = DESPREAD_W'($signed(sample_i ^ {SAMPLE_W{!flip_q}}));
+      next_i[i] = acc_i[i] + part_ii + part_iq + DESPREAD_W'(flip_i) + DESPREAD_W'(flip_q);
+      next_q[i] = acc_q[i] + part_qq + part_qi + DESPREAD_W'(flip_i) + DESPREAD_W'(!flip_q);
     end
   end
 
@@ -71,22 +64,18 @@ module despreader
 
   // hand the closed sum to the multiplier
   logic [2*DESPREAD_W-1:0] closed_sum;
-  logic [2:0] closed_tap;
 
   always_comb begin
     closed_sum = {next_q[0], next_i[0]};
-    closed_tap = '0;
     for (int i = 1; i < EQ_TAPS; i++) begin
       if (close[i]) begin
         closed_sum = {next_q[i], next_i[i]};
-        closed_tap = 3'(i);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     despread <= closed_sum;
-    tap <= closed_tap;
     tap_first <= close[EQ_TAPS-1];
     tap_last <= close[0];
   end
@@ -95,7 +84,7 @@ module despreader
     if (!rst_n) begin
       tap_valid <= 1'b0;
     end else begin
-      tap_valid <= issue && (|close);
+      tap_valid <= launch && (|close);
     end
   end
 

@@ -13,7 +13,7 @@ module equalizer
   output logic [23:0]                  sample,
   input  logic [EQ_TAPS*20-1:0]        weights,
   input  logic [2*DESPREAD_W-1:0]      despread,
-  input  logic [2:0]                   tap,
+  input  logic [EQ_TAPS-1:0]           close,
   input  logic                         tap_valid,
   input  logic                         tap_first,
   input  logic                         tap_last,
@@ -42,8 +42,8 @@ module equalizer
     twice_q = wide_t'($signed(chip[31:16])) <<< 1;
     replica_i = wide_t'($signed(old_replica[REPLICA_W-1:0]));
     replica_q = wide_t'($signed(old_replica[2*REPLICA_W-1:REPLICA_W]));
-    twice_i = twice_i + replica_i + wide_t'(!replica_i[WIDE_W-1]);
-    twice_q = twice_q + replica_q + wide_t'(!replica_q[WIDE_W-1]);
+    twice_i = twice_i + replica_i + ((replica_i < 0) ? wide_t'(0) : wide_t'(1));
+    twice_q = twice_q + replica_q + ((replica_q < 0) ? wide_t'(0) : wide_t'(1));
     sum_i = RES_W'(sat(twice_i >>> 1, RES_W));
     sum_q = RES_W'(sat(twice_q >>> 1, RES_W));
     sample_i = SAMPLE_W'(sat(rnd(wide_t'(sum_i), 4), SAMPLE_W));
@@ -60,20 +60,24 @@ module equalizer
     end
   end
 
-  // select the weight of the closing tap
+  // Select the weight of the closing tap in step with the despreader, which
+  // keeps the selection out of the multiplier stage.
+  logic [19:0] closing_weight;
   logic signed [WEIGHT_W-1:0] weight_i;
   logic signed [WEIGHT_W-1:0] weight_q;
 
   always_comb begin
-    logic [19:0] weight;
-    weight = weights[0 +: 20];
+    closing_weight = weights[0 +: 20];
     for (int i = 1; i < EQ_TAPS; i++) begin
-      if (tap == 3'(i)) begin
-        weight = weights[20*i +: 20];
+      if (close[i]) begin
+        closing_weight = weights[20*i +: 20];
       end
     end
-    weight_i = $signed(weight[9:0]);
-    weight_q = $signed(weight[19:10]);
+  end
+
+  always_ff @(posedge clk) begin
+    weight_i <= $signed(closing_weight[9:0]);
+    weight_q <= $signed(closing_weight[19:10]);
   end
 
   // The 18 x 10 products are split over two stages at a Booth digit of the

@@ -40,17 +40,15 @@ module pass_engine
   localparam int CHIP_AT = FIRST_READ + 2;
   localparam int STORE_READ_AT = FIRST_READ - 5;
   localparam int OLD_LOAD_AT = FIRST_READ - 2;
-  localparam int OLD_PRODUCT_AT = FIRST_READ - 1;
-  localparam int OLD_CODE_AT = FIRST_READ;
+  localparam int OLD_CODE_AT = FIRST_READ - 1;
   localparam int DESPREAD_AT = FIRST_READ + 3 + DELAY;
   localparam int SYMBOL_AT = FIRST_READ + 23 + DELAY;
-  localparam int NEW_PRODUCT_AT = FIRST_READ + 24 + DELAY;
-  localparam int NEW_CODE_AT = FIRST_READ + 25 + DELAY;
+  localparam int NEW_CODE_AT = FIRST_READ + 24 + DELAY;
   localparam int STORE_WRITE_AT = FIRST_READ + 39 + DELAY;
   localparam int WORD_AT = FIRST_READ + 27 + DELAY + PAD;
   localparam int WRITE_AT = FIRST_READ + LATENCY - 2;
   localparam int DONE_AT = FIRST_READ + CHIPS - 3 + LATENCY;
-  localparam int HISTORY = 3 + DELAY;
+  localparam int HISTORY = 4 + DELAY;
 
   // count cycles of the pass
   logic [11:0] tick;
@@ -115,8 +113,6 @@ module pass_engine
   logic signed [12:0] chip_offset;
   logic signed [12:0] store_read_offset;
   logic signed [12:0] old_load_offset;
-  logic signed [12:0] old_product_offset;
-  logic signed [12:0] new_product_offset;
   logic signed [12:0] despread_offset;
   logic signed [12:0] symbol_offset;
   logic signed [12:0] store_write_offset;
@@ -126,8 +122,6 @@ module pass_engine
   assign chip_offset = since(tick, 13'(CHIP_AT));
   assign store_read_offset = since(tick, 13'(STORE_READ_AT));
   assign old_load_offset = since(tick, 13'(OLD_LOAD_AT));
-  assign old_product_offset = since(tick, 13'(OLD_PRODUCT_AT));
-  assign new_product_offset = since(tick, 13'(NEW_PRODUCT_AT));
   assign despread_offset = since(tick, 13'(DESPREAD_AT));
   assign symbol_offset = since(tick, 13'(SYMBOL_AT));
   assign store_write_offset = since(tick, 13'(STORE_WRITE_AT));
@@ -141,7 +135,7 @@ module pass_engine
   logic old_load;
   logic old_active;
   logic new_active;
-  logic issue;
+  logic launch;
   logic pilot;
   logic word_odd;
 
@@ -153,9 +147,9 @@ module pass_engine
                            && (store_write_offset[4:0] == '0);
   assign chip_valid = in_range(chip_offset, 12'(CHIPS - 1));
   assign old_load = busy && in_range(old_load_offset, 12'(CHIPS - 1)) && (old_load_offset[3:0] == '0);
-  assign old_active = busy && in_range(old_product_offset, 12'(CHIPS - 1));
-  assign new_active = busy && in_range(new_product_offset, 12'(CHIPS - 1));
-  assign issue = busy && in_range(despread_offset, 12'(CHIPS - 1));
+  assign old_active = busy && in_range(old_load_offset, 12'(CHIPS - 1));
+  assign new_active = busy && in_range(symbol_offset, 12'(CHIPS - 1));
+  assign launch = busy && in_range(despread_offset, 12'(CHIPS - 1));
   assign pilot = in_range(symbol_offset, 12'(16 * PILOTS - 1));
   assign word_odd = tick[0] ^ 1'(WORD_AT % 2);
 
@@ -173,17 +167,15 @@ module pass_engine
     if (!rst_n) begin
       cb_en <= 1'b0;
       cb_we <= 1'b0;
+      cb_addr <= '0;
     end else begin
       cb_en <= read_req || write_req;
       cb_we <= write_req;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_req) begin
-      cb_addr <= write_offset[10:1];
-    end else begin
-      cb_addr <= read_offset[10:1];
+      if (write_req) begin
+        cb_addr <= write_offset[10:1];
+      end else begin
+        cb_addr <= read_offset[10:1];
+      end
     end
   end
 
@@ -192,17 +184,15 @@ module pass_engine
     if (!rst_n) begin
       ss_en <= 1'b0;
       ss_we <= 1'b0;
+      ss_addr <= '0;
     end else begin
       ss_en <= store_read_req || store_write_req;
       ss_we <= store_write_req;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_write_req) begin
-      ss_addr <= {user_q, store_write_offset[10:5]};
-    end else begin
-      ss_addr <= {user_q, store_read_offset[10:5]};
+      if (store_write_req) begin
+        ss_addr <= {user_q, store_write_offset[10:5]};
+      end else begin
+        ss_addr <= {user_q, store_read_offset[10:5]};
+      end
     end
   end
 
@@ -258,7 +248,7 @@ module pass_engine
       new_window[2*l +: 2] = late_code[l];
     end
     for (int i = 0; i < EQ_TAPS; i++) begin
-      despread_code[2*i +: 2] = early_code[2 + DELAY - i];
+      despread_code[2*i +: 2] = early_code[3 + DELAY - i];
     end
   end
 
@@ -287,7 +277,7 @@ module pass_engine
     .clear    (start),
     .taps_rot (taps_rot),
     .active   (old_active),
-    .phase    (old_product_offset[3:0]),
+    .phase    (old_load_offset[3:0]),
     .symbol   (old_symbol),
     .code     (old_window),
     .replica  (old_replica)
@@ -307,7 +297,6 @@ module pass_engine
   logic [31:0] sum;
   logic [23:0] sample;
   logic [2*DESPREAD_W-1:0] despread;
-  logic [2:0] tap;
   logic tap_valid;
   logic tap_first;
   logic tap_last;
@@ -333,7 +322,7 @@ module pass_engine
     .sample         (sample),
     .weights        (weights_q),
     .despread       (despread),
-    .tap            (tap),
+    .close          (close),
     .tap_valid      (tap_valid),
     .tap_first      (tap_first),
     .tap_last       (tap_last),
@@ -349,9 +338,8 @@ module pass_engine
     .sample    (sample),
     .code      (despread_code),
     .close     (close),
-    .issue     (issue),
+    .launch     (launch),
     .despread  (despread),
-    .tap       (tap),
     .tap_valid (tap_valid),
     .tap_first (tap_first),
     .tap_last  (tap_last)
@@ -364,7 +352,6 @@ module pass_engine
   soft_symbol u_soft_symbol (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (start),
     .fs             (fs_q),
     .decision       (decision),
     .decision_valid (decision_valid),
@@ -384,7 +371,7 @@ module pass_engine
     .clear    (start),
     .taps_rot (taps_rot),
     .active   (new_active),
-    .phase    (new_product_offset[3:0]),
+    .phase    (symbol_offset[3:0]),
     .symbol   (symbol),
     .code     (new_window),
     .replica  (new_replica)

@@ -1,4 +1,4 @@
-// siceq shared definitions
+// siceq common definitions
 package siceq_pkg;
 
   // packet shape

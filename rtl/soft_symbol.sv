@@ -4,7 +4,6 @@ module soft_symbol
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      clear,
   input  logic [3:0]                fs,
   input  logic [2*DECISION_W-1:0]   decision,
   input  logic                      decision_valid,
@@ -56,10 +55,7 @@ module soft_symbol
 
   // round, saturate and put in the pilot
   always_ff @(posedge clk) begin
-    if (clear) begin
-      symbol <= '0;
-      prior_symbol <= '0;
-    end else if (part_valid) begin
+    if (part_valid) begin
       prior_symbol <= symbol;
       if (pilot) begin
         symbol <= {SOFT_W'(PILOT), SOFT_W'(PILOT)};

@@ -49,8 +49,10 @@ module user_order (
 
   // place the user at its rank
   always_ff @(posedge clk) begin
-    if (running) begin
-      order[3*rank +: 3] <= user;
+    for (int position = 0; position < 8; position++) begin
+      if (running && (rank == 3'(position))) begin
+        order[3*position +: 3] <= user;
+      end
     end
   end
 

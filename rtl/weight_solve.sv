@@ -145,7 +145,7 @@ module weight_solve
   logic [2:0] row;
   logic [1:0] sweep;
   logic [2:0] hold;
-  logic issue;
+  logic launch;
   logic [A_W-1:0] next_a_i;
   logic [A_W-1:0] next_a_q;
   logic [B_W-1:0] next_b_i;
@@ -196,30 +196,42 @@ module weight_solve
   end
 
   always_comb begin
-    issue = 1'b0;
+    launch = 1'b0;
     next_a_i = '0;
     next_a_q = '0;
     next_b_i = second[9:0];
     next_b_q = second[19:10];
     next_form = CONJ_B;
-    next_step = (count == '0) ? LOAD : ADD;
+    if (count == '0) begin
+      next_step = LOAD;
+    end else begin
+      next_step = ADD;
+    end
     next_dest = NONE;
     next_index = '0;
     case (phase)
       ENERGY: begin
-        issue = 1'b1;
+        launch = 1'b1;
         next_a_i = A_W'($signed(first[9:0]));
         next_a_q = A_W'($signed(first[19:10]));
-        next_dest = (count == 4'(CHANNEL_TAPS - 1)) ? DIAGONAL : NONE;
+        if (count == 4'(CHANNEL_TAPS - 1)) begin
+          next_dest = DIAGONAL;
+        end else begin
+          next_dest = NONE;
+        end
       end
       LAG: begin
-        issue = (hold == '0);
+        launch = (hold == '0);
         next_a_i = A_W'($signed(first[9:0]));
         next_a_q = A_W'($signed(first[19:10]));
-        next_dest = (first_tap == 4'(CHANNEL_TAPS - 1)) ? CORRELATION : NONE;
+        if (first_tap == 4'(CHANNEL_TAPS - 1)) begin
+          next_dest = CORRELATION;
+        end else begin
+          next_dest = NONE;
+        end
       end
       HORNER: begin
-        issue = (hold == '0) && divide_ready && (size != '0);
+        launch = (hold == '0) && divide_ready && (size != '0);
         next_a_i = A_W'(reciprocal);
         case (count)
           4'd0: begin
@@ -236,27 +248,47 @@ module weight_solve
           end
         endcase
         next_form = PLAIN;
-        next_step = (count == '0) ? LOAD : SHIFT_ADD;
-        next_dest = (count == 4'd2) ? RHO : NONE;
+        if (count == '0) begin
+          next_step = LOAD;
+        end else begin
+          next_step = SHIFT_ADD;
+        end
+        if (count == 4'd2) begin
+          next_dest = RHO;
+        end else begin
+          next_dest = NONE;
+        end
         next_index = INDEX_W'(lag - 1'b1);
       end
       SWEEP: begin
         if (count == '0) begin
-          issue = 1'b1;
+          launch = 1'b1;
           next_a_i = A_W'(reciprocal);
           next_step = LOAD;
           next_dest = TARGET_PI;
         end else if (count >= 4'd2) begin
-          issue = 1'b1;
+          launch = 1'b1;
           if (distance <= LAGS) begin
             next_a_i = A_W'($signed(rho[distance-1][RHO_W-1:0]));
             next_a_q = A_W'($signed(rho[distance-1][2*RHO_W-1:RHO_W]));
           end
           next_b_i = weight[other][9:0];
           next_b_q = weight[other][19:10];
-          next_form = (other > int'(row)) ? CONJ_A : PLAIN;
-          next_step = (slot == 0) ? ROW_START : SUBTRACT;
-          next_dest = (slot == EQ_TAPS - 2) ? WEIGHT : NONE;
+          if (other > int'(row)) begin
+            next_form = CONJ_A;
+          end else begin
+            next_form = PLAIN;
+          end
+          if (slot == 0) begin
+            next_step = ROW_START;
+          end else begin
+            next_step = SUBTRACT;
+          end
+          if (slot == EQ_TAPS - 2) begin
+            next_dest = WEIGHT;
+          end else begin
+            next_dest = NONE;
+          end
         end
         next_index = INDEX_W'(row);
       end
@@ -314,7 +346,7 @@ module weight_solve
           if (divide_ready && (size == '0)) begin
             phase <= DRAIN;
             hold <= 3'd5;
-          end else if (issue) begin
+          end else if (launch) begin
             count <= count + 1'b1;
             if (count == 4'd2) begin
               count <= '0;
@@ -379,7 +411,7 @@ module weight_solve
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
-      valid <= issue && !start;
+      valid <= launch && !start;
     end
   end
 
@@ -527,20 +559,22 @@ module weight_solve
     end
   end
 
-  // Scale by 2^-m with rounding and clamp to 18 bits, shifting first:
-  // with Q = x >>> (m - 1) the rounded value is (Q + 1 - c) >>> 1, where c
-  // marks a negative x whose shifted-out bits are all zero.
+  // Scale by 2^-m with rounding, shifting first: with Q = x >>> (m - 1) the
+  // rounded value is (Q + 1 - c) >>> 1, where c marks a negative x whose
+  // shifted-out bits are all zero. Since |a[k]| <= E <= R0 and
+  // q <= 2^(s + 15) / R0, |rho| <= 2^15, and |pi| <= 512 in the same way, so
+  // the 18-bit clamp of rho never acts and only 18 bits are formed.
   function automatic logic signed [RHO_W-1:0] scale(input logic signed [ACC_W-1:0] value,
                                                     input logic [4:0] shift);
-    logic signed [ACC_W-1:0] coarse;
+    logic signed [RHO_W:0] coarse;
     logic [ACC_W-1:0] mask;
     logic exact;
-    wide_t clamped;
-    coarse = value >>> (shift - 1'b1);
+    logic signed [RHO_W:0] rounded;
+    coarse = (RHO_W+1)'(value >>> (shift - 1'b1));
     mask = ~({ACC_W{1'b1}} << (shift - 1'b1));
     exact = value[ACC_W-1] && ((value & mask) == '0);
-    clamped = sat(wide_t'(coarse), RHO_W + 1);
-    return RHO_W'(sat((clamped + wide_t'(!exact)) >>> 1, RHO_W));
+    rounded = coarse + (RHO_W+1)'(!exact);
+    return RHO_W'(rounded >>> 1);
   endfunction
 
   logic [4:0] scale_shift;

@@ -14,6 +14,37 @@ sdc = ["constraints/siceq_func.sdc"]
 name = "shift"
 sdc = ["constraints/siceq_shift.sdc"]
 
+# Scan chains between abutted twins, in both modes
+[[timing.port]]
+name = ["scan_w_si*", "scan_e_so*"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# While the tester shifts, the functional ports keep their functional budgets
+[[timing.port]]
+name = ["smp_w_*", "smp_e_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["cfg_w_*", "cfg_e_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

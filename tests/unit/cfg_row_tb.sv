@@ -1,4 +1,5 @@
 // Register port bench, four copies in a row
+`timescale 1ns/1ps
 
 module cfg_row_tb;
 

@@ -1,4 +1,5 @@
 // cfg_sync unit bench
+`timescale 1ns/1ps
 
 module cfg_sync_tb;
 

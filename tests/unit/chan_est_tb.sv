@@ -65,7 +65,7 @@ module chan_est_tb;
     end
   end
 
-  // reference arithmetic, written from the plan
+  // reference arithmetic
   function automatic longint rnd(longint x, int m);
     if (m == 0) begin
       return x;

@@ -1,4 +1,5 @@
 // desc_in unit bench
+`timescale 1ns/1ps
 
 module desc_in_tb;
 

@@ -105,7 +105,7 @@ module pass_engine_tb;
     end
   end
 
-  // reference arithmetic, written from the plan
+  // reference arithmetic
   function automatic longint rnd(longint x, int m);
     longint half;
     if (m == 0) begin
@@ -515,7 +515,7 @@ module pass_engine_tb;
         si[k] = (k < 8 || $urandom % 2 == 0) ? 1 : -1;
         sq[k] = (k < 8 || $urandom % 2 == 0) ? 1 : -1;
       end
-      // t = s c / 2 goes through h, so the replica helper with v = s gives h * t
+      // t = s c / 2 goes through h, so the replica function with v = s gives h * t
       replica(user_hi[u], user_hq[u], si, sq, ci, cq, ti, tq);
       for (int n = 0; n < CHIPS; n++) begin
         res_i[n] += ti[n];

@@ -1,4 +1,5 @@
 // pkt_ctrl bench, the real top around stand-in datapath units
+`timescale 1ns/1ps
 
 package ctrl_bench_pkg;
 

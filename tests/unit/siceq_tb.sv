@@ -1,4 +1,5 @@
 // siceq smoke bench with the real datapath
+`timescale 1ns/1ps
 
 module siceq_tb;
 

@@ -45,7 +45,7 @@ module weight_solve_tb;
     .fs      (fs)
   );
 
-  // reference arithmetic, written from the plan
+  // reference arithmetic
   function automatic longint rnd(longint x, int m);
     if (m == 0) begin
       return x;
@@ -69,7 +69,7 @@ module weight_solve_tb;
     return (x <<< (64 - n)) >>> (64 - n);
   endfunction
 
-  // solve one user as the plan writes it
+  // reference solve of one user
   function automatic void model(input longint hi [6], input longint hq [6], input longint noise,
                                 output longint wi [EQ_TAPS], output longint wq [EQ_TAPS], output int scale);
     longint ai [6];
