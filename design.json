@@ -66,7 +66,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=r1",
+      "+test=r2",
+      "+test=r4",
+      "+test=errors",
+      "+test=corner",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

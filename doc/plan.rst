@@ -263,10 +263,18 @@ total                                       31 + ``d``, made odd
 ==========================================  ===============
 
 The worst chip is the first of a symbol, because its new replica needs the
-whole symbol. At ``L = 6`` the latency is 37 cycles, and at ``L = 8`` it is
-37 as well (``d = 6`` gives 37 exactly). The unit bench of the pass engine
-prints the latency at every ``EQ_TAPS`` from 4 to 8, and an assertion in the
-RTL holds that no chip buffer sees a read and a write in one cycle.
+whole symbol. The table is the planned budget. The RTL folds the rounding of
+the new replica into the subtract and writes the result straight into the
+pair register, which saves one cycle, so the latency is ``30 + d`` made odd.
+
+=========  ===  ===  ===  ===  ===
+``L``       4    5    6    7    8
+latency     35   35   35   37   37
+=========  ===  ===  ===  ===  ===
+
+The unit bench of the pass engine prints the latency at every ``EQ_TAPS``
+from 4 to 8, and an assertion in the RTL holds that no chip buffer sees a read
+and a write in one cycle.
 
 Throughput
 ----------

@@ -89,3 +89,9 @@ reason = "scan flops, chains and lockup latches are added in the layout after sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains, open while the clock of the flop ahead is low"
+
+# Four abutted copies: register port, sample chain and resets along the row
+[[extra_bench]]
+top = "siceq_row_tb"
+files = ["tb/siceq_model.sv", "tests/siceq_row_tb.sv"]
+plusargs = ["+test=registers", "+test=resets +seed=1", "+test=resets +seed=2"]
