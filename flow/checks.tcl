@@ -130,6 +130,52 @@ if {$open > 10} {
   fail "[expr {$open - 10}] more supply pins are not on a supply net"
 }
 
+# Macro supply pins: a via of the pin's own net lands on every pin shape.
+set vias {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      dict lappend vias "$net [[$via getBottomLayer] getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set bare 0
+    set shapes 0
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer shape
+      incr shapes
+      set key "[[$iterm getNet] getName] [$layer getName]"
+      set landed 0
+      if {[dict exists $vias $key]} {
+        foreach cut [dict get $vias $key] {
+          lassign $cut x0 y0 x1 y1
+          if {$x0 < [$shape xMax] && $x1 > [$shape xMin] && $y0 < [$shape yMax] && $y1 > [$shape yMin]} {
+            set landed 1
+            break
+          }
+        }
+      }
+      incr bare [expr {!$landed}]
+    }
+    if {$bare} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName]: $bare of $shapes shapes without a via"
+    }
+  }
+}
+puts "checks: macro supply pins checked for vias"
+
 # Grid: each supply net in one piece, reaching its pins and the macros.
 foreach net {VDD VSS} {
   puts "checks: check_power_grid $net"

@@ -1,7 +1,6 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chain_count $::env(SICEQ_SCAN_CHAINS)
 
 # Follow a net back through buffers, inverters and clock gates to a port or
@@ -111,10 +110,14 @@ proc tie_high {name x y} {
 }
 
 # Add a lockup latch behind a flop, open while the flop's clock is low.
-proc lockup {flop name} {
+# It goes beside the flop unless a place is given.
+proc lockup {flop name {place {}}} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
   lassign [$flop getLocation] x y
+  if {[llength $place]} {
+    lassign $place x y
+  }
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect [output_net $flop]
@@ -202,8 +205,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # End every chain in a lockup latch so that the eastern twin captures the
-  # bit half a shift cycle later, whichever of the two trees is faster.
-  set latch [lockup $previous_flop "scan_lockup_${chain}_end"]
+  # bit half a shift cycle later, whichever of the two trees is faster. The
+  # latch sits at the east edge level with its port, because it passes the
+  # bit only from the falling edge and has half a cycle left for the wire.
+  set pin_box [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set place [list [expr {[$core xMax] - 10 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]]
+  set latch [lockup $previous_flop "scan_lockup_${chain}_end" $place]
   incr latches
   set port_net [$output getNet]
   foreach iterm [$port_net getITerms] {

@@ -1,10 +1,5 @@
 # Floorplan and scan check
 
-# Usage: openroad -no_init -exit scripts/check_floorplan.tcl
-# with SICEQ_DB naming the placed database (default: the base flow's
-# 3_place.odb) and SICEQ_CONFIG the flow configuration (default
-# flow/config.mk).
-
 set failures 0
 proc check {ok message} {
   global failures
@@ -28,7 +23,8 @@ proc env_or {name default} {
   return $default
 }
 
-# Read the flow settings.
+# Read the flow settings. SICEQ_DB and SICEQ_CONFIG can name another
+# database and configuration than the base flow's.
 set config [env_or SICEQ_CONFIG flow/config.mk]
 set database [env_or SICEQ_DB build/flow/results/ihp-sg13g2/siceq/base/3_place.odb]
 foreach file [list $config $database] {

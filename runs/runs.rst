@@ -1,0 +1,22 @@
+Flow runs
+=========
+
+Every run is at the slow corner with scan flops, clock gates, 5% derates
+and 0.25 ns setup uncertainty, on the RTL of its time. Slack comes from
+placement parasitics with ideal clocks, and hold is before any hold repair.
+Area is the standard-cell area. Overflow and DRC need routing, which no run
+has reached yet. The number in front of each run names its record.
+
+====================  =========  ========  ========  =========  =========  ===  ==========
+run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  area (um2)
+====================  =========  ========  ========  =========  =========  ===  ==========
+01 first synthesis    synthesis  n/a       n/a       n/a        n/a        n/a  757,024
+02 first placement    placement  -0.986    -94.33    -0.512     n/a        n/a  869,947
+02 second placement   placement  -0.074    -0.074    -0.540     n/a        n/a  874,642
+03 scan output latch  placement  0.172     0.000     -0.500     0 (trial)  n/a  835,361
+03 later RTL          placement  0.212     0.000     -0.537     n/a        n/a  841,865
+====================  =========  ========  ========  =========  =========  ===  ==========
+
+The synthesis area counts every flop at its scan twin's area and leaves out
+the buffers that ABC inserts. The overflow of the third placement comes
+from a trial global route outside the flow.
