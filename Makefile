@@ -84,3 +84,5 @@ ci-flow: check-flow check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/siceq/$(FLOW_VARIANT)
+
+include mk/checks.mk

@@ -18,4 +18,4 @@ verilator --binary -j 4 -Wno-fatal --top-module model_check_tb -Mdir "$build" \
 # Run it and judge the last line
 echo "model check: running"
 "$build/Vmodel_check_tb" | tee "$build/run.log"
-tail -n 1 "$build/run.log" | grep -q '^MODEL PASS$'
+grep -v '^- ' "$build/run.log" | tail -n 1 | grep -q '^MODEL PASS$'
