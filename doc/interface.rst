@@ -40,14 +40,14 @@ rate up to one a cycle.
 Descriptor link, north (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  =====  =========================================================
-port                dir    meaning
-==================  =====  =========================================================
-``desc_valid``      in     a beat is offered
-``desc_ready``      out    the block takes the beat at this edge if ``desc_valid`` is high
-``desc_last``       in     the beat is the last of a descriptor
-``desc_data[31:0]`` in     the beat
-==================  =====  =========================================================
+===================  =====  =========================================================
+port                 dir    meaning
+===================  =====  =========================================================
+``desc_valid``       in     a beat is offered
+``desc_ready``       out    the block takes the beat at this edge if ``desc_valid`` is high
+``desc_last``        in     the beat is the last of a descriptor
+``desc_data[31:0]``  in     the beat
+===================  =====  =========================================================
 
 A beat is transferred at a rising edge of ``clk_core`` at which both
 ``desc_valid`` and ``desc_ready`` are high. ``desc_ready`` is a register output
@@ -69,14 +69,14 @@ user       ``[15:0]``   scrambling code number
 Soft-symbol link, south (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  =====  =========================================================
-port                dir    meaning
-==================  =====  =========================================================
-``sym_valid``       out    a beat is offered
-``sym_ready``       in     the decoder takes the beat at this edge if ``sym_valid`` is high
-``sym_last``        out    the beat is symbol 127 of its user
-``sym_data[26:0]``  out    the beat
-==================  =====  =========================================================
+===================  =====  =========================================================
+port                 dir    meaning
+===================  =====  =========================================================
+``sym_valid``        out    a beat is offered
+``sym_ready``        in     the decoder takes the beat at this edge if ``sym_valid`` is high
+``sym_last``         out    the beat is symbol 127 of its user
+``sym_data[26:0]``   out    the beat
+===================  =====  =========================================================
 
 Once ``sym_valid`` is high it stays high, with the beat unchanged, until the
 beat is taken, except that a core reset drops it. ``sym_ready`` may be held low
@@ -164,14 +164,14 @@ Registers
 Addresses are ``cfg_w_addr[7:0]``. Writes to read-only or unused addresses
 are acknowledged and have no effect. Reads of unused addresses return zero.
 
-=======  ============  ====  =============  ==============================================
-addr     name          type  reset          contents
-=======  ============  ====  =============  ==============================================
-0x00     ``ID``        RO    see text       ``[31:16]`` 0x51CE, ``[15:8]`` 0x01, ``[3:0]`` ``EQ_TAPS``
-0x01     ``CTRL``      RW    0x00000003     ``[1:0]`` iteration count (0 and 1 both mean one)
-0x02     ``NOISE_VAR`` RW    0x00000100     ``[19:0]`` noise variance ``nv``, unsigned, sample LSB squared
-0x03     ``STATUS``    RO    0x00000000     ``[31:24]`` ``pkt_done``, ``[23:16]`` ``pkt_dropped``, ``[15:8]`` ``desc_dropped``, ``[7:0]`` ``fill_errors``
-=======  ============  ====  =============  ==============================================
+=======  =============  ====  =============  ==============================================
+addr     name           type  reset          contents
+=======  =============  ====  =============  ==============================================
+0x00     ``ID``         RO    see text       ``[31:16]`` 0x51CE, ``[15:8]`` 0x01, ``[3:0]`` ``EQ_TAPS``
+0x01     ``CTRL``       RW    0x00000003     ``[1:0]`` iteration count (0 and 1 both mean one)
+0x02     ``NOISE_VAR``  RW    0x00000100     ``[19:0]`` noise variance ``nv``, unsigned, sample LSB squared
+0x03     ``STATUS``     RO    0x00000000     ``[31:24]`` ``pkt_done``, ``[23:16]`` ``pkt_dropped``, ``[15:8]`` ``desc_dropped``, ``[7:0]`` ``fill_errors``
+=======  =============  ====  =============  ==============================================
 
 Bits not listed read as zero and ignore writes. The four counters live in the
 core, count modulo 256 and are cleared by a core reset. ``STATUS`` returns the
@@ -190,18 +190,28 @@ counter            counts
 Where requests meet
 -------------------
 
-=====================================================================  ===================================================================
-requests                                                                outcome
-=====================================================================  ===================================================================
-a register write and the configuration fetch in the same ``clk_cfg`` cycle  the fetch takes the value from before the write
-a read and a write of one register                                      cannot meet; the port serves one request at a time
-fill of one slot and a pass on the other                                never share a buffer
-pass and output drain on the symbol store                               the pass has the store on its cycles, the drain takes the others
-estimator, solver and pass set-up on the tap store                      pass set-up first, then the solver, then the estimator
-a start of packet and the completion of the other slot's packet        both take effect; the slot rules of the plan apply to the new state
-descriptor completion and packet completion in one cycle                both take effect, and binding is judged from the next cycle
-a held descriptor matching one full slot and stale against the other   the match wins, and the other slot's packet is judged by its own ``delta``
-=====================================================================  ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - a register write and the configuration fetch in the same ``clk_cfg`` cycle
+     - the fetch takes the value from before the write
+   * - a read and a write of one register
+     - cannot meet, because the port serves one request at a time
+   * - fill of one slot and a pass on the other
+     - never share a buffer
+   * - pass and output drain on the symbol store
+     - the pass has the store on its cycles, the drain takes the others
+   * - estimator, solver and pass set-up on the tap store
+     - pass set-up first, then the solver, then the estimator
+   * - a start of packet and the completion of the other slot's packet
+     - both take effect, and the slot rules of the plan apply to the new state
+   * - descriptor completion and packet completion in one cycle
+     - both take effect, and binding is judged from the next cycle
+   * - a held descriptor matching one full slot and stale against the other
+     - the match wins, and the other slot's packet is judged by its own ``delta``
 
 Reset and the ports
 -------------------

@@ -382,12 +382,12 @@ user, indexed by descriptor index. Words 0 to 5 hold ``h[0..5]``, words 6 to
 Clocks, resets and modes
 ------------------------
 
-========== ===================  ========  ========  ================  ================
-clock       port                 func      shift     setup uncertainty hold uncertainty
-========== ===================  ========  ========  ================  ================
-clk_core    ``clk_core``         8.333 ns  40 ns     0.25 ns           0.05 ns
-clk_cfg     ``clk_cfg``          20 ns     40 ns     0.6 ns            0.05 ns
-========== ===================  ========  ========  ================  ================
+==========  ============  ========  =====  =================  ================
+clock       port          func      shift  setup uncertainty  hold uncertainty
+==========  ============  ========  =====  =================  ================
+clk_core    ``clk_core``  8.333 ns  40 ns  0.25 ns            0.05 ns
+clk_cfg     ``clk_cfg``   20 ns     40 ns  0.6 ns             0.05 ns
+==========  ============  ========  =====  =================  ================
 
 The two clocks are asynchronous in ``func``. In ``shift`` the tester drives
 both pins at 25 MHz in phase. The modes are ``func`` (``test_mode`` = 0,

@@ -30,10 +30,10 @@ module              job                                                         
 ``weight_solve``    Toeplitz terms, reciprocal, Gauss-Seidel sweeps                      core
 ``pass_engine``     the per-chip loop, built from the six units below                    core
 ``chip_reader``     chip buffer reads, capture, transport, pair split                    core
-``equalizer``       add back, rounding, window and the ``L`` complex products            core
-``despreader``      product with the code and the 16-chip sum                            core
+``equalizer``       add back, rounding, and the weighting of the despread window taps   core
+``despreader``      code products and 16-chip sums of each window tap                   core
 ``soft_symbol``     scale, round and saturate to 6 bits, pilot substitution              core
-``replica_fir``     six complex products of taps and symbol chips (two copies)           core
+``replica_fir``     per-tap products of channel and symbol, chip sums (two copies)      core
 ``canceller``       delay line, subtract, pair assembly, write-back                      core
 ``sym_store``       symbol store, pass and drain ports                                   core
 ``sym_out``         south link                                                            core
@@ -156,3 +156,26 @@ Each large unit runs on its own gated clock: ``chan_est``, ``weight_solve``,
 the unit's ``busy`` or ``start``, so a gated unit holds its state while idle.
 Every gate is a ``clk_gate`` instance in the top or in the unit, and is held
 open by ``scan_en`` in shift mode.
+
+Pass engine structure
+---------------------
+
+The pass engine computes exactly the sums of the design plan, but in an order
+that needs fewer multipliers. Because the despread sum and the equalizer sum
+are both linear, the soft symbol's sum is formed as
+
+::
+
+    D[k] = sum over i of w[i] * Y_i[k],   Y_i[k] = sum over the 16 chips n of y[n + d - i] * conj(c[n])
+
+The despreader keeps one 16-chip code sum ``Y_i`` for each window tap, which
+needs only additions, and the equalizer weights the sums as they close, one
+tap a cycle, in one shared complex multiplier. The replica filters use the
+same idea: the product ``h[l] * (1 + j) * v`` is formed once a symbol for each
+tap, one tap a cycle, so that each chip of the replica is a sum of code-signed
+terms. The rounding of the new replica is folded into the subtract and that
+of the old one into the add back.
+
+A chip buffer word holds chip ``2w`` in bits ``[31:0]`` and chip ``2w + 1`` in
+bits ``[63:32]``, each as ``{Q, I}`` of 16 bits. The symbol store writes bits
+``[31:24]`` as zero.

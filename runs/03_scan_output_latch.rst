@@ -17,16 +17,16 @@ The third run was made with ``make ci-flow`` on the RTL of that time
 (42,111 cells, 6,224 flops), so the whole table moved with the RTL too. The
 scan outputs changed as follows.
 
-=============================  ==========  ==========
-figure                         second run  third run
-=============================  ==========  ==========
+==============================  ==========  ==========
+figure                          second run  third run
+==============================  ==========  ==========
 worst ``scan_e_so`` slack (ns)  -0.074      0.520
 best ``scan_e_so`` slack (ns)   0.488       0.531
 setup WNS (ns)                  -0.074      0.172
 setup TNS (ns)                  -0.074      0.000
 hold WNS, ideal (ns)            -0.540      -0.500
 lockup latches                  14          16
-=============================  ==========  ==========
+==============================  ==========  ==========
 
 .. image:: 03_scan_output_latch.png
 
