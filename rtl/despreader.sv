@@ -2,7 +2,7 @@
 module despreader
   import siceq_pkg::*;
 #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -2,7 +2,7 @@
 module equalizer
   import siceq_pkg::*;
 #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -32,22 +32,36 @@ module equalizer
   logic signed [SAMPLE_W-1:0] sample_q;
 
   // The replica arrives as the sum x before its rounding. The old replica
-  // rnd(x, 1) is added as (2 res + x + 1 - (x < 0)) >>> 1 to keep one adder.
+  // rnd(x, 1) is added as t = 2 res + x + 1 - (x < 0), and a = t >>> 1.
+  function automatic logic signed [RES_W-1:0] add_back(input logic signed [RES_W-1:0] residual,
+                                                      input logic signed [REPLICA_W-1:0] replica);
+    wide_t twice;
+    twice = (wide_t'(residual) <<< 1) + wide_t'(replica) + ((replica < 0) ? wide_t'(0) : wide_t'(1));
+    return RES_W'(sat(twice >>> 1, RES_W));
+  endfunction
+
+  // Round the sample from t directly. The 16-bit clamp of a never changes
+  // the 12-bit result, and rnd(t >>> 1, 4) = (t + 16 - 2 (t < 0)) >>> 5.
+  // Both candidates are formed at once, so that the sign of t only selects.
+  function automatic logic signed [SAMPLE_W-1:0] round_sample(input logic signed [RES_W-1:0] residual,
+                                                             input logic signed [REPLICA_W-1:0] replica);
+    wide_t twice;
+    wide_t up;
+    wide_t down;
+    twice = wide_t'(residual) <<< 1;
+    up = twice + wide_t'(replica) + ((replica < 0) ? wide_t'(16) : wide_t'(17));
+    down = twice + wide_t'(replica) + ((replica < 0) ? wide_t'(14) : wide_t'(15));
+    if (up < wide_t'(16)) begin
+      return SAMPLE_W'(sat(down >>> 5, SAMPLE_W));
+    end
+    return SAMPLE_W'(sat(up >>> 5, SAMPLE_W));
+  endfunction
+
   always_comb begin
-    wide_t twice_i;
-    wide_t twice_q;
-    wide_t replica_i;
-    wide_t replica_q;
-    twice_i = wide_t'($signed(chip[15:0])) <<< 1;
-    twice_q = wide_t'($signed(chip[31:16])) <<< 1;
-    replica_i = wide_t'($signed(old_replica[REPLICA_W-1:0]));
-    replica_q = wide_t'($signed(old_replica[2*REPLICA_W-1:REPLICA_W]));
-    twice_i = twice_i + replica_i + ((replica_i < 0) ? wide_t'(0) : wide_t'(1));
-    twice_q = twice_q + replica_q + ((replica_q < 0) ? wide_t'(0) : wide_t'(1));
-    sum_i = RES_W'(sat(twice_i >>> 1, RES_W));
-    sum_q = RES_W'(sat(twice_q >>> 1, RES_W));
-    sample_i = SAMPLE_W'(sat(rnd(wide_t'(sum_i), 4), SAMPLE_W));
-    sample_q = SAMPLE_W'(sat(rnd(wide_t'(sum_q), 4), SAMPLE_W));
+    sum_i = add_back($signed(chip[15:0]), $signed(old_replica[REPLICA_W-1:0]));
+    sum_q = add_back($signed(chip[31:16]), $signed(old_replica[2*REPLICA_W-1:REPLICA_W]));
+    sample_i = round_sample($signed(chip[15:0]), $signed(old_replica[REPLICA_W-1:0]));
+    sample_q = round_sample($signed(chip[31:16]), $signed(old_replica[2*REPLICA_W-1:REPLICA_W]));
   end
 
   // zero the samples outside the packet

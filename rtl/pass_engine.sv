@@ -2,7 +2,7 @@
 module pass_engine
   import siceq_pkg::*;
 #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -66,6 +66,20 @@ module pass_engine
       busy <= !done;
       done <= (tick == 12'(DONE_AT));
       tick <= tick + 1'b1;
+    end
+  end
+
+  // Give the pair split its own register, toggled in step with bit 0 of the
+  // chip offset, so that the 32-bit select does not hang on the tick counter.
+  logic chip_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_high <= 1'(CHIP_AT % 2);
+    end else if (start) begin
+      chip_high <= 1'(CHIP_AT % 2);
+    end else if (busy) begin
+      chip_high <= !chip_high;
     end
   end
 
@@ -159,6 +173,8 @@ module pass_engine
     if (busy) begin
       assert (!(read_req && write_req))
         else $error("pass_engine: chip buffer read and write requested in one cycle");
+      assert (chip_high == chip_offset[0])
+        else $error("pass_engine: pair split out of step with the chip offset");
     end
   end
 
@@ -289,7 +305,7 @@ module pass_engine
   chip_reader u_chip_reader (
     .clk       (clk),
     .cb_rdata  (cb_rdata),
-    .chip_high (chip_offset[0]),
+    .chip_high (chip_high),
     .chip      (chip)
   );
 

@@ -1,6 +1,6 @@
 // Packet sequencer
 module pkt_ctrl #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

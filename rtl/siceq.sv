@@ -1,6 +1,6 @@
 // siceq top
 module siceq #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

@@ -2,7 +2,7 @@
 module weight_solve
   import siceq_pkg::*;
 #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -565,25 +565,35 @@ module weight_solve
   // q <= 2^(s + 15) / R0, |rho| <= 2^15, and |pi| <= 512 in the same way, so
   // the 18-bit clamp of rho never acts and only 18 bits are formed.
   function automatic logic signed [RHO_W-1:0] scale(input logic signed [ACC_W-1:0] value,
-                                                    input logic [4:0] shift);
+                                                    input logic [4:0] coarse_shift);
     logic signed [RHO_W:0] coarse;
     logic [ACC_W-1:0] mask;
     logic exact;
     logic signed [RHO_W:0] rounded;
-    coarse = (RHO_W+1)'(value >>> (shift - 1'b1));
-    mask = ~({ACC_W{1'b1}} << (shift - 1'b1));
+    coarse = (RHO_W+1)'(value >>> coarse_shift);
+    mask = ~({ACC_W{1'b1}} << coarse_shift);
     exact = value[ACC_W-1] && ((value & mask) == '0);
     rounded = coarse + (RHO_W+1)'(!exact);
     return RHO_W'(rounded >>> 1);
   endfunction
 
-  logic [4:0] scale_shift;
+  // Form the shift m - 1 while the product is added, so that the shifter
+  // starts from a register and not from the size of the diagonal.
+  logic [4:0] coarse_shift;
+
+  always_ff @(posedge clk) begin
+    if (product_dest == RHO) begin
+      coarse_shift <= size - 5'd1;
+    end else begin
+      coarse_shift <= 5'((size + 1'b1) >> 1) + 5'd6;
+    end
+  end
+
   logic signed [RHO_W-1:0] scaled_i;
   logic signed [RHO_W-1:0] scaled_q;
 
-  assign scale_shift = (retire_dest == RHO) ? size : 5'((size + 1'b1) >> 1) + 5'd7;
-  assign scaled_i = scale(acc_i, scale_shift);
-  assign scaled_q = scale(acc_q, scale_shift);
+  assign scaled_i = scale(acc_i, coarse_shift);
+  assign scaled_q = scale(acc_q, coarse_shift);
 
   // write the results, then start the division on the new diagonal
   always_ff @(posedge clk or negedge rst_n) begin

@@ -39,6 +39,7 @@ CTRL_RTL="rtl/siceq.sv rtl/smp_chain.sv rtl/chip_fill.sv rtl/desc_in.sv rtl/pkt_
 bench desc_in_tb desc_in_tb rtl/desc_in.sv rtl/clk_gate.sv $KIT
 bench cfg_row_tb cfg_row_tb rtl/cfg_chain.sv rtl/cfg_regs.sv rtl/clk_gate.sv $KIT
 bench cfg_sync_tb cfg_sync_tb rtl/cfg_sync.sv rtl/sync_ff.sv rtl/rst_sync.sv rtl/clk_gate.sv $KIT
+bench pkt_ctrl_tb pkt_ctrl_tb_4 -GEQ_TAPS=4 $CTRL_RTL $KIT $SRAM_MODELS
 bench pkt_ctrl_tb pkt_ctrl_tb_6 -GEQ_TAPS=6 $CTRL_RTL $KIT $SRAM_MODELS
 bench pkt_ctrl_tb pkt_ctrl_tb_8 -GEQ_TAPS=8 $CTRL_RTL $KIT $SRAM_MODELS
 
