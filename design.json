@@ -75,7 +75,9 @@
       "+test=r4",
       "+test=errors",
       "+test=corner",
-      "+test=registers"
+      "+test=registers",
+      "+test=weak",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,7 @@ member                                       contents
 ``r0``, ``significant``, ``reciprocal``      ``R0``, ``s`` and ``q`` of the weight solve
 ``rho_*``, ``pi_*``, ``weight_*``, ``fs``    normalised terms, weights and exponent
 ``soft_by_iteration_i``, ``_q``              soft symbols after each iteration
+``despread_by_iteration_i``, ``_q``          despread values ``D`` after each iteration
 ``beat``, ``beat_count``                     the expected south beats
 ===========================================  =============================================
 
@@ -90,8 +91,9 @@ register and gives it to the model.
 driven 1 ns (core) or 2 ns (register side) after a rising edge, and every
 output is sampled at the edge. Both resets are held for 20 ``clk_cfg`` cycles
 at the start, and later resets are held for 16 ``clk_cfg`` edges, the
-minimum. ``scan_en``, ``test_mode`` and ``scan_w_si`` stay at 0. No output is
-judged before the first reset has been asserted for four cycles.
+minimum. ``scan_en`` and ``scan_w_si`` stay at 0, and so does ``test_mode``
+except in the ``test_mode`` run. No output is judged before the first reset
+has been asserted for four cycles.
 
 These checks run in every cycle of every run:
 
@@ -118,40 +120,94 @@ expected output never arrives.
 Runs
 ~~~~
 
-============================  ===================================================================================
-plusargs                      checks
-============================  ===================================================================================
-``+test=workload``            Two back-to-back eight-user packets at three iterations. Samples of this carrier
-                              come on average every 29.297 cycles, with the other three carriers at the same
-                              rate in between. ``sym_ready`` is always high. Prints ``packet_cycles`` and
-                              ``chain_cycles``.
-``+test=random +seed=N``      Six packets with 1 to 8 users, random channels, powers, noise, ``CTRL`` 0 to 3 and
-                              ``NOISE_VAR`` (0, matched or any 20-bit value). ``strap_pos`` is ``N mod 4``. The
-                              south link has random backpressure and stalls, the north link has gaps and
-                              nonzero ignored fields, and other carriers share the chain. ``STATUS`` is checked
-                              in mid-run and at the end. Seeds 1 to 3 are in the run list.
-``+test=r1``                  An early descriptor, a core reset in mid-fill with the descriptor held, a stale
-                              descriptor, a packet dropped because a later descriptor arrives, and a late
-                              descriptor dropped when the next packet completes. Every later packet and
-                              ``STATUS`` are checked.
-``+test=r2``                  A core reset after one write and after two writes. A configuration reset that
-                              covers the start of a fetch. Configuration resets at eight points from 0 to 16
-                              cycles after the last sample. A configuration write while a packet runs.
-``+test=r4``                  A core reset in mid-output with the next packet filling, its descriptor held and
-                              the following header offered. A configuration reset with a write and a read
-                              raised inside it. A core reset with filler beats offered. ``desc_valid`` and
-                              ``sym_ready`` stay high and samples keep flowing.
-``+test=errors``              A short packet, an over-long packet, a full packet displaced, an overrun, a count of
-                              0, a count of 9, a ninth user beat, an early ``desc_last`` (two forms), a header
-                              inside a descriptor and user beats ahead of any header after a reset.
-``+test=corner``              A user with ``R0 = 0``, a zero channel with a noise variance, ``nv = 0`` with a
-                              zero-channel user among others, pilot-only packets with ``CTRL`` 0, clipped
-                              samples with saturated soft symbols, and a 6,000-cycle stall of the south link
-                              with a following packet.
-``+test=registers``           Reset values, writable fields, read-only writes, 24 unused addresses with no
-                              aliasing, requests for copies 2 and 3 answered through this copy, a request for
-                              copy 0 left unclaimed, and alternating accesses to copies 1 and 3.
-============================  ===================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - plusargs
+     - checks
+   * - ``+test=workload``
+     - Two back-to-back eight-user packets at three iterations. Samples of this
+       carrier come on average every 29.297 cycles, with the other three
+       carriers at the same rate in between. ``sym_ready`` is always high.
+       Prints ``packet_cycles`` and ``chain_cycles``.
+   * - ``+test=random +seed=N``
+     - Six packets with 1 to 8 users, random channels, powers, noise, ``CTRL``
+       0 to 3 and ``NOISE_VAR`` (0, matched or any 20-bit value).
+       ``strap_pos`` is ``N mod 4``. The south link has random backpressure
+       and stalls, the north link has gaps and nonzero ignored fields, and
+       other carriers share the chain. ``STATUS`` is checked in mid-run and at
+       the end. Seeds 1 to 3 are in the run list.
+   * - ``+test=r1``
+     - An early descriptor, a core reset in mid-fill with the descriptor held,
+       a stale descriptor, a packet dropped because a later descriptor
+       arrives, and a late descriptor dropped when the next packet completes.
+       Then every ``delta`` of the binding rule in both slots: stale
+       descriptors with ``delta`` 1 to 7 and stale packets with ``delta`` 9,
+       11, 13 and 15, each case once with the descriptor first and once with
+       the packet first. Slot B is reached by keeping slot A busy with an
+       eight-user packet, and the run fails if that packet's last pass could
+       have ended before the cases were judged. Every later packet and
+       ``STATUS`` are checked.
+   * - ``+test=r2``
+     - A core reset after one write and after two writes. A configuration
+       reset that covers the start of a fetch. Configuration resets at eight
+       points from 0 to 16 cycles after the last sample. A configuration
+       write while a packet runs.
+   * - ``+test=r4``
+     - A core reset in mid-output with the next packet filling, its
+       descriptor held and the following header offered. A configuration
+       reset with a write and a read raised inside it. A core reset with
+       filler beats offered. ``desc_valid`` and ``sym_ready`` stay high and
+       samples keep flowing.
+   * - ``+test=errors``
+     - A short packet, an over-long packet, a full packet displaced, an
+       overrun, a count of 0, a count of 9, a ninth user beat, an early
+       ``desc_last`` (two forms), a header inside a descriptor and user beats
+       ahead of any header after a reset.
+   * - ``+test=corner``
+     - A user with ``R0 = 0``, a zero channel with a noise variance,
+       ``nv = 0`` with a zero-channel user among others, pilot-only packets
+       with ``CTRL`` 0, clipped samples with saturated soft symbols, and a
+       6,000-cycle stall of the south link with a following packet.
+   * - ``+test=registers``
+     - Reset values, writable fields, read-only writes, 24 unused addresses
+       with no aliasing, requests for copies 2 and 3 answered through this
+       copy, a request for copy 0 left unclaimed, and alternating accesses to
+       copies 1 and 3.
+   * - ``+test=weak``
+     - Weak users and rounding ties. Six packets of three users each, with
+       ``NOISE_VAR`` 0 to 2 and ``CTRL`` 0 to 3, place the users' ``R0`` at
+       every length from 1 to 18 significant bits, so every ``fs`` from 0 to
+       9 is used (taps down to 1 LSB). Four single-user packets then hold
+       ``fs`` at 1 and 2, with ``NOISE_VAR`` 0 to 3. In each data symbol one
+       chip is moved by a few LSB, so that one despread component lies
+       exactly halfway between two soft-symbol values. The run fails unless
+       every length of ``R0`` was reached and every data symbol of the four
+       packets carried a tie (240 at each ``fs``), with at least 40 of each
+       sign.
+   * - ``+test=test_mode``
+     - ``test_mode`` high and ``scan_en`` low. The release latencies of both
+       resets are measured first through the synchronizers and then in test
+       mode, where each must be exactly two cycles shorter. In test mode a
+       malformed descriptor, a packet, ``STATUS``, ``CTRL`` and
+       ``NOISE_VAR`` are checked. A core reset in mid-output must hold
+       ``desc_ready`` and ``sym_valid`` low from the first ``clk_core`` edge
+       after the pin falls and must clear the counters. A last packet runs
+       after ``test_mode`` is lowered again.
+
+The ``weak`` run builds each tie from the model. It takes the weights of the
+user and the scrambling chips, works out how a change of one sample moves the
+despread value of its symbol, and searches the smallest change that lands on
+a tie without saturating the soft symbol. Only chips beyond the pilot window
+are moved, so the estimate does not change. Channels whose weights sum to an
+even number are drawn again, because a one-step change then moves every
+despread value by an even amount, and a tie could not be reached from an
+odd value. The sum is taken over the I and Q parts of every weight.
+
+Pin changes in test mode are placed at least 1 ns away from every edge of
+both clocks, because a reset that bypasses the synchronizers is no longer
+tied to a clock edge.
 
 Reading the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,6 +228,13 @@ The benches rely on these readings where the documents leave a choice.
   request held through a configuration reset must be acknowledged within 8
   ``clk_cfg`` cycles after ``rst_cfg_n`` rises. The documents give no figure,
   and the RTL takes 4 in both cases.
+* With ``test_mode`` high, each reset pin drives its logic directly. Both
+  release latencies above are then exactly two cycles shorter, the two
+  synchronizer stages, and the RTL takes 2. A core reset in test mode stops
+  the ports from the first ``clk_core`` edge after the pin falls.
+* The plan does not say when a slot stops being busy. The ``r1`` run relies
+  only on a slot being busy while passes of its packet remain, and it judges
+  the cases in slot B while the packet in slot A still has a pass to run.
 
 Row testbench
 -------------
@@ -206,6 +269,119 @@ The signoff tool accepts this bench as an ``[[extra_bench]]`` (``top =
 Such a bench counts for coverage and mutants. ``--only design,bench`` runs
 only the bench of ``design.json``.
 
+Mutation check
+--------------
+
+The signoff tool draws 30 mutants over all modules and 20 more in control
+logic, and a mutant counts as caught when some run of either bench fails or
+hangs. You run the check from the repository root:
+
+::
+
+   signoff run signoff/siceq.toml --only lock,design,bench,coverage,mutants -j 15
+
+It takes about four minutes with 15 cores. The result before and after the
+``weak`` and ``test_mode`` runs and the binding cases of ``r1`` were added
+is below.
+
+=========================  ==========  ==========  =======
+draw                       before      after       bar
+=========================  ==========  ==========  =======
+all modules                24 of 30    28 of 30    26
+control logic              19 of 20    19 of 20    14
+=========================  ==========  ==========  =======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - mutant, as the tool names it
+     - caught by
+     - behaviour that shows it
+   * - a bit of ``fs`` forced to 1 in the solver
+     - ``weak``
+     - a weak user's soft symbols come out as zero
+   * - a bit of the rounding mask of the soft symbol forced to 0
+     - ``weak``
+     - a negative tie at ``fs`` 1 rounds toward zero
+   * - the ``test_mode`` bypass of a reset synchronizer stuck in reset
+     - ``test_mode``
+     - ``STATUS`` reads zero in test mode after a packet and a dropped descriptor
+   * - bit 0 of a slot's ``delta`` forced to 0 in the stale-descriptor test
+     - ``r1``
+     - a stale descriptor with ``delta`` 1 is never dropped, and the run hangs
+   * - the clock of the gate of the energy register of user 0 inverted
+     - none
+     - none at the ports
+   * - the read enable of the tap store forced on during writes
+     - none
+     - none at the ports
+   * - the reset term in the enable of the pass-engine clock gate stuck off
+     - none
+     - none at the ports
+
+The bench finds no port behaviour within the interface guide that shows the
+last three, for these reasons.
+
+* With its clock inverted, the gate of the energy register opens on the
+  falling edge, so the register loads half a cycle early. Its source, the
+  estimator's energy, is held from ``done`` to the next ``start`` and changes
+  only on rising edges. User 0 is always estimated first and the users are
+  sorted only after the last estimate, so no rising edge reads the register
+  in the cycle in which it loads, except with a single user, whose order
+  cannot change. The ``desc_*`` inputs settle at most 3.8 ns after the edge,
+  before the falling edge at 4.17 ns, so a gate in the descriptor logic with
+  an inverted clock would take the same beats. Static timing, not
+  simulation, finds this fault.
+* With the read enable forced on, the SRAM model writes the new word through
+  to its output pins. The wrapper's capture register loads the pins only in
+  the cycle after a read, so the written word never reaches ``rdata``.
+* Without the reset term, the pass engine's clock stops while the core is in
+  reset. Its registers with a reset are cleared without a clock. The ``r4``
+  and ``test_mode`` runs reset the core while a pass runs and then check
+  further packets, and they see no difference.
+
+Four-state reset check
+----------------------
+
+Verilator gives every flop a defined value, so it cannot show a register that
+reset leaves unknown. ``tests/xcheck/run.sh`` builds ``siceq`` with Icarus
+Verilog (``-g2012 -DFUNCTIONAL``) from the file list of ``design.json``,
+with the SRAM and kit cell models listed under Running, into
+``build/tb/xcheck``.
+
+The bench ``tests/xcheck/xcheck_tb.sv`` starts both clocks with every input
+at an idle value and both resets low. It holds the resets for 16 ``clk_cfg``
+edges and then runs 300 idle cycles. It reads ``ID``, writes ``CTRL`` and
+``NOISE_VAR``, sends a single-user packet and takes its 120 soft symbols, and
+reads ``STATUS``. From the fourth edge of each clock onward, ``desc_ready``,
+``sym_valid``, ``sym_last``, ``smp_e_valid``, ``smp_e_sop`` and
+``scan_e_so`` are judged at every ``clk_core`` edge, and ``cfg_w_ack``,
+``cfg_e_req`` and ``scan_e_so`` at every ``clk_cfg`` edge. Each must be 0 or
+1. ``desc_ready`` and ``sym_valid`` must be 0 while the core reset is held,
+and ``sym_data`` and ``cfg_w_rdata`` must be known while ``sym_valid`` or
+``cfg_w_ack`` is high. The last line is ``XCHECK PASS`` or ``XCHECK FAIL``,
+and the script exits non-zero on a failure, a build error or a missing tool.
+``+traffic=0`` leaves out the packet.
+
+Icarus Verilog 13 cannot elaborate the RTL at present, so the check fails at
+the build:
+
+::
+
+   rtl/pkt_ctrl.sv:443: error: This assignment requires an explicit cast.
+   1 error(s) during elaboration.
+
+Icarus Verilog 12 accepts the RTL, but its simulation never leaves time 0.
+It warns that it makes every ``always_*`` process with a constant select
+sensitive to the whole vector, which is the likely cause.
+
+You can point the script at other design files with ``XCHECK_FILES``. A
+Verilog copy of the RTL written by Yosys after ``read_slang`` and ``proc``
+passes, with 5,151 ``clk_core`` and 2,144 ``clk_cfg`` cycles judged in 6 s.
+The same copy with the reset taken off one register of the south link fails
+at the 40th ``clk_core`` cycle with ``sym_valid`` unknown.
+
 Running
 -------
 
@@ -236,22 +412,32 @@ The row bench builds the same way with ``--top-module siceq_row_tb`` and
 
    "+test=workload", "+test=random +seed=1", "+test=random +seed=2",
    "+test=random +seed=3", "+test=r1", "+test=r2", "+test=r4",
-   "+test=errors", "+test=corner", "+test=registers"
+   "+test=errors", "+test=corner", "+test=registers", "+test=weak",
+   "+test=test_mode"
+
+Run the four-state check with:
+
+::
+
+   tests/xcheck/run.sh
 
 Results
 -------
 
-=======================================  ============  ==========
-figure or run                            result        limit
-=======================================  ============  ==========
-``packet_cycles`` (workload)             51,841        60,000
-``chain_cycles`` (every run)             2             3
-ten top-level runs                       all pass      
-simulation time of the ten runs          7.5 s         40 s
-three row runs                           all pass      
-line coverage, all runs                  99.35%        90%
-branch coverage, all runs                97.85%        90%
-=======================================  ============  ==========
+=======================================  ==================  ==========
+figure or run                            result              limit
+=======================================  ==================  ==========
+``packet_cycles`` (workload)             51,732              60,000
+``chain_cycles`` (every run)             2                   3
+twelve top-level runs                    all pass
+simulation time of the twelve runs       10.6 s              40 s
+three row runs                           all pass
+line coverage, all runs                  99.37%              90%
+branch coverage, all runs                97.85%              90%
+mutants caught, all modules              28 of 30            26
+mutants caught, control logic            19 of 20            14
+four-state reset check                   fails at the build
+=======================================  ==================  ==========
 
-The coverage figures come from the signoff tool with the run list above and
-the row bench as an extra bench.
+The coverage, mutant and time figures come from the signoff tool with the run
+list above and the row bench as an extra bench.

@@ -440,7 +440,11 @@ module pkt_ctrl #(
           issue <= '0;
           returned <= '0;
           if (prep_go) begin
-            prep_state <= (next_iteration == 2'd1) ? P_SOLVE_READ : P_SETUP_READ;
+            if (next_iteration == 2'd1) begin
+              prep_state <= P_SOLVE_READ;
+            end else begin
+              prep_state <= P_SETUP_READ;
+            end
           end
         end
         P_SOLVE_READ: begin

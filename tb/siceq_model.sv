@@ -111,6 +111,8 @@ package siceq_model;
     longint soft_q[MAX_USERS][SYMBOLS];
     longint soft_by_iteration_i[MAX_ITERATIONS][MAX_USERS][SYMBOLS];
     longint soft_by_iteration_q[MAX_ITERATIONS][MAX_USERS][SYMBOLS];
+    longint despread_by_iteration_i[MAX_ITERATIONS][MAX_USERS][SYMBOLS];
+    longint despread_by_iteration_q[MAX_ITERATIONS][MAX_USERS][SYMBOLS];
 
     // Pass working values
     longint work_i[CHIPS];
@@ -359,6 +361,8 @@ package siceq_model;
         end
         soft_by_iteration_i[iteration - 1][u][k] = soft_i[u][k];
         soft_by_iteration_q[iteration - 1][u][k] = soft_q[u][k];
+        despread_by_iteration_i[iteration - 1][u][k] = d_i;
+        despread_by_iteration_q[iteration - 1][u][k] = d_q;
       end
 
       // Subtract the new replica
@@ -406,6 +410,8 @@ package siceq_model;
           for (int it = 0; it < MAX_ITERATIONS; it++) begin
             soft_by_iteration_i[it][u][k] = 0;
             soft_by_iteration_q[it][u][k] = 0;
+            despread_by_iteration_i[it][u][k] = 0;
+            despread_by_iteration_q[it][u][k] = 0;
           end
         end
       end

@@ -861,6 +861,206 @@ module siceq_tb;
     return p;
   endfunction
 
+  // Draw one tap whose power lies in a range
+  function automatic void draw_tap(int p, int u, int l, longint low, longint high);
+    longint power;
+    int reach;
+    reach = int'($sqrt(real'(high))) + 1;
+    do begin
+      source_of[p].channel_i[u][l] = longint'($urandom_range(0, 2 * reach)) - reach;
+      source_of[p].channel_q[u][l] = longint'($urandom_range(0, 2 * reach)) - reach;
+      power = source_of[p].channel_i[u][l] ** 2 + source_of[p].channel_q[u][l] ** 2;
+    end while (power < low || power > high);
+  endfunction
+
+  // Give a user a channel whose R0 should have the given number of significant bits
+  function automatic void weak_channel(int p, int u, int bits, int noise_var);
+    longint low;
+    longint high;
+    longint margin;
+    longint echo;
+    int main;
+    zero_channel(p, u);
+    low = (longint'(1) <<< (bits - 1)) - noise_var;
+    high = (longint'(1) <<< bits) - 1 - noise_var;
+    margin = (bits >= 4) ? (longint'(1) <<< (bits - 4)) : 0;
+    main = $urandom_range(0, 2);
+
+    // Add an echo a sixteenth of the power behind the main tap
+    echo = 0;
+    if (bits >= 7) begin
+      draw_tap(p, u, main + 1, (low >>> 5) + 1, low >>> 4);
+      echo = source_of[p].channel_i[u][main + 1] ** 2 + source_of[p].channel_q[u][main + 1] ** 2;
+    end
+    draw_tap(p, u, main, (low + margin - echo > 1) ? low + margin - echo : 1, high - margin - echo);
+  endfunction
+
+  // Draw users whose R0 holds first_bits, first_bits + 1 and so on significant bits
+  function automatic int weak_packet(int users, int tag, int first_bits, int noise_var, int sigma);
+    packet_model estimate;
+    int p;
+    int tries;
+    bit missed;
+    p = new_packet(users, tag, 0, 0, 0, sigma);
+    tries = 0;
+    do begin
+      for (int u = 0; u < users; u++) begin
+        weak_channel(p, u, first_bits + u, noise_var);
+      end
+      source_of[p].transmit();
+
+      // Estimate the channels as the model does and check every R0
+      estimate = new();
+      source_of[p].load(estimate);
+      missed = 1'b0;
+      for (int u = 0; u < users; u++) begin
+        estimate.make_code(u);
+        estimate.estimate(u);
+        if (bit_length(estimate.energy[u] + noise_var) != first_bits + u) begin
+          missed = 1'b1;
+        end
+      end
+      tries++;
+    end while (missed && tries < 200);
+    if (missed) begin
+      fail($sformatf("no channel found for R0 of %0d to %0d significant bits", first_bits, first_bits + users - 1));
+    end
+    return p;
+  endfunction
+
+  // Draw a single user whose R0 gives the wanted fs, then move one chip of every data symbol onto a tie
+  function automatic int tie_packet(int tag, int fs_wanted, int noise_var);
+    packet_model check;
+    int p;
+    int tries;
+    int chip;
+    int component;
+    int scale;
+    bit negative;
+    bit found;
+    longint low;
+    longint high;
+    longint energy;
+    longint weight_sum;
+    longint gain_i;
+    longint gain_q;
+    longint despread[2];
+    longint moved[2];
+    longint modulus;
+    longint sample_i;
+    longint sample_q;
+    p = new_packet(1, tag, 0, 0, 0, 1);
+    low = (longint'(1) <<< (2 * fs_wanted - 1)) - noise_var;
+    high = (longint'(1) <<< (2 * fs_wanted + 1)) - 1 - noise_var;
+
+    // Draw two taps until the model lands on the wanted fs
+    tries = 0;
+    do begin
+      zero_channel(p, 0);
+      do begin
+        draw_tap(p, 0, 0, 1, high);
+        draw_tap(p, 0, 1, 1, high);
+        energy = 0;
+        for (int l = 0; l < 2; l++) begin
+          energy += source_of[p].channel_i[0][l] ** 2 + source_of[p].channel_q[0][l] ** 2;
+        end
+      end while (energy < low || energy > high);
+      source_of[p].transmit();
+      check = new();
+      source_of[p].load(check);
+      check.eq_taps = eq_taps;
+      check.ctrl_iterations = 1;
+      check.noise_var = noise_var;
+      check.run();
+
+      // Take an odd weight sum, so that a one-step nudge can change the parity of a despread value
+      weight_sum = 0;
+      for (int i = 0; i < eq_taps; i++) begin
+        weight_sum += check.weight_i[0][i] + check.weight_q[0][i];
+      end
+      tries++;
+    end while ((check.fs[0] != fs_wanted || weight_sum % 2 == 0) && tries < 200);
+    if (check.fs[0] != fs_wanted || weight_sum % 2 == 0) begin
+      fail($sformatf("no single-user channel found for fs %0d", fs_wanted));
+    end
+
+    // Nudge one chip of each data symbol so that one despread component ends in exactly one half
+    scale = 8 + fs_wanted;
+    modulus = longint'(1) <<< scale;
+    for (int k = PILOT_SYMBOLS; k < SYMBOLS; k++) begin
+      despread[0] = check.despread_by_iteration_i[0][0][k];
+      despread[1] = check.despread_by_iteration_q[0][0][k];
+      component = k % 2;
+      negative = (despread[component] < 0);
+      found = 1'b0;
+
+      // Try each chip whose equalizer window stays inside the symbol and which the estimator never reads
+      for (int offset = check.delay; offset <= SPREAD - 1 + check.delay - (eq_taps - 1) && !found; offset++) begin
+        chip = SPREAD * k + offset;
+        if (chip < PILOT_SYMBOLS * SPREAD + CHANNEL_TAPS - 1) begin
+          continue;
+        end
+        gain_i = 0;
+        gain_q = 0;
+        for (int i = 0; i < eq_taps; i++) begin
+          gain_i += check.weight_i[0][i] * check.chip_i[0][chip - check.delay + i] +
+                    check.weight_q[0][i] * check.chip_q[0][chip - check.delay + i];
+          gain_q += check.weight_q[0][i] * check.chip_i[0][chip - check.delay + i] -
+                    check.weight_i[0][i] * check.chip_q[0][chip - check.delay + i];
+        end
+        for (int reach = 1; reach <= 16 && !found; reach++) begin
+          for (int step_i = -reach; step_i <= reach && !found; step_i++) begin
+            for (int step_q = -reach; step_q <= reach && !found; step_q++) begin
+              if (step_i != reach && step_i != -reach && step_q != reach && step_q != -reach) begin
+                continue;
+              end
+              sample_i = source_of[p].x_i[chip] + step_i;
+              sample_q = source_of[p].x_q[chip] + step_q;
+              moved[0] = despread[0] + step_i * gain_i - step_q * gain_q;
+              moved[1] = despread[1] + step_i * gain_q + step_q * gain_i;
+              if (sat(sample_i, 12) != sample_i || sat(sample_q, 12) != sample_q) begin
+                continue;
+              end
+              if ((moved[component] & (modulus - 1)) != modulus / 2 || (moved[component] < 0) != negative) begin
+                continue;
+              end
+              if (rnd(moved[0], scale) > 30 || rnd(moved[0], scale) < -30 || rnd(moved[1], scale) > 30 ||
+                  rnd(moved[1], scale) < -30) begin
+                continue;
+              end
+              source_of[p].x_i[chip] = sample_i;
+              source_of[p].x_q[chip] = sample_q;
+              found = 1'b1;
+            end
+          end
+        end
+      end
+    end
+    return p;
+  endfunction
+
+  // Count the data soft symbols of a single-user packet whose despread value was an exact tie
+  function automatic void count_ties(int p, output int negative, output int positive);
+    longint modulus;
+    longint despread;
+    negative = 0;
+    positive = 0;
+    modulus = longint'(1) <<< (8 + model_of[p].fs[0]);
+    for (int k = PILOT_SYMBOLS; k < SYMBOLS; k++) begin
+      for (int component = 0; component < 2; component++) begin
+        despread = (component == 0) ? model_of[p].despread_by_iteration_i[0][0][k] :
+                                      model_of[p].despread_by_iteration_q[0][0][k];
+        if ((despread & (modulus - 1)) == modulus / 2) begin
+          if (despread < 0) begin
+            negative++;
+          end else begin
+            positive++;
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic void queue_samples(int p, int first, int count);
     own_sample_t sample;
     for (int n = first; n < first + count && n < CHIPS; n++) begin
@@ -1042,12 +1242,18 @@ module siceq_tb;
   task automatic assert_core_reset();
     @(core_tick);
     #(CORE_SKEW);
+    if (test_mode) begin
+      wait_clear_of_edges();
+    end
     rst_core_n = 1'b0;
   endtask
 
   task automatic release_core_reset();
     @(core_tick);
     #(CORE_SKEW);
+    if (test_mode) begin
+      wait_clear_of_edges();
+    end
     rst_core_n = 1'b1;
     ready_rise_latency = -1;
     core_release_edges = 0;
@@ -1056,13 +1262,36 @@ module siceq_tb;
   task automatic assert_cfg_reset();
     @(posedge clk_cfg);
     #(CFG_SKEW);
+    if (test_mode) begin
+      wait_clear_of_edges();
+    end
     rst_cfg_n = 1'b0;
   endtask
 
   task automatic release_cfg_reset();
     @(posedge clk_cfg);
     #(CFG_SKEW);
+    if (test_mode) begin
+      wait_clear_of_edges();
+    end
     rst_cfg_n = 1'b1;
+  endtask
+
+  // Move on until no edge of either clock is within a nanosecond
+  task automatic wait_clear_of_edges();
+    real core_half;
+    real core_phase;
+    real cfg_phase;
+    core_half = core_period / 2.0;
+    forever begin
+      core_phase = $realtime - core_half * $floor($realtime / core_half);
+      cfg_phase = $realtime - (CFG_PERIOD / 2.0) * $floor($realtime / (CFG_PERIOD / 2.0));
+      if (core_phase >= 1.0 && core_phase <= core_half - 1.0 && cfg_phase >= 1.0 &&
+          cfg_phase <= CFG_PERIOD / 2.0 - 1.0) begin
+        break;
+      end
+      #0.25;
+    end
   endtask
 
   // Pulse the core reset for the minimum of sixteen clk_cfg edges
@@ -1085,7 +1314,7 @@ module siceq_tb;
 
   // Raise a request inside a configuration reset and time the claim after it
   task automatic reg_through_cfg_reset(input bit write, input bit [7:0] address, input bit [31:0] wdata,
-                                       output bit [31:0] rdata);
+                                       output bit [31:0] rdata, output int claim);
     int cycles;
     int after;
     assert_cfg_reset();
@@ -1103,6 +1332,9 @@ module siceq_tb;
       end
     end
     #(CFG_SKEW);
+    if (test_mode) begin
+      wait_clear_of_edges();
+    end
     rst_cfg_n = 1'b1;
     after = 0;
     do begin
@@ -1113,6 +1345,7 @@ module siceq_tb;
       end
     end while (cfg_w_ack !== 1'b1);
     rdata = cfg_w_rdata;
+    claim = after - 1;
     $display("configuration reset: request acknowledged %0d cycles after rst_cfg_n rose", after - 1);
     if (after - 1 > CLAIM_AFTER_RESET) begin
       fail($sformatf("claim after configuration reset took %0d cycles", after - 1));
@@ -1266,8 +1499,10 @@ module siceq_tb;
 
   // Reset in mid-fill, dropped packet, early, late and stale descriptors
   task automatic run_r1();
-    int p[8];
+    int p[24];
     int id;
+    int deltas[6] = '{3, 5, 7, 2, 4, 6};
+    int packet_deltas[3] = '{11, 13, 15};
     watchdog_ns = 2.0e6;
     start_run(1);
     own_percent = 100;
@@ -1327,7 +1562,112 @@ module siceq_tb;
     expect_desc_dropped++;
     wait_output_done();
     check_status("after the late descriptor");
+
+    // Stale descriptors with deltas 1 to 7 against a packet in slot A, delta 1 held before the packet completes
+    p[6] = random_packet(1, 10);
+    id = queue_descriptor_tagged(p[6], 9);
+    wait_descriptor(id);
+    queue_samples(p[6], 0, CHIPS);
+    expect_desc_dropped++;
+    wait_filled(p[6]);
+    foreach (deltas[n]) begin
+      void'(queue_descriptor_tagged(p[6], 10 - deltas[n]));
+      expect_desc_dropped++;
+    end
+    void'(queue_descriptor(p[6]));
+    expect_packet(p[6], 1, 200);
+    wait_output_done();
+    check_status("after stale descriptors against slot A");
+
+    // Stale packets with odd deltas 9 to 15 against a descriptor in slot A, delta 9 full before the descriptor comes
+    p[7] = random_packet(2, 12);
+    p[8] = random_packet(1, 12 + 9);
+    queue_samples(p[8], 0, CHIPS);
+    wait_filled(p[8]);
+    core_wait(20);
+    id = queue_descriptor(p[7]);
+    wait_descriptor(id);
+    expect_pkt_dropped++;
+    foreach (packet_deltas[n]) begin
+      p[9 + n] = random_packet(1, 12 + packet_deltas[n]);
+      queue_samples(p[9 + n], 0, CHIPS);
+      wait_filled(p[9 + n]);
+      expect_pkt_dropped++;
+    end
+    queue_samples(p[7], 0, CHIPS);
+    expect_packet(p[7], 1, 200);
+    wait_output_done();
+    check_status("after stale packets in slot A");
+
+    // Stale descriptors against slot B, while an eight-user packet keeps slot A busy
+    p[12] = random_packet(8, 13);
+    void'(queue_descriptor(p[12]));
+    queue_samples(p[12], 0, CHIPS);
+    expect_packet(p[12], 1, 200);
+    wait_busy(p[12]);
+    p[13] = random_packet(1, 14);
+    id = queue_descriptor_tagged(p[13], 13);
+    wait_descriptor(id);
+    queue_samples(p[13], 0, CHIPS);
+    expect_desc_dropped++;
+    wait_filled(p[13]);
+    foreach (deltas[n]) begin
+      void'(queue_descriptor_tagged(p[13], 14 - deltas[n]));
+      expect_desc_dropped++;
+    end
+    id = queue_descriptor(p[13]);
+    expect_packet(p[13], 1, 200);
+    wait_descriptor(id);
+    still_busy(p[12], "stale descriptors against slot B");
+    wait_output_done();
+    check_status("after stale descriptors against slot B");
+
+    // Stale packets with odd deltas against slot B, while another eight-user packet keeps slot A busy
+    p[14] = random_packet(8, 15);
+    void'(queue_descriptor(p[14]));
+    queue_samples(p[14], 0, CHIPS);
+    expect_packet(p[14], 1, 200);
+    wait_busy(p[14]);
+    p[15] = random_packet(2, 0);
+    p[16] = random_packet(1, 9);
+    queue_samples(p[16], 0, CHIPS);
+    wait_filled(p[16]);
+    core_wait(20);
+    id = queue_descriptor(p[15]);
+    wait_descriptor(id);
+    expect_pkt_dropped++;
+    foreach (packet_deltas[n]) begin
+      p[17 + n] = random_packet(1, packet_deltas[n]);
+      queue_samples(p[17 + n], 0, CHIPS);
+      wait_filled(p[17 + n]);
+      expect_pkt_dropped++;
+    end
+    queue_samples(p[15], 0, CHIPS);
+    expect_packet(p[15], 1, 200);
+    wait_filled(p[15]);
+    still_busy(p[14], "stale packets against slot B");
+    wait_output_done();
+    check_status("after stale packets in slot B");
     finish_run();
+  endtask
+
+  // Wait until a packet with its descriptor has started and released the descriptor link
+  task automatic wait_busy(int p);
+    wait_filled(p);
+    wait_desc_queue_empty();
+    while (desc_ready !== 1'b1) begin
+      @(core_tick);
+    end
+    core_wait(20);
+    $display("r1: packet %0d (tag %0d) under way from cycle %0d", p, packet_tag[p], core_cycle);
+  endtask
+
+  // Fail unless the last pass of a long packet is still to come, which holds while its last but one user drains
+  task automatic still_busy(int p, string what);
+    if (packet_beats_checked[p] >= (source_of[p].user_count - 1) * DATA_SYMBOLS) begin
+      fail($sformatf("packet %0d may have left its slot before the %s were judged", p, what));
+    end
+    $display("r1: %s judged while packet %0d was still in its passes", what, p);
   endtask
 
   // Configuration kept or replaced across resets and fetches
@@ -1420,6 +1760,7 @@ module siceq_tb;
   task automatic run_r4();
     int p[6];
     int id;
+    int claim;
     bit [31:0] value;
     watchdog_ns = 2.0e6;
     start_run(3);
@@ -1478,11 +1819,11 @@ module siceq_tb;
     wait_first_beat(p[2]);
     queue_samples(p[3], 0, CHIPS);
     reg_write(ADDR_NOISE_VAR, 32'd700);
-    reg_through_cfg_reset(1'b0, ADDR_STATUS, 32'd0, value);
+    reg_through_cfg_reset(1'b0, ADDR_STATUS, 32'd0, value, claim);
     if (value !== {8'(expect_done), 8'(expect_pkt_dropped), 8'(expect_desc_dropped), 8'(expect_fill_errors)}) begin
       fail($sformatf("STATUS after a configuration reset reads 0x%08h", value));
     end
-    reg_through_cfg_reset(1'b1, ADDR_CTRL, 32'd2, value);
+    reg_through_cfg_reset(1'b1, ADDR_CTRL, 32'd2, value, claim);
     expect_register(ADDR_CTRL, 32'd2, "CTRL written at the end of a configuration reset");
     expect_register(ADDR_NOISE_VAR, 32'(NOISE_VAR_RESET), "NOISE_VAR after a configuration reset");
     void'(queue_descriptor(p[3]));
@@ -1814,6 +2155,223 @@ module siceq_tb;
     finish_run();
   endtask
 
+  // Send packets in turn, each with its own settings and descriptor
+  task automatic send_in_turn(int p[$], int ctrl[$], int noise[$]);
+    foreach (p[k]) begin
+
+      // Start filling once the slot of two packets back is free
+      if (k >= 2) begin
+        wait_done(p[k - 2]);
+      end
+      queue_samples(p[k], 0, CHIPS);
+
+      // Change the settings only after the previous packet has fetched them
+      if (k >= 1) begin
+        wait_first_beat(p[k - 1]);
+      end
+      set_config(ctrl[k], noise[k]);
+      expect_packet(p[k], ctrl[k], noise[k]);
+      void'(queue_descriptor(p[k]));
+    end
+    wait_output_done();
+  endtask
+
+  // Weak users at every exponent, and rounding ties of the soft symbols
+  task automatic run_weak();
+    int p[$];
+    int ctrl[$];
+    int noise[$];
+    int ties_negative[3];
+    int ties_positive[3];
+    int negative;
+    int positive;
+    int bits_reached[24];
+    int first;
+    string reached;
+    watchdog_ns = 3.0e6;
+    start_run(3);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    other_percent = 20;
+    sym_ready_mode = READY_RANDOM;
+    sym_ready_percent = 70;
+
+    // Three users a packet, with R0 from 1 to 18 significant bits
+    for (int k = 0; k < 6; k++) begin
+      first = 3 * k + 1;
+      noise.push_back((k == 0) ? 0 : (k % 3));
+      ctrl.push_back(k % 4);
+      p.push_back(weak_packet(3, k, first, noise[k], (k < 2) ? k : 2));
+      $display("weak: packet %0d, NOISE_VAR %0d, CTRL %0d, R0 of %0d to %0d significant bits", p[k], noise[k],
+               ctrl[k], first, first + 2);
+    end
+
+    // Single users at fs 1 and 2, with one despread component of every data symbol on a tie
+    for (int k = 6; k < 10; k++) begin
+      noise.push_back((k % 2 == 0) ? 0 : 1 + k / 4);
+      ctrl.push_back(1);
+      p.push_back(tie_packet(k, 1 + (k - 6) / 2, noise[k]));
+      $display("weak: packet %0d, NOISE_VAR %0d, single user at fs %0d with ties", p[k], noise[k], 1 + (k - 6) / 2);
+    end
+    send_in_turn(p, ctrl, noise);
+
+    // Report the exponents and ties that the model saw
+    foreach (bits_reached[b]) begin
+      bits_reached[b] = 0;
+    end
+    foreach (ties_negative[f]) begin
+      ties_negative[f] = 0;
+      ties_positive[f] = 0;
+    end
+    foreach (p[k]) begin
+      for (int u = 0; u < model_of[p[k]].user_count; u++) begin
+        bits_reached[model_of[p[k]].significant[u]]++;
+      end
+      if (k >= 6) begin
+        count_ties(p[k], negative, positive);
+        ties_negative[model_of[p[k]].fs[0]] += negative;
+        ties_positive[model_of[p[k]].fs[0]] += positive;
+      end
+    end
+    reached = "";
+    for (int b = 1; b <= 18; b++) begin
+      if (bits_reached[b] == 0) begin
+        fail($sformatf("no user had an R0 of %0d significant bits", b));
+      end
+      reached = {reached, $sformatf(" %0d", b)};
+    end
+    $display("weak: users checked with R0 of%s significant bits", reached);
+    for (int f = 1; f <= 2; f++) begin
+      $display("weak: fs %0d, %0d negative and %0d positive ties checked", f, ties_negative[f], ties_positive[f]);
+      if (ties_negative[f] < 40 || ties_positive[f] < 40 || ties_negative[f] + ties_positive[f] < 2 * DATA_SYMBOLS) begin
+        fail($sformatf("too few rounding ties at fs %0d", f));
+      end
+    end
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  // Watch desc_ready and sym_valid from the first edge after the core reset pin falls
+  task automatic core_reset_at_once(int cycles);
+    wait_clear_of_edges();
+    rst_core_n = 1'b0;
+    repeat (cycles) begin
+      @(core_tick);
+      if (desc_ready !== 1'b0 || sym_valid !== 1'b0) begin
+        fail($sformatf("test mode: desc_ready %b sym_valid %b with rst_core_n low", desc_ready, sym_valid));
+      end
+    end
+    wait_clear_of_edges();
+    rst_core_n = 1'b1;
+    ready_rise_latency = -1;
+    core_release_edges = 0;
+  endtask
+
+  // Both reset pins bypass their synchronizers with test_mode high
+  task automatic run_test_mode();
+    int p[4];
+    int id;
+    int ready_func;
+    int ready_test;
+    int claim_func;
+    int claim_test;
+    bit [31:0] value;
+    watchdog_ns = 1.5e6;
+    start_run(0);
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    desc_filler = 1'b1;
+
+    // Measure both releases through the synchronizers
+    pulse_core_reset();
+    check_ready_after_reset();
+    ready_func = ready_rise_latency;
+    reg_through_cfg_reset(1'b0, ADDR_ID, 32'd0, value, claim_func);
+
+    // Enter test mode with both resets held
+    assert_cfg_reset();
+    rst_core_n = 1'b0;
+    cfg_wait(4);
+    #(CFG_SKEW);
+    test_mode = 1'b1;
+    $display("test mode: test_mode high, scan_en low, both resets held");
+    cfg_wait(RESET_CYCLES);
+    wait_clear_of_edges();
+    rst_cfg_n = 1'b1;
+    core_wait(3);
+    wait_clear_of_edges();
+    rst_core_n = 1'b1;
+    ready_rise_latency = -1;
+    core_release_edges = 0;
+    check_ready_after_reset();
+    ready_test = ready_rise_latency;
+    reg_through_cfg_reset(1'b0, ADDR_ID, 32'd0, value, claim_test);
+    $display("test mode: desc_ready rises %0d cycles after the pin, %0d through the synchronizer", ready_test,
+             ready_func);
+    $display("test mode: a held request is claimed %0d cycles after the pin, %0d through the synchronizer",
+             claim_test, claim_func);
+    if (ready_test != ready_func - 2 || claim_test != claim_func - 2) begin
+      fail("test mode must save exactly the two synchronizer stages on each reset");
+    end
+
+    // A malformed descriptor and a packet, then the counters and registers
+    set_config(1, 100);
+    id = next_descriptor();
+    push_beat(header_beat(3, 0), 1'b1, id);
+    expect_desc_dropped++;
+    p[0] = random_packet(2, 4);
+    void'(queue_descriptor(p[0]));
+    queue_samples(p[0], 0, CHIPS);
+    expect_packet(p[0], 1, 100);
+    wait_output_done();
+    check_status("in test mode");
+    expect_register(ADDR_CTRL, 32'd1, "CTRL in test mode");
+    expect_register(ADDR_NOISE_VAR, 32'd100, "NOISE_VAR in test mode");
+
+    // Core reset in mid-output acts from the first edge and clears the counters
+    p[1] = random_packet(2, 5);
+    void'(queue_descriptor(p[1]));
+    queue_samples(p[1], 0, CHIPS);
+    expect_packet(p[1], 1, 100);
+    wait_beats(p[1], 30);
+    core_reset_at_once(2 * RESET_CYCLES + 8);
+    check_ready_after_reset();
+    if (!packet_killed[p[1]]) begin
+      fail("test mode: the packet in mid-output survived the core reset");
+    end
+    wait_samples_sent();
+    check_status("after a core reset in test mode");
+
+    // The next packet runs with the registers kept through the core reset
+    p[2] = random_packet(1, 6);
+    void'(queue_descriptor(p[2]));
+    queue_samples(p[2], 0, CHIPS);
+    expect_packet(p[2], 1, 100);
+    wait_output_done();
+    check_status("after a packet in test mode");
+
+    // Leave test mode with both resets held, then run one packet through the synchronizers
+    assert_cfg_reset();
+    rst_core_n = 1'b0;
+    cfg_wait(4);
+    #(CFG_SKEW);
+    test_mode = 1'b0;
+    cfg_wait(RESET_CYCLES);
+    #(CFG_SKEW);
+    rst_cfg_n = 1'b1;
+    release_core_reset();
+    check_ready_after_reset();
+    set_config(2, 300);
+    p[3] = random_packet(2, 7);
+    void'(queue_descriptor(p[3]));
+    queue_samples(p[3], 0, CHIPS);
+    expect_packet(p[3], 2, 300);
+    wait_output_done();
+    desc_filler = 1'b0;
+    check_status("back in functional mode");
+    finish_run();
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -1834,6 +2392,8 @@ module siceq_tb;
       "errors": run_errors();
       "corner": run_corner();
       "registers": run_registers();
+      "weak": run_weak();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
