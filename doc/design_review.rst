@@ -75,8 +75,8 @@ First review
        beat crosses a row of four in about 12.
      - Each reset lasts at least 16 cycles of both clocks with both running,
        and the four copies are reset together at power-up.
-     - Row bench from a random start with resets at the minimum length. The
-       four-state reset simulation is not written yet.
+     - Row bench from a random start with resets at the minimum length, and
+       the four-state reset check in Icarus (``make xcheck``).
    * - R7
      - moderate
      - The plan took 14 um2 a cell, but the kit has no adder cell and its
@@ -133,8 +133,9 @@ Second review
      - Every chain ends in a lockup latch ahead of ``scan_e_so``, clocked by
        the last flop's clock and open while that clock is low. The scan links
        between copies are part of the two-copy hold check in shift mode.
-     - Not built yet: scan stitching and the two-copy check come with the
-       first routed layout.
+     - Built: every chain ends in a ``sg13g2_dllrq_1`` latch at the east
+       edge (scan stitching in the flow). Not built yet: the two-copy hold
+       check in shift mode.
    * - S2
      - moderate
      - Hold between abutted copies counted only the macros' own trees. At the
