@@ -19,13 +19,38 @@ FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_r
   macros.tcl pins.tcl rows.tcl pdn.tcl pdn_trim.tcl)
 PLACE_TCL := flow/scan_stitch.tcl
 DETAIL_PLACE_TCL := flow/place_repair.tcl
-CTS_TCL := flow/cts.tcl
+CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_balance.tcl
+ROUTE_INPUTS := flow/route.mk
+
+# Content stamps
+# A stage reruns when the md5 of its inputs changes, not their dates. A stamp
+# is rewritten only when its sums differ. A new stamp takes the date of its
+# newest input, so that results built before the stamps existed stay valid.
+STAMPS := $(FLOW_WORK)/stamps/ihp-sg13g2/siceq/$(FLOW_VARIANT)
+define content_stamp
+$(shell mkdir -p $(STAMPS) && md5sum $(2) > $(STAMPS)/$(1).new && \
+  if [ ! -e $(STAMPS)/$(1).md5 ]; then \
+    mv $(STAMPS)/$(1).new $(STAMPS)/$(1).md5 && touch -r "$$(ls -t $(2) | head -1)" $(STAMPS)/$(1).md5; \
+  elif cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).md5; then \
+    rm $(STAMPS)/$(1).new; \
+  else \
+    mv $(STAMPS)/$(1).new $(STAMPS)/$(1).md5; \
+  fi)$(STAMPS)/$(1).md5
+endef
+SYNTH_STAMP := $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) flow/config.mk)
+FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(FLOORPLAN_TCL))
+PLACE_STAMP := $(call content_stamp,place,$(PLACE_TCL))
+DETAIL_PLACE_STAMP := $(call content_stamp,detail_place,$(DETAIL_PLACE_TCL))
+CTS_STAMP := $(call content_stamp,cts,$(CTS_TCL))
+ROUTE_STAMP := $(call content_stamp,route,$(ROUTE_INPUTS))
 
 .PHONY: synth floorplan place cts route final ci-flow check-flow check-floorplan clean-flow
 
 # Flow stages
 # Each stage starts again from its own results once its inputs or hooks
-# change, and leaves the earlier stages' databases in place.
+# change, and leaves the earlier stages' databases in place. Past synthesis,
+# only ORFS's do- targets are called, because its own targets judge every
+# earlier result by date back to the RTL and rebuild the chain.
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -33,39 +58,41 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_STAMP)
 	@echo "flow: synthesis ($(FLOW_VARIANT))"
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_TCL)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 	@echo "flow: floorplan ($(FLOW_VARIANT))"
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	@echo "flow: global placement ($(FLOW_VARIANT))"
 	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(DETAIL_PLACE_TCL)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(DETAIL_PLACE_STAMP)
 	@echo "flow: detailed placement ($(FLOW_VARIANT))"
-	rm -f $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
-	$(ORFS) place
+	rm -f $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/3_5_place_dp.odb \
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_TCL)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_STAMP)
 	@echo "flow: clock tree ($(FLOW_VARIANT))"
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_STAMP)
 	@echo "flow: routing ($(FLOW_VARIANT))"
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	@echo "flow: final ($(FLOW_VARIANT))"
-	$(ORFS) finish
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds
 
 # Flow checks
 # The flow's own checks judge the globally placed database. The floorplan

@@ -75,11 +75,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SICEQ_SCAN_CHAINS = 8
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaves drive at most 8.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+include $(FLOW_DIR)/clock.mk
 
 # Repair
 export SETUP_SLACK_MARGIN = 0.0
@@ -89,3 +85,6 @@ export TNS_END_PERCENT = 100
 # Routing layers, signals up to Metal5 under the TopMetal1 straps
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Routing and finishing
+include $(FLOW_DIR)/route.mk

@@ -7,6 +7,12 @@
 set ::clock_tree_built 1
 read_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
 estimate_parasitics -placement
+
+# Balance the subtrees before any repair
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

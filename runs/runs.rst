@@ -2,10 +2,13 @@ Flow runs
 =========
 
 Every run is at the slow corner with scan flops, clock gates, 5% derates
-and 0.25 ns setup uncertainty, on the RTL of its time. Slack comes from
-placement parasitics with ideal clocks, and hold is before any hold repair.
-Area is the standard-cell area. Overflow and DRC need routing, which no run
-has reached yet. The number in front of each run names its record.
+and 0.25 ns setup uncertainty, on the RTL of its time. Up to placement,
+slack comes from placement parasitics with ideal clocks, and hold is before
+any hold repair. From the clock tree on, clocks are propagated, hold is
+after repair and the worse of the slow and fast corners, and a routed run's
+slack is from the flow's extracted parasitics. Area is the standard-cell area without fill.
+Overflow is from global routing, and DRC counts the detailed router's
+markers. The number in front of each run names its record.
 
 ====================  =========  ========  ========  =========  =========  ===  ==========
 run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  area (um2)
@@ -15,8 +18,14 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 02 second placement   placement  -0.074    -0.074    -0.540     n/a        n/a  874,642
 03 scan output latch  placement  0.172     0.000     -0.500     0 (trial)  n/a  835,361
 03 later RTL          placement  0.212     0.000     -0.537     n/a        n/a  841,865
+05 stock tree         CTS        0.020     0.000     0.020      n/a        n/a  933,600
+05 clock trunk        CTS        0.020     0.000     0.030      n/a        n/a  934,035
+06 first route        final      0.160     0.000     -0.100     0          0    939,718
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
 the buffers that ABC inserts. The overflow of the third placement comes
-from a trial global route outside the flow.
+from a trial global route outside the flow. The clock trunk of run 05 was
+built in the flow variant ``trunk`` from the placed database of the later
+RTL and is not routed yet. Record 07 holds the first sign-off run, on the
+layout of run 06.

@@ -1,6 +1,9 @@
 include = "signoff/siceq.limits.toml"
 design = "design.json"
 
+# The decks on a 3 mm2 die outlast the stock time-outs
+patience = 4
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/siceq/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/siceq/base/6_final.odb"

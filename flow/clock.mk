@@ -1,0 +1,20 @@
+# siceq clock tree settings
+
+# Tree
+# The kit's fanout limit of 8 binds the tree too, so leaves drive at most 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Trunk
+# The trunk is built before the tree builder runs, which then grows trees
+# only below the taps and the clock gates.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export SICEQ_TRUNK_BUFFER = sg13g2_buf_16
+
+# Balancing
+# Subtrees more than 0.45 ns ahead of the latest register are delayed, which
+# leaves 0.15 ns of the 0.6 ns skew limit to routing.
+export SICEQ_SKEW_TARGET = 0.45
+export SICEQ_BALANCE_BUFFER = sg13g2_buf_4

@@ -1,0 +1,10 @@
+# siceq routing and finishing settings
+
+# Antenna repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill
+# Use plain fill only. The kit's decap cells break M1.b once placed after
+# detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

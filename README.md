@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq placed at 120 MHz: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/03_scan_output_latch.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/06_first_route.png)
 
-The picture is the placed design of run 03 (3,202 x 915 um).
+The picture is the first routed layout, run 06 (3,202 x 915 um).
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -26,7 +26,8 @@ Each figure names the run that made it. Runs are listed in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | placed WNS +0.21 ns, TNS 0 (ideal clocks, placement parasitics) | 04, flow variant `rtlfix` |
+| core clock at the slow corner | 8.333 ns | placed WNS +0.21 ns, TNS 0 (ideal clocks); routed WNS +0.16 ns by the flow's own extraction | 04; 06 |
+| hold at both corners | no violation | worst -0.077 ns in func and -1.75 ns in shift, after routing | 07 |
 | standard cells | about 34,000 (ceiling 68,000) | 34,349 at `EQ_TAPS` = 4 (plain synthesis) | 04 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,732 | bench `test=workload` |
@@ -37,30 +38,45 @@ Each figure names the run that made it. Runs are listed in
 | west and east pins | same layer and offset | 117 pairs on Metal3 | 03, floorplan check |
 | scan | eight chains | 8 chains of 778 to 779 flops, 16 lockup latches | 03 |
 | RTL line and branch coverage | 90% | 99.2% and 97.6% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% and 95% (see Status) | sign-off `mutants` |
-| clock insertion and skew | 2.7 ns and 0.6 ns | not measured yet | |
-| static IR drop | 3% per rail | not measured yet | |
-| layers | nothing above TopMetal1 | routing settings only, not measured yet | |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off `mutants` |
+| clock insertion and skew | 2.7 ns and 0.6 ns | designed trunk: 2.47 ns and 0.48 ns at the slow corner (placement parasitics); the routed run 06 still has the stock tree, 3.75 ns and 0.74 ns | 05 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS by sign-off, fed over every TopMetal1 pin (the flow's own analysis gave 2.26% and 3.50%) | 07; 06 |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, router clean with no antenna violation | 06 |
 | Liberty models and two abutted copies | within 50 ps, setup and hold met | not built yet | |
 
 ## Status
 
-siceq is **not signed off**. No whole `signoff run` has passed yet.
+siceq is **not signed off**. The first whole `signoff run` (run 07, on the
+GDS of run 06) failed on structure, crossings, gatesim, electrical, hold
+slack and clock slew, and each miss stands in
+[signoff/pending](signoff/pending) with its figure. DRC had not finished when
+the run was stopped, so it has no result yet.
 
 Closed: the specification, the reference model, the full RTL at its final
-size, the testbench with its model scoreboard, and placement at 120 MHz at
-the slow corner. The early sign-off (`signoff run --early`) passes on the
-placed database.
+size (`EQ_TAPS` = 4), the testbench with its model scoreboard, coverage and
+mutants, and placement at 120 MHz at the slow corner. The early sign-off
+passes on the placed database. In run 07, setup passed in both modes at every
+corner, and placement, routing, antennas, LVS, the grid, IR drop (0.09% and
+0.11% with the supply fed over every TopMetal1 pin), power, equivalence and
+the RTL comparison passed.
 
 Open:
 
-- Mutants: 24 of 30 caught against a bar of 26. Better tests for the
-  survivors are being added (see the verification guide).
-- Clock tree, routing, GDS and the whole sign-off run have not completed.
-  The clock insertion and skew, IR drop and current density, scan flush,
-  Liberty model and two-copy checks have no measured figure yet.
-- The two-copy hold check with a chip-level skew allowance and the scan links
-  between copies (design review rows S1 and S2) is not built.
+- The routed run 06 has the stock clock tree, which misses the insertion and
+  skew limits. The designed trunk (run 05) meets them at placement and has
+  not been routed yet.
+- Hold after routing fails in functional mode (worst -0.077 ns) and in shift
+  mode (worst -1.75 ns, where both clocks run in phase and the flow repairs
+  hold only under the functional constraints).
+- The row bench's register run fails on both netlists from an all-ones start
+  (a copy sees one write too many). It passes on the RTL. The cause has not
+  been found.
+- Not built yet: the scan flush simulation of the final netlist, the Liberty
+  models, the two-copy check with a chip-level skew allowance (design review
+  rows S1 and S2), and the netlist check that the held words of the clock
+  crossing carry no reset (row S5).
+- `scripts/ir_current.tcl` passed on run 07's current files (worst wire at
+  17% of its limit, worst via at 4%), with the same ideal feed.
 
 ## Building
 
@@ -72,7 +88,7 @@ ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model check, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, into `build/flow/` |
 | `make signoff` | the whole flow to GDS and the full `signoff run` |
 
