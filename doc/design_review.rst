@@ -169,8 +169,9 @@ Second review
      - Both held words are registers without reset, loaded only when a new
        request is served and before its acknowledge rises. Only handshake
        state and source registers are reset.
-     - Bench run ``r2`` (a configuration reset during a fetch), and the
-       netlist check that the held words have no reset. The netlist check is
-       not written yet.
+     - Bench run ``r2`` (a configuration reset during a fetch), and
+       ``scripts/held_words.py`` (``make held-words``), which fails unless
+       each of the 54 held bits in the final netlist has its reset pin tied
+       high.
 
 No requirement was eased by either review.

@@ -110,7 +110,15 @@ These checks run in every cycle of every run:
   the falling acknowledge, where ``k`` is the distance of the addressed copy.
 
 The eastern neighbours (copies ``strap_pos + 1`` to 3) are modelled in the
-bench cycle by cycle, with their own registers.
+bench cycle by cycle, with their own registers. They share the bench's
+``rst_cfg_n`` and claim no request while it is low. The forward stage of the
+register port has no reset, so on a netlist that starts from random or
+all-ones state its first word is a request for copy 3. The row's reset of at
+least 16 cycles flushes that word before any copy leaves reset. The model
+first ignored the reset, and the gate-level ``registers`` run of sign-off
+run 07 failed on it (copy 3 saw three writes where two were sent). The same
+failure was reproduced on the RTL with ``+verilator+rand+reset+1``, and the
+corrected model passes there.
 
 On a mismatch the bench prints the packet, processing position, user, symbol
 index, expected and received values and the model's intermediate values, then
@@ -364,23 +372,14 @@ and ``sym_data`` and ``cfg_w_rdata`` must be known while ``sym_valid`` or
 and the script exits non-zero on a failure, a build error or a missing tool.
 ``+traffic=0`` leaves out the packet.
 
-Icarus Verilog 13 cannot elaborate the RTL at present, so the check fails at
-the build:
+On the RTL the check judges 5,151 ``clk_core`` and 2,144 ``clk_cfg``
+cycles in about 3 s and passes. A copy of the RTL with the reset taken off
+one register of the south link fails at the 40th ``clk_core`` cycle with
+``sym_valid`` unknown.
 
-::
-
-   rtl/pkt_ctrl.sv:443: error: This assignment requires an explicit cast.
-   1 error(s) during elaboration.
-
-Icarus Verilog 12 accepts the RTL, but its simulation never leaves time 0.
-It warns that it makes every ``always_*`` process with a constant select
-sensitive to the whole vector, which is the likely cause.
-
-You can point the script at other design files with ``XCHECK_FILES``. A
-Verilog copy of the RTL written by Yosys after ``read_slang`` and ``proc``
-passes, with 5,151 ``clk_core`` and 2,144 ``clk_cfg`` cycles judged in 6 s.
-The same copy with the reset taken off one register of the south link fails
-at the 40th ``clk_core`` cycle with ``sym_valid`` unknown.
+You can point the script at other design files with ``XCHECK_FILES``, such
+as a Verilog copy of the RTL written by Yosys after ``read_slang`` and
+``proc``, which passes with the same cycle counts.
 
 Running
 -------
@@ -436,7 +435,7 @@ line coverage, all runs                  99.37%              90%
 branch coverage, all runs                97.85%              90%
 mutants caught, all modules              28 of 30            26
 mutants caught, control logic            19 of 20            14
-four-state reset check                   fails at the build
+four-state reset check                   passes
 =======================================  ==================  ==========
 
 The coverage, mutant and time figures come from the signoff tool with the run

@@ -9,6 +9,11 @@ synth = "build/flow/results/ihp-sg13g2/siceq/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/siceq/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/siceq/base/6_final.gds"
 
+# Run the kit's main rules as a release does at this size. The extra rules
+# take over an hour on this die.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/siceq_func.sdc"]
@@ -92,6 +97,11 @@ reason = "scan flops, chains and lockup latches are added in the layout after sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains, open while the clock of the flop ahead is low"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]"]
+reason = "reserved bits of every descriptor beat, which the interface guide defines as ignored"
 
 # Four abutted copies: register port, sample chain and resets along the row
 [[extra_bench]]

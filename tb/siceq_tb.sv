@@ -646,7 +646,10 @@ module siceq_tb;
         next_addr[m] = east_addr[m - 1];
         next_wdata[m] = east_wdata[m - 1];
       end
-      claim = east_req[m] && (int'(east_addr[m][9:8]) == int'(strap_pos) + m);
+      // The eastern copies share this copy's configuration reset, during
+      // which they claim nothing. The forward stage has no reset, so its
+      // power-up word reaches them only while the row is held in reset.
+      claim = rst_cfg_n && east_req[m] && (int'(east_addr[m][9:8]) == int'(strap_pos) + m);
       next_own_ack[m] = claim;
       next_own_rdata[m] = claim ? east_own_rdata[m] : 32'd0;
       if (claim && !east_own_ack[m]) begin
