@@ -33,10 +33,16 @@ source [file join [file dirname [info script]] siceq_ports.sdc]
 # synchronizers. Bound every crossing to one core period, so that a held word
 # settles before its synchronized request, and drop the hold check, which
 # compares unrelated edges.
+#
+# The flow constraints set siceq_hold_crossings and keep these hold checks,
+# since in scan capture and shift the tester drives both clock pins in
+# phase and the held words are then sampled on the same edge.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+if {![info exists ::siceq_hold_crossings]} {
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+}
 
 # The resets enter their synchronizers asynchronously and the position strap
 # is static. Bound them to one core period and drop the hold check, which

@@ -78,8 +78,13 @@ export SICEQ_SCAN_CHAINS = 8
 include $(FLOW_DIR)/clock.mk
 
 # Repair
+# A hold margin of 0.03 ns left misses at sign-off, whose parasitics come
+# from its own extraction. The slew margin keeps the SRAM data pins, whose
+# Liberty limit binds at the slow corner, clear of that limit.
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing layers, signals up to Metal5 under the TopMetal1 straps

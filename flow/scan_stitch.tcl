@@ -80,20 +80,71 @@ set total [llength $by_height]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lmap pair [lrange $by_height $first $last] {lindex $pair 0}]
+  set band($chain) [lmap pair [lrange $by_height $first $last] {lindex $pair 0}]
+}
+
+# Move a band's flops of one clock to the nearest band that has a flop of
+# that clock which is no first stage, where the band has none of its own.
+# Each clock's run of a chain can then end on such a flop.
+proc run_end_count {members clock} {
+  set count 0
+  foreach inst $members {
+    if {$::domain($inst) eq $clock && !$::synchronizer($inst)} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach inst $flops {
+  set ::domain($inst) $domain($inst)
+  set ::synchronizer($inst) $synchronizer($inst)
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach clock $clocks {
+    set stranded [lmap inst $band($chain) {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+    if {[llength $stranded] == 0 || [run_end_count $band($chain) $clock] > 0} {
+      continue
+    }
+    set target -1
+    for {set step 1} {$step < $chain_count && $target < 0} {incr step} {
+      foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+        if {$target < 0 && $other >= 0 && $other < $chain_count && [run_end_count $band($other) $clock] > 0} {
+          set target $other
+        }
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 931 "no scan chain can end the run of $clock"
+    }
+    set band($chain) [lmap inst $band($chain) {expr {$inst in $stranded ? [continue] : $inst}}]
+    lappend band($target) {*}$stranded
+    puts "siceq scan: [llength $stranded] first stages on $clock moved from chain $chain to chain $target"
+  }
+}
+
+# Order each chain west to east, one clock after the other, so that a chain
+# changes clock at most once.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered {}
   foreach clock $clocks {
-    set group [lmap inst $members {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+    set group [lmap inst $band($chain) {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
+    if {[llength $group] == 0} {
+      continue
+    }
     set group [lsort -integer -index 1 [lmap inst $group {list $inst [location $inst x]}]]
-    lappend ordered {*}[lmap pair $group {lindex $pair 0}]
-  }
+    set group [lmap pair $group {lindex $pair 0}]
 
-  # Never end a chain on a synchronizer's first stage.
-  set end [expr {[llength $ordered] - 1}]
-  for {set index $end} {$index > 0 && $synchronizer([lindex $ordered $index])} {incr index -1} {}
-  if {$index != $end} {
-    set keep [lindex $ordered $index]
-    set ordered [linsert [lreplace $ordered $index $index] end $keep]
+    # Never end a clock's run of a chain on a synchronizer's first stage.
+    # The run's last flop feeds a lockup latch, which is no scan flop, so a
+    # first stage there would feed more than its second stage. Move the
+    # easternmost other flop to the end.
+    set end [expr {[llength $group] - 1}]
+    for {set index $end} {$index > 0 && $synchronizer([lindex $group $index])} {incr index -1} {}
+    if {$index != $end} {
+      set keep [lindex $group $index]
+      set group [linsert [lreplace $group $index $index] end $keep]
+    }
+    lappend ordered {*}$group
   }
   set chains($chain) $ordered
 }
@@ -166,6 +217,28 @@ proc remove_dangling {inst} {
   }
 }
 
+# Put a buffer between a scan port and the chain, placed at the port, so
+# that no flop or latch meets the port directly.
+proc port_buffer {name in_net out_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $out_net
+  return $buffer
+}
+
+proc port_place {bterm} {
+  set block [ord::get_db_block]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set x [expr {min(max([$box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max([$box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
 # Stitch each chain from scan_w_si[k] to scan_e_so[k].
 set enable [[$block findBTerm scan_en] getNet]
 set latches 0
@@ -175,7 +248,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$input eq "NULL" || $output eq "NULL"} {
     utl::error FLW 930 "scan ports of chain $chain are missing"
   }
-  set previous [$input getNet]
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_w_si_$chain"]
+    $input connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      utl::error FLW 932 "scan input of chain $chain already drives [[$iterm getInst] getName]"
+    }
+  }
+  set previous [odb::dbNet_create $block "scan_in_buf_${chain}_net"]
+  port_buffer "scan_in_buf_$chain" $port_net $previous {*}[port_place $input]
   set previous_flop "NULL"
   set index 0
   foreach flop $chains($chain) {
@@ -221,7 +305,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       remove_dangling $driver
     }
   }
-  [$latch findITerm Q] connect $port_net
+  set latch_net [odb::dbNet_create $block "scan_out_buf_${chain}_net"]
+  [$latch findITerm Q] connect $latch_net
+  port_buffer "scan_out_buf_$chain" $latch_net $port_net {*}$place
   puts "siceq scan: chain $chain has [llength $chains($chain)] flops, from [[lindex $chains($chain) 0] getName] to [[lindex $chains($chain) end] getName]"
 }
 puts "siceq scan: stitched $chain_count chains with $latches lockup latches"

@@ -11,7 +11,9 @@ set database [env_or SICEQ_DB build/flow/results/ihp-sg13g2/siceq/base/4_cts.odb
 set sdc [env_or SICEQ_SDC constraints/siceq_func.sdc]
 set insertion_limit [env_or SICEQ_INSERTION_LIMIT 2.7]
 set skew_limit [env_or SICEQ_SKEW_LIMIT 0.6]
-set corners [env_or SICEQ_CORNERS "slow fast"]
+set corners [env_or SICEQ_CORNERS "slow typ fast"]
+set slew_limit [env_or SICEQ_CLOCK_SLEW_LIMIT 0.150]
+set slew_corner [env_or SICEQ_CLOCK_SLEW_CORNER typ]
 set corner [env_or SICEQ_CORNER ""]
 set spef_dir [env_or SICEQ_SPEF_DIR ""]
 
@@ -53,13 +55,14 @@ foreach file [list $database $sdc] {
 }
 read_db $database
 set libraries [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}]
 if {![dict exists $libraries $corner]} {
   puts "clock_tree: FAIL  unknown corner $corner"
   exit 1
 }
-lassign [dict get $libraries $corner] cells sram_suffix
+lassign [dict get $libraries $corner] cells sram_suffix corner_name
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_suffix.lib
@@ -72,8 +75,13 @@ set_propagated_clock [all_clocks]
 
 # Annotate parasitics
 if {$spef_dir ne ""} {
-  puts "clock_tree: corner $corner parasitics from $spef_dir/$corner.spef"
-  read_spef $spef_dir/$corner.spef
+  set spef $spef_dir/$corner_name.spef
+  if {![file readable $spef]} {
+    puts "clock_tree: FAIL  cannot read $spef"
+    exit 1
+  }
+  puts "clock_tree: corner $corner parasitics from $spef"
+  read_spef $spef
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -134,6 +142,50 @@ foreach clock [all_clocks] {
       $corner $name $skew $skew_limit]
     incr failures
   }
+}
+
+# Measure the slew at every pin of the clock networks
+# The specification limits clock slew at one corner, so the others are only
+# reported.
+set worst_slew ""
+set slew_pins 0
+set slew_over 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value] && abs($value) < 1e3 && $value > $slew} {
+        set slew $value
+      }
+    }
+    incr slew_pins
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [get_full_name $pin]]
+    }
+    if {$corner eq $slew_corner && $slew > $slew_limit} {
+      incr slew_over
+    }
+  }
+}
+if {$slew_pins == 0} {
+  puts "clock_tree: FAIL  corner $corner found no clock net pin"
+  incr failures
+} else {
+  puts [format "clock_tree: corner %s clock slew %.3f ns at worst over %d pins, at %s" \
+    $corner [lindex $worst_slew 0] $slew_pins [lindex $worst_slew 1]]
+}
+if {$slew_over > 0} {
+  puts [format "clock_tree: FAIL  corner %s %d clock pins over %.3f ns, worst %.3f ns" \
+    $corner $slew_over $slew_limit [lindex $worst_slew 0]]
+  incr failures
 }
 
 # Report the SRAM clock pins
