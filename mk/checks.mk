@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/siceq.toml
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: model unit xcheck signoff-function signoff-early signoff ci
+.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break
 
 # Reference model against cases worked by hand
 model:
@@ -26,10 +26,38 @@ signoff-function:
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
-# Whole flow to GDS and the full sign-off
+# Whole flow to GDS, the full sign-off and the project's own layout checks
+# The sign-off's verdict is kept, and the own checks run whatever it is.
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SIGNOFF_OUT := build/signoff/siceq
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) ; echo $$? > build/signoff.status
+	$(MAKE) -k own-checks
+	test "$$(cat build/signoff.status)" = 0
+
+# Project checks of the routed design
+own-checks: clock-tree ir-current held-words scan-flush scan-flush-break
+
+clock-tree: $(FINAL_DB)
+	SICEQ_DB=$(FINAL_DB) SICEQ_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl
+
+ir-current: $(FINAL_DB)
+	SICEQ_DB=$(FINAL_DB) SICEQ_IR_DIR=$(SIGNOFF_OUT)/ir \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/ir_current.tcl
+
+held-words: $(FINAL_DB)
+	scripts/held_words.py $(FINAL_NETLIST)
 
 # Test command of the README
 ci:
 	scripts/ci.sh
+
+scan-flush: $(FINAL_DB)
+	scripts/scan_flush.py $(FINAL_NETLIST) --out build/scan_flush
+
+# The scan flush must fail on a copy with one chain broken
+scan-flush-break: $(FINAL_DB)
+	tests/scan/break_check.sh $(FINAL_NETLIST) 3
