@@ -19,7 +19,7 @@ FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_r
   macros.tcl pins.tcl rows.tcl pdn.tcl pdn_trim.tcl)
 PLACE_TCL := flow/scan_stitch.tcl
 DETAIL_PLACE_TCL := flow/place_repair.tcl
-CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_balance.tcl
+CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_repeaters.tcl flow/clock_balance.tcl
 ROUTE_INPUTS := flow/route.mk
 
 # Content stamps

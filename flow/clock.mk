@@ -18,3 +18,11 @@ export SICEQ_TRUNK_BUFFER = sg13g2_buf_16
 # leaves 0.15 ns of the 0.6 ns skew limit to routing.
 export SICEQ_SKEW_TARGET = 0.45
 export SICEQ_BALANCE_BUFFER = sg13g2_buf_4
+
+# Repeaters
+# A far group of sinks whose slew at the slow corner is over 0.15 ns gets a
+# repeater every 450 um. The slew of those long wires hardly changes from
+# corner to corner, so the typical limit is applied as it stands.
+export SICEQ_REPEATER_BUFFER = sg13g2_buf_8
+export SICEQ_CLOCK_WIRE_LIMIT = 450
+export SICEQ_CLOCK_SLEW_LIMIT = 0.15

@@ -5,7 +5,15 @@
 # against them. The stock repair in the tree step runs before this and is
 # switched off.
 set ::clock_tree_built 1
-read_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
+set ::siceq_flow_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
+read_sdc $::siceq_flow_sdc
+estimate_parasitics -placement
+
+# Break the long clock wires
+# Timing keeps the old clock arrivals and slews after buffers go into the
+# clock network, so the constraints are read again after each change.
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+read_sdc $::siceq_flow_sdc
 estimate_parasitics -placement
 
 # Balance the subtrees before any repair

@@ -33,7 +33,7 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OUT := build/signoff/siceq
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) ; echo $$? > build/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) ; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks
 	test "$$(cat build/signoff.status)" = 0
 

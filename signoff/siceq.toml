@@ -4,10 +4,13 @@ design = "design.json"
 # The decks on a 3 mm2 die outlast the stock time-outs
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/siceq/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/siceq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/siceq/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/siceq/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/siceq/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/siceq/$variant/6_final.gds"
 
 # Run the kit's main rules as a release does at this size. The extra rules
 # take over an hour on this die.

@@ -90,7 +90,19 @@ ends in `SIGNOFF PASS` is signed off.
 | --- | --- |
 | `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, into `build/flow/` |
-| `make signoff` | the whole flow to GDS and the full `signoff run` |
+| `make signoff` | the whole flow to GDS, the full `signoff run`, then the project's own checks of the routed design (below) |
+| `make own-checks` | `clock-tree`, `ir-current`, `held-words`, `scan-flush` and `scan-flush-break` on the routed design and the sign-off's parasitics and current files |
+
+The own checks cover what the sign-off command does not measure:
+
+| check | script | fails when |
+| --- | --- | --- |
+| `clock-tree` | `scripts/clock_tree.tcl` | insertion over 2.7 ns or skew over 0.6 ns at any corner, or a clock pin's slew over 0.15 ns at the typical corner |
+| `ir-current` | `scripts/ir_current.tcl` | a supply wire or via carries more than the technology LEF's DC current limit |
+| `held-words` | `scripts/held_words.py` | a bit of the two held words of the clock crossing has a reset |
+| `scan-flush` | `scripts/scan_flush.py` | a chain's output in a shift simulation of the final netlist is not its input delayed by its flop count |
+| `scan-flush-break` | `tests/scan/break_check.sh` | the scan flush passes on a copy with one chain broken |
+| `xcheck` (in CI) | `tests/xcheck/run.sh` | a control output is unknown after reset in a four-state simulation |
 
 Make `build/` a link to a folder under `/var/cache` if you want the results
 to outlive the checkout. Every stage reruns only when the content of its
