@@ -20,7 +20,7 @@ FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_r
 PLACE_TCL := flow/scan_stitch.tcl
 DETAIL_PLACE_TCL := flow/place_repair.tcl
 CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_repeaters.tcl flow/clock_balance.tcl
-ROUTE_INPUTS := flow/route.mk
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
 
 # Content stamps
 # A stage reruns when the md5 of its inputs changes, not their dates. A stamp

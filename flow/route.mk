@@ -1,5 +1,8 @@
 # siceq routing and finishing settings
 
+# Repair after global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
 # Antenna repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
