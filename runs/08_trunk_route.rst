@@ -50,7 +50,7 @@ clock slew out of bounds on ``clk_cfg``::
 
 The tree builder had left leaf buffers of ``clk_cfg`` up to 1.1 mm from the
 registers that they drive, at the east end of the register port. The slew
-of those wires is nearly the same at every corner. Record 09 adds repeaters.
+of those wires is nearly the same at every corner. Record 10 adds repeaters.
 
 Global and detailed route
 -------------------------
@@ -75,4 +75,4 @@ router markers          0            0
 The final figures are the flow's own, with its extraction, at the slow
 corner for setup and the worse corner for hold. One setup endpoint misses by
 62 ps. This run went to the whole sign-off as a check of everything but the
-clock tree (record 10).
+clock tree (record 09).
