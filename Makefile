@@ -94,6 +94,35 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish do-gds
 
+# Routed-database ECO
+# The last slew, load and timing misses are repaired on a copy of the routed
+# variant, timed with sign-off's own extraction of it. The copy is the flow
+# variant NAME_eco, whose fill stage the ECO script writes.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/siceq/$(ECO_VARIANT)
+ECO_SPEF := $(CURDIR)/build/signoff/$(FLOW_VARIANT)_parasitics
+ECO_STAMP := $(call content_stamp,eco,flow/eco.tcl flow/clock_balance.tcl)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(ECO_STAMP)
+	@echo "flow: ECO ($(ECO_VARIANT) from $(FLOW_VARIANT))"
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_SPEF)
+	for kind in results logs objects reports; do \
+	  rm -rf $(FLOW_WORK)/$$kind/ihp-sg13g2/siceq/$(ECO_VARIANT); \
+	  mkdir -p $(FLOW_WORK)/$$kind/ihp-sg13g2/siceq/$(ECO_VARIANT); \
+	  cp -rp $(FLOW_WORK)/$$kind/ihp-sg13g2/siceq/$(FLOW_VARIANT)/. $(FLOW_WORK)/$$kind/ihp-sg13g2/siceq/$(ECO_VARIANT)/; \
+	done
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  SICEQ_ECO_SPEF=$(ECO_SPEF)/parasitics
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
 # Flow checks
 # The flow's own checks judge the globally placed database. The floorplan
 # check needs legal cells, so it reads the detailed placement.

@@ -94,8 +94,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$inserted == 0} {
     break
   }
-  read_sdc $::siceq_flow_sdc
-  estimate_parasitics -placement
+  siceq_refresh_timing
 }
 
 # Report the spread left

@@ -12,9 +12,12 @@ estimate_parasitics -placement
 # Break the long clock wires
 # Timing keeps the old clock arrivals and slews after buffers go into the
 # clock network, so the constraints are read again after each change.
+proc siceq_refresh_timing {} {
+  read_sdc $::siceq_flow_sdc
+  estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] clock_repeaters.tcl]
-read_sdc $::siceq_flow_sdc
-estimate_parasitics -placement
+siceq_refresh_timing
 
 # Balance the subtrees before any repair
 source [file join [file dirname [info script]] clock_balance.tcl]

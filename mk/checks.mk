@@ -26,14 +26,14 @@ signoff-function:
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
-# Whole flow to GDS, the full sign-off and the project's own layout checks
+# Whole flow to GDS with the ECO, the full sign-off and the own layout checks
 # The sign-off's verdict is kept, and the own checks run whatever it is.
-FINAL_DB := $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_DB := $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 SIGNOFF_OUT := build/signoff/siceq
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) ; echo $$? > build/signoff.status
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) ; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks
 	test "$$(cat build/signoff.status)" = 0
 

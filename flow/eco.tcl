@@ -1,0 +1,110 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# Time with sign-off's extraction
+# Sign-off extracts every corner with its own scaling of the kit's rules, and
+# the flow's single nominal extraction reads 12% less capacitance.
+set ::clock_tree_built 1
+set ::siceq_flow_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
+read_sdc $::siceq_flow_sdc
+set_propagated_clock [all_clocks]
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner [file join $::env(SICEQ_ECO_SPEF) $name.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note every instance as it stands
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Balance the clock subtrees again
+# With the routed wires, a few clk_cfg registers behind the long repeater
+# chains arrive 0.73 ns after the earliest at the slow corner. The new
+# buffers' nets carry no extracted load, which the timing after the ECO
+# route corrects.
+proc siceq_refresh_timing {} {
+  read_sdc $::siceq_flow_sdc
+}
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -start_incremental
+source [file join [file dirname [info script]] clock_balance.tcl]
+siceq_refresh_timing
+
+# Repair slew, load, setup and hold
+repair_design -cap_margin 20 -slew_margin 20 -verbose
+repair_timing -setup -setup_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Give each hold miss that is left a delay cell of its own
+set count 0
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0.02] {
+  set pin [get_property $path endpoint]
+  incr count
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  puts "eco: delay cell ahead of [get_full_name $pin]"
+}
+
+# Move only new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] new or resized instances"
+
+# Route the nets whose pins changed
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# Fill and save as the flow's fill stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
