@@ -122,6 +122,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# Even out the band sizes again
+# Move one flop at a time from the largest band to the smallest, taking the
+# flop nearest to the smaller band in height. A first stage never moves, and
+# a flop moves only while its band keeps another flop of that clock that is
+# no first stage.
+proc band_height {members} {
+  set sum 0.0
+  foreach inst $members {
+    set sum [expr {$sum + [location $inst y]}]
+  }
+  return [expr {$sum / max(1, [llength $members])}]
+}
+for {set step 0} {$step < $total} {incr step} {
+  set sizes [lmap chain [lsort -integer [array names band]] {list $chain [llength $band($chain)]}]
+  set largest [lindex [lsort -integer -decreasing -index 1 $sizes] 0 0]
+  set smallest [lindex [lsort -integer -index 1 $sizes] 0 0]
+  if {[llength $band($largest)] - [llength $band($smallest)] <= 1} {
+    break
+  }
+  set height [band_height $band($smallest)]
+  set best ""
+  foreach inst $band($largest) {
+    if {$synchronizer($inst) || [run_end_count $band($largest) $domain($inst)] < 2} {
+      continue
+    }
+    set distance [expr {abs([location $inst y] - $height)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 933 "scan chain $largest has no flop that can move to chain $smallest"
+  }
+  set moved [lindex $best 0]
+  set band($largest) [lmap inst $band($largest) {expr {$inst eq $moved ? [continue] : $inst}}]
+  lappend band($smallest) $moved
+}
+
 # Order each chain west to east, one clock after the other, so that a chain
 # changes clock at most once.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
