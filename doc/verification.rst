@@ -381,6 +381,32 @@ You can point the script at other design files with ``XCHECK_FILES``, such
 as a Verilog copy of the RTL written by Yosys after ``read_slang`` and
 ``proc``, which passes with the same cycle counts.
 
+Netlist checks
+--------------
+
+Two scripts judge the final netlist. Run them with ``make scan-flush`` and
+``make held-words`` once the ECO's GDS exists.
+
+``scripts/scan_flush.py`` traces each chain from ``scan_w_si[k]`` through
+its port buffer, scan flops and lockup latches to ``scan_e_so[k]``, and
+fails on a chain that cannot be traced or a scan flop on no chain. It then
+simulates shift mode in Icarus Verilog with cell models written by Yosys
+from the typical Liberty (the clock gates' models are in
+``tests/scan/clock_gates.v``). Both clocks run in phase at 40 ns with
+``scan_en``, ``test_mode`` and both resets high, and a pseudo-random
+pattern longer than the longest chain is shifted into every chain. Each
+output must equal its input delayed by exactly the chain's flop count, with
+no unknown bit once the pattern has arrived, so the lockup latches add no
+cycle. The simulation has no delays, so it checks connection and the
+shift-mode logic, not hold. ``tests/scan/break_check.sh`` (``make
+scan-flush-break``) ties the scan enable of chain 3's middle flop low in a
+copy and passes only if the flush then fails on that chain. On run 11's
+netlist the flush passed in about 160 s and the broken copy failed.
+
+``scripts/held_words.py`` finds the 22 bits of ``u_cfg_sync.config_word``
+and the 32 of ``u_cfg_sync.status_word`` and fails unless each has its
+reset pin tied high. A copy with one bit's reset on ``rst_n`` fails.
+
 Running
 -------
 

@@ -40,6 +40,47 @@ siceq_refresh_timing
 
 # Repair slew, load, setup and hold
 repair_design -cap_margin 20 -slew_margin 20 -verbose
+# Buffer every macro input still over the slew limit
+# repair_design left two SRAM control pins over their 0.595 ns limit at the
+# slow corner. A buffer beside each such pin drives it alone.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin ""
+    foreach candidate [get_pins -of_objects [sta::find_net [$net getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 960 "macro pin [$inst getName]/[[$iterm getMTerm] getName] is not found by timing"
+    }
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value] && $value < 1e3 && $value > $slew} {
+        set slew $value
+      }
+    }
+    if {$slew <= $::env(SICEQ_MACRO_SLEW_LIMIT)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr macro_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_macro_$macro_buffers -net_name eco_macro_net_$macro_buffers
+    puts [format "eco: buffer beside %s, slew %.3f ns" [get_full_name $pin] $slew]
+  }
+}
+
 repair_timing -setup -setup_margin 0.03 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 

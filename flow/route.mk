@@ -11,3 +11,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Use plain fill only. The kit's decap cells break M1.b once placed after
 # detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# Macro inputs over 0.5 ns of slew at the slow corner get a buffer of their
+# own, which keeps them clear of the SRAMs' 0.595 ns limit.
+export SICEQ_MACRO_SLEW_LIMIT = 0.5

@@ -21,6 +21,11 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 05 stock tree         CTS        0.020     0.000     0.020      n/a        n/a  933,600
 05 clock trunk        CTS        0.020     0.000     0.030      n/a        n/a  934,035
 06 first route        final      0.160     0.000     -0.100     0          0    939,718
+08 trunk route        final      -0.062    -0.062    0.019      0          0    938,972
+08 sign-off (09)      sign-off   0.106     0.000     0.013      n/a        0    938,972
+10 clock repeaters    final      0.210     0.000     -0.062     0          0    939,629
+10 sign-off           sign-off   -0.009    -0.009    -0.054     n/a        0    939,629
+11 ECO sign-off       sign-off   0.075     0.000     0.054      n/a        0    939,934
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -28,4 +33,7 @@ the buffers that ABC inserts. The overflow of the third placement comes
 from a trial global route outside the flow. The clock trunk of run 05 was
 built in the flow variant ``trunk`` from the placed database of the later
 RTL and is not routed yet. Record 07 holds the first sign-off run, on the
-layout of run 06.
+layout of run 06, and record 09 the sign-off run on the layout of run 08.
+A sign-off row gives the sign-off command's worst slack over both modes and
+all corners, with its own extraction, and the DRC column there counts the
+kit's main rules' markers.

@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/06_first_route.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/11_eco.png)
 
-The picture is the first routed layout, run 06 (3,202 x 915 um).
+The picture is the routed layout after the ECO, run 11 (3,202 x 915 um).
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -26,9 +26,9 @@ Each figure names the run that made it. Runs are listed in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | placed WNS +0.21 ns, TNS 0 (ideal clocks); routed WNS +0.16 ns by the flow's own extraction | 04; 06 |
-| hold at both corners | no violation | worst -0.077 ns in func and -1.75 ns in shift, after routing | 07 |
-| standard cells | about 34,000 (ceiling 68,000) | 34,349 at `EQ_TAPS` = 4 (plain synthesis) | 04 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.075 ns over both modes and all corners | 11 |
+| hold at both corners | no violation | sign-off worst hold slack +0.054 ns over both modes and all corners | 11 |
+| standard cells | about 34,000 (ceiling 68,000) | 34,349 at `EQ_TAPS` = 4 (plain synthesis); 57,899 placed cells after scan, tree, repair and taps | 04; 11 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,732 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
@@ -36,47 +36,49 @@ Each figure names the run that made it. Runs are listed in
 | outline | 3.5 to 1, long edges north and south | 3,202 x 915 um | 01 |
 | starting utilization | 52% | 52% at the floorplan, 55.3% placed | 01, 03 |
 | west and east pins | same layer and offset | 117 pairs on Metal3 | 03, floorplan check |
-| scan | eight chains | 8 chains of 778 to 779 flops, 16 lockup latches | 03 |
+| scan | eight chains, balanced | 8 chains of 761 to 808 flops with 13 lockup latches in the routed database; 778 and 779 flops from the current stitching | 08; placement check |
 | RTL line and branch coverage | 90% | 99.2% and 97.6% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off `mutants` |
-| clock insertion and skew | 2.7 ns and 0.6 ns | designed trunk: 2.47 ns and 0.48 ns at the slow corner (placement parasitics); the routed run 06 still has the stock tree, 3.75 ns and 0.74 ns | 05 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS by sign-off, fed over every TopMetal1 pin (the flow's own analysis gave 2.26% and 3.50%) | 07; 06 |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, router clean with no antenna violation | 06 |
+| clock insertion | 2.7 ns | 2.40 ns `clk_core`, 2.45 ns `clk_cfg` at the slow corner | 11, `clock_tree` |
+| clock skew at flops | 0.6 ns | 0.51 ns `clk_core`; `clk_cfg` 0.73 ns at the slow corner (**over**), 0.45 ns at typical | 11, `clock_tree` |
+| clock slew | 150 ps at typical | sign-off passes; 109 ps worst by `clock_tree` | 11 |
+| static IR drop | 3% per rail | sign-off passes, fed over every TopMetal1 pin; every strap and via within its DC current limit | 11, `ir_current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass | 11 |
 | Liberty models and two abutted copies | within 50 ps, setup and hold met | not built yet | |
 
 ## Status
 
-siceq is **not signed off**. The first whole `signoff run` (run 07, on the
-GDS of run 06) failed on structure, crossings, gatesim, electrical, hold
-slack and clock slew, and each miss stands in
-[signoff/pending](signoff/pending) with its figure. DRC had not finished when
-the run was stopped, so it has no result yet.
+siceq is **not signed off**. The RTL is frozen: later changes need a reason
+from a report, a review or a failing test.
 
-Closed: the specification, the reference model, the full RTL at its final
-size (`EQ_TAPS` = 4), the testbench with its model scoreboard, coverage and
-mutants, and placement at 120 MHz at the slow corner. The early sign-off
-passes on the placed database. In run 07, setup passed in both modes at every
-corner, and placement, routing, antennas, LVS, the grid, IR drop (0.09% and
-0.11% with the supply fed over every TopMetal1 pin), power, equivalence and
-the RTL comparison passed.
+The whole `signoff run` on the GDS of the first routed-database ECO (run 11)
+passed setup and hold in both modes at every corner, crossings, structure,
+gate-level simulation, equivalence, the RTL comparison, placement, routing,
+antennas, the main DRC rules, LVS, the grid, IR drop, power, coverage and
+mutants. It failed only on two SRAM control pins over their slew limit,
+which the second ECO run of record 11 buffers. The open items are in
+[signoff/pending](signoff/pending):
 
-Open:
+- Two SRAM control pins of `u_chip1` at 0.698 and 0.608 ns of slew against
+  0.595 ns (run 11), unless the second ECO's sign-off in record 11 clears
+  them.
+- `scripts/clock_tree.tcl` reads 0.730 ns of `clk_cfg` skew at the slow
+  corner against 0.6 ns. The ECO session, with both corners loaded, read
+  0.43 ns for the same tree, and the cause of the difference has not been
+  found.
+- The routed database's scan chains are 761 to 808 flops long. They were
+  stitched before the chains were evened out after moving synchronizer
+  first stages, and a rebuild gives 778 and 779.
+- Not built yet: the Liberty models and the two-copy check with a
+  chip-level skew allowance (design review rows S1 and S2).
+- The kit's extra DRC rules and the density rules were not run. The extra
+  rules are left out as at a release of over 10,000 cells.
 
-- The routed run 06 has the stock clock tree, which misses the insertion and
-  skew limits. The designed trunk (run 05) meets them at placement and has
-  not been routed yet.
-- Hold after routing fails in functional mode (worst -0.077 ns) and in shift
-  mode (worst -1.75 ns, where both clocks run in phase and the flow repairs
-  hold only under the functional constraints).
-- The row bench's register run fails on both netlists from an all-ones start
-  (a copy sees one write too many). It passes on the RTL. The cause has not
-  been found.
-- Not built yet: the scan flush simulation of the final netlist, the Liberty
-  models, the two-copy check with a chip-level skew allowance (design review
-  rows S1 and S2), and the netlist check that the held words of the clock
-  crossing carry no reset (row S5).
-- `scripts/ir_current.tcl` passed on run 07's current files (worst wire at
-  17% of its limit, worst via at 4%), with the same ideal feed.
+The routed result was made in steps, as recorded in [runs/](runs/): the
+flow variant `base` to placement, the clock tree in `cts2` on 6 threads,
+routing in `cap` and the ECO in `cap_eco2` on 6 threads. `make signoff`
+builds the same stages from the committed files in one variant (`base` and
+`base_eco`, 8 threads) and has not been run from a clean checkout.
 
 ## Building
 
@@ -90,7 +92,8 @@ ends in `SIGNOFF PASS` is signed off.
 | --- | --- |
 | `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, into `build/flow/` |
-| `make signoff` | the whole flow to GDS, the full `signoff run`, then the project's own checks of the routed design (below) |
+| `make eco` | the routed-database ECO on a copy of the routed variant, timed with the sign-off command's extraction |
+| `make signoff` | the whole flow to GDS, the ECO, the full `signoff run` on the ECO's GDS, then the project's own checks of the routed design (below) |
 | `make own-checks` | `clock-tree`, `ir-current`, `held-words`, `scan-flush` and `scan-flush-break` on the routed design and the sign-off's parasitics and current files |
 
 The own checks cover what the sign-off command does not measure:
