@@ -80,3 +80,29 @@ Own checks on the first ECO's database: ``ir_current`` passed (worst wire at
 13% of its limit), the scan flush and the held-word check passed, and
 ``clock_tree`` failed on the ``clk_cfg`` skew at the slow corner as in
 record 10 (0.730 ns against 0.6 ns).
+
+Sign-off of the second ECO
+--------------------------
+
+The whole sign-off on ``cap_eco2``, with the figures recorded in
+``runs/signoff.csv``, passed every check that had failed before, the SRAM
+pin slew included, with the kit's main DRC rules and LVS::
+
+    figures: ... cell_area_um2=9.4002e+05 wire_length_um=2.9799e+06 power_mw=47.065 period_ns=8.333 setup_slack_ns=0.07415 hold_slack_ns=0.054416 ...
+    SIGNOFF PASS siceq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The four own checks on the same database::
+
+    held_words: PASS, 54 held registers without reset
+    scan_flush: PASS 8 chains, 6230 flops, longest 808, 1744 shift cycles in 136 s
+    ir_current: passed, every strap and via within its limit
+    clock_tree: FAIL  corner slow clk_cfg skew 0.730 ns over 0.600
+
+``clock_tree`` still reads 0.730 ns of ``clk_cfg`` skew at the slow corner
+(0.453 ns at typical, 0.299 ns at fast), with an insertion of 2.448 ns.
+The ECO's balancing step, which times the same tree in a session with both
+corners loaded, read 0.43 ns and added one buffer. The cause of the
+difference between the two readings has not been found, and the row stays
+in ``signoff/pending``. The routed chains are also still those of record 08
+(761 to 808 flops), since the rebalanced stitching came after that
+placement.

@@ -26,6 +26,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 10 clock repeaters    final      0.210     0.000     -0.062     0          0    939,629
 10 sign-off           sign-off   -0.009    -0.009    -0.054     n/a        0    939,629
 11 ECO sign-off       sign-off   0.075     0.000     0.054      n/a        0    939,934
+11 second ECO         sign-off   0.074     0.000     0.054      n/a        0    940,021
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out

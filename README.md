@@ -26,9 +26,9 @@ Each figure names the run that made it. Runs are listed in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.075 ns over both modes and all corners | 11 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.074 ns over both modes and all corners | 11 |
 | hold at both corners | no violation | sign-off worst hold slack +0.054 ns over both modes and all corners | 11 |
-| standard cells | about 34,000 (ceiling 68,000) | 34,349 at `EQ_TAPS` = 4 (plain synthesis); 57,899 placed cells after scan, tree, repair and taps | 04; 11 |
+| standard cells | about 34,000 (ceiling 68,000) | 34,349 at `EQ_TAPS` = 4 (plain synthesis); 57,905 placed cells after scan, tree, repair and taps | 04; 11 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,732 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
@@ -51,34 +51,34 @@ Each figure names the run that made it. Runs are listed in
 siceq is **not signed off**. The RTL is frozen: later changes need a reason
 from a report, a review or a failing test.
 
-The whole `signoff run` on the GDS of the first routed-database ECO (run 11)
-passed setup and hold in both modes at every corner, crossings, structure,
-gate-level simulation, equivalence, the RTL comparison, placement, routing,
-antennas, the main DRC rules, LVS, the grid, IR drop, power, coverage and
-mutants. It failed only on two SRAM control pins over their slew limit,
-which the second ECO run of record 11 buffers. The open items are in
-[signoff/pending](signoff/pending):
+The whole `signoff run` on the GDS of the second routed-database ECO
+(run 11, flow variant `cap_eco2`) ends in `SIGNOFF PASS`: 29 checks passed
+in both modes at every corner, with the kit's main DRC rules, LVS, setup
++0.074 ns and hold +0.054 ns. Its figures are in
+[runs/signoff.csv](runs/signoff.csv). The project's own checks on that
+database do not all pass, so the design is not signed off. The open items
+are in [signoff/pending](signoff/pending):
 
-- Two SRAM control pins of `u_chip1` at 0.698 and 0.608 ns of slew against
-  0.595 ns (run 11), unless the second ECO's sign-off in record 11 clears
-  them.
 - `scripts/clock_tree.tcl` reads 0.730 ns of `clk_cfg` skew at the slow
-  corner against 0.6 ns. The ECO session, with both corners loaded, read
-  0.43 ns for the same tree, and the cause of the difference has not been
-  found.
+  corner against 0.6 ns (0.453 ns at typical). The ECO session, with both
+  corners loaded, read 0.43 ns for the same tree, and the cause of the
+  difference has not been found.
 - The routed database's scan chains are 761 to 808 flops long. They were
   stitched before the chains were evened out after moving synchronizer
-  first stages, and a rebuild gives 778 and 779.
+  first stages, and the CI's placement check, on the committed stitching,
+  gives 778 and 779.
+- The routed result was made in steps, as recorded in [runs/](runs/): the
+  flow variant `base` to placement, the clock tree in `cts2` on 6 threads,
+  routing in `cap` and the ECO in `cap_eco2` on 6 threads. `make signoff`
+  builds the same stages from the committed files in one variant (`base`
+  and `base_eco`, 8 threads) and has not been run from a clean checkout.
 - Not built yet: the Liberty models and the two-copy check with a
   chip-level skew allowance (design review rows S1 and S2).
-- The kit's extra DRC rules and the density rules were not run. The extra
-  rules are left out as at a release of over 10,000 cells.
+- Not run: the kit's extra DRC rules, left out as at a release of over
+  10,000 cells, and the density rules.
 
-The routed result was made in steps, as recorded in [runs/](runs/): the
-flow variant `base` to placement, the clock tree in `cts2` on 6 threads,
-routing in `cap` and the ECO in `cap_eco2` on 6 threads. `make signoff`
-builds the same stages from the committed files in one variant (`base` and
-`base_eco`, 8 threads) and has not been run from a clean checkout.
+The scan flush, the held-word check and the supply current check pass on
+run 11's database, and each has been seen to fail on a doctored input.
 
 ## Building
 
