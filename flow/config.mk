@@ -46,8 +46,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export SICEQ_UTILIZATION ?= 52
+# The outline was frozen at RTL freeze: the synthesis of the frozen RTL at
+# 52% starting utilization with a 3.5 to 1 aspect, in whole sites and rows
+# with a margin of 16 sites and 2 rows. A later flow change that saves area
+# lowers the utilization and leaves the outline and the macro rows alone.
+export SICEQ_UTILIZATION = 52
 export SICEQ_ASPECT = 3.5
+export SICEQ_DIE_WIDTH = 3188.64
+export SICEQ_DIE_HEIGHT = 910.98
+export SICEQ_MARGIN_X = 7.68
+export SICEQ_MARGIN_Y = 7.56
 export SICEQ_CHANNEL = 40
 export SICEQ_HALO = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -1,4 +1,4 @@
-# Die size from the synthesized netlist
+# Frozen outline
 
 # Count each flop at its scan twin's area, because scan replacement follows
 # the floorplan, and leave out the buffers that ABC inserted, which the
@@ -32,26 +32,14 @@ foreach inst [$block getInsts] {
 puts [format "siceq die: %d cells (%d flops) of %.0f um2 with scan, macros %.0f um2" \
   $cells $flops $cell_area $macro_area]
 
-# Solve for a core at the target utilization whose die is 3.5 times as wide
-# as it is tall, with margins of whole sites and rows.
-foreach lib [$db getLibs] {
-  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set aspect $::env(SICEQ_ASPECT)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(SICEQ_UTILIZATION)}]
-set offset [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Take the frozen outline and report the utilization it gives
+set die_width $::env(SICEQ_DIE_WIDTH)
+set die_height $::env(SICEQ_DIE_HEIGHT)
+set margin_x $::env(SICEQ_MARGIN_X)
+set margin_y $::env(SICEQ_MARGIN_Y)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Check that two macro rows and their channels fit.
 set widths {}
@@ -72,5 +60,6 @@ if {$row_width > $core_width || 2 * $height + 2 * $::env(SICEQ_CHANNEL) > $core_
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "siceq die: %.2f x %.2f um (%.2f to 1), core %.2f x %.2f um at %s%%" \
-  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $::env(SICEQ_UTILIZATION)]
+puts [format "siceq die: %.2f x %.2f um (%.2f to 1), core %.2f x %.2f um at %.1f%% (%s%% at RTL freeze)" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $utilization \
+  $::env(SICEQ_UTILIZATION)]

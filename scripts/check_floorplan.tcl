@@ -70,6 +70,10 @@ proc um {value} {
 
 set utilization [setting SICEQ_UTILIZATION number]
 set aspect [setting SICEQ_ASPECT number]
+set die_width [setting SICEQ_DIE_WIDTH number]
+set die_height [setting SICEQ_DIE_HEIGHT number]
+set margin_x [setting SICEQ_MARGIN_X number]
+set margin_y [setting SICEQ_MARGIN_Y number]
 set channel [setting SICEQ_CHANNEL number]
 set halo [setting SICEQ_HALO number]
 set chains [setting SICEQ_SCAN_CHAINS number]
@@ -83,6 +87,15 @@ set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($ratio - $aspect) <= 0.01 * $aspect}] \
   [format "die %.2f x %.2f um is %.3f to 1 (target %s)" [um [$die dx]] [um [$die dy]] $ratio $aspect]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 \
+  && abs([um [$die xMax]] - $die_width) < 0.001 && abs([um [$die yMax]] - $die_height) < 0.001}] \
+  [format "die %.2f x %.2f um at the origin (frozen %.2f x %.2f um)" \
+    [um [$die dx]] [um [$die dy]] $die_width $die_height]
+check [expr {abs([um [$core xMin]] - $margin_x) < 0.001 && abs([um [$core yMin]] - $margin_y) < 0.001 \
+  && abs([um [$core xMax]] - ($die_width - $margin_x)) < 0.001 \
+  && abs([um [$core yMax]] - ($die_height - $margin_y)) < 0.001}] \
+  [format "core %.2f %.2f %.2f %.2f um (frozen margins %.2f and %.2f um)" \
+    [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $margin_x $margin_y]
 
 # Utilization: cells and macros over the core
 set cell_area 0.0
@@ -107,8 +120,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check [expr {$used >= $utilization - 2 && $used <= $utilization + 10}] \
-  [format "utilization %.1f%% (cells %.0f, macros %.0f, core %.0f um2; start at %s%%, at most %s%% placed)" \
+check [expr {$used <= $utilization + 10}] \
+  [format "utilization %.1f%% (cells %.0f, macros %.0f, core %.0f um2; %s%% at RTL freeze, at most %s%% placed)" \
     $used $cell_area $macro_area $core_area $utilization [expr {$utilization + 10}]]
 
 # Macros: rows, orientation, flush edges and channels

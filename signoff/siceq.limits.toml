@@ -85,3 +85,9 @@ max = 60000
 [[goal]]
 figure = "bench_max_chain_cycles"
 max = 3
+
+# Outline frozen at RTL freeze: 3,188.64 x 910.98 um, sized from the frozen
+# RTL's synthesis at 52% starting utilization with a 3.5 to 1 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 2905000
