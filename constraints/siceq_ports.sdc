@@ -4,9 +4,11 @@
 # hold margin.
 #
 # Every input of a link from an abutted twin (sample chain, register port,
-# scan) is given a minimum input delay of -0.2 ns, not 0 ns. Hold repair then
-# puts at least 0.2 ns ahead of the first register, which two abutted copies
-# need at the fast corner with 5% derates on both trees.
+# scan) has a minimum input delay of -0.5 ns, and every output to a twin a
+# minimum output delay of 0 ns. The neighbour's data then leaves no earlier
+# than its mean clock arrival, and hold repair here leaves room for the
+# chip-level allowance of 0.5 ns between the two copies' clock pins, at every
+# corner. The plan derives the figure under "Two abutted copies".
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -14,13 +16,13 @@ set cfg [at_mean_arrival clk_cfg]
 
 # Sample chain, west in and east out
 set_input_delay {*}$core -max 3.0 [get_ports {smp_w_*}]
-set_input_delay {*}$core -min -0.2 [get_ports {smp_w_*}]
+set_input_delay {*}$core -min -0.5 [get_ports {smp_w_*}]
 set_output_delay {*}$core -max 3.0 [get_ports {smp_e_*}]
 set_output_delay {*}$core -min 0.0 [get_ports {smp_e_*}]
 
 # Scan chains, west in and east out
 set_input_delay {*}$core -max 3.0 [get_ports {scan_w_si*}]
-set_input_delay {*}$core -min -0.2 [get_ports {scan_w_si*}]
+set_input_delay {*}$core -min -0.5 [get_ports {scan_w_si*}]
 set_output_delay {*}$core -max 3.0 [get_ports {scan_e_so*}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_e_so*}]
 
@@ -38,12 +40,12 @@ set_output_delay {*}$core -min 0.0 [get_ports {sym_valid sym_last sym_data*}]
 
 # Register port, request west to east
 set_input_delay {*}$cfg -max 8.0 [get_ports {cfg_w_req cfg_w_we cfg_w_addr* cfg_w_wdata*}]
-set_input_delay {*}$cfg -min -0.2 [get_ports {cfg_w_req cfg_w_we cfg_w_addr* cfg_w_wdata*}]
+set_input_delay {*}$cfg -min -0.5 [get_ports {cfg_w_req cfg_w_we cfg_w_addr* cfg_w_wdata*}]
 set_output_delay {*}$cfg -max 8.0 [get_ports {cfg_e_req cfg_e_we cfg_e_addr* cfg_e_wdata*}]
 set_output_delay {*}$cfg -min 0.0 [get_ports {cfg_e_req cfg_e_we cfg_e_addr* cfg_e_wdata*}]
 
 # Register port, acknowledge east to west
 set_input_delay {*}$cfg -max 8.0 [get_ports {cfg_e_ack cfg_e_rdata*}]
-set_input_delay {*}$cfg -min -0.2 [get_ports {cfg_e_ack cfg_e_rdata*}]
+set_input_delay {*}$cfg -min -0.5 [get_ports {cfg_e_ack cfg_e_rdata*}]
 set_output_delay {*}$cfg -max 8.0 [get_ports {cfg_w_ack cfg_w_rdata*}]
 set_output_delay {*}$cfg -min 0.0 [get_ports {cfg_w_ack cfg_w_rdata*}]

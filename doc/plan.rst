@@ -512,12 +512,35 @@ Two abutted copies
 
 The links between neighbours (sample chain, register port and scan chains)
 run from a register in one copy to a register in the next. Budgets count
-from the mean clock arrival at the registers. Every input of these links
-carries at least 0.2 ns of delay ahead of its first register at the fast
-corner, with a minimum input delay of 0 ns.
+from the mean clock arrival at the registers, and both copies have the same
+mean arrival behind their own clock pins, because they are the same layout.
+
+The chip's own tree brings the clock pins of two copies 3 mm apart to
+different arrival times. The plan allows up to 0.5 ns between the clock
+pins of neighbouring copies, in either direction, and the links must hold at
+every corner with that allowance. Let the receiving copy's clock pin be
+late by the allowance *s* against the sending copy's, and let both copies'
+own sign-off pass. Then:
+
+- The sending copy's output hold check, with a minimum output delay of
+  0 ns, holds its data at the port until at least its mean arrival *m*.
+  That check uses early derates on the launching path.
+- Seen from the receiving copy's clock pin, the same data arrives no earlier
+  than *m* - *s*.
+- The receiving copy's input hold check assumes the data arrives at
+  *m* + *d*, where *d* is the minimum input delay. Its own check applies
+  early derates on the input path, late derates on the capturing tree, the
+  50 ps hold uncertainty and the register's hold time.
+
+Both checks together give non-negative hold between the copies whenever
+*d* is at most -*s*. The constraints therefore give every input of a link
+from a twin a minimum input delay of -0.5 ns in both modes, and every
+output to a twin a minimum output delay of 0 ns. Hold repair then puts
+about 0.55 ns plus the register's hold time ahead of the first register of
+each such input at the fast corner. The derates need no further term: the
+mean arrival that the sending copy's check uses is the late one, and the
+receiving copy's is the early one, which only adds margin.
 
 The two-copy check times two copies with their Liberty models at every
-corner, in both modes, for setup and hold. It applies 5% derates to both
-trees and a chip-level skew allowance of 0.5 ns between the clock pins of
-neighbouring copies, because the chip's own tree brings the pins of two
-copies 3 mm apart to different arrival times.
+corner, in both modes, for setup and hold, with 5% derates on both trees
+and the 0.5 ns allowance between the clock pins in both directions.
