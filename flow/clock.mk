@@ -14,9 +14,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SICEQ_TRUNK_BUFFER = sg13g2_buf_16
 
 # Balancing
-# Subtrees more than 0.45 ns ahead of the latest register are delayed, which
-# leaves 0.15 ns of the 0.6 ns skew limit to routing.
-export SICEQ_SKEW_TARGET = 0.45
+# Subtrees more than 0.40 ns ahead of the latest register are delayed, which
+# leaves 0.2 ns of the 0.6 ns skew limit to routing. The estimate that the
+# balancing reads put run 11's registers within 0.05 ns of their routed
+# arrivals.
+export SICEQ_SKEW_TARGET = 0.40
 export SICEQ_BALANCE_BUFFER = sg13g2_buf_4
 
 # Repeaters

@@ -17,6 +17,15 @@ proc siceq_refresh_timing {} {
   estimate_parasitics -placement
 }
 source [file join [file dirname [info script]] clock_repeaters.tcl]
+
+# Estimate clock wires with Metal4's resistance and capacitance
+# Against the sign-off extraction of run 11's routed tree, the platform's
+# clock wire figures put every register 0.11 to 0.22 ns late at the slow
+# corner, and Metal4's figures within 0.05 ns either way. The balancing
+# below then judges the skew that routing will give. The repeaters above
+# keep the platform's figures, which placed them where run 11 met the slew
+# limit.
+set_wire_rc -clock -layer Metal4
 siceq_refresh_timing
 
 # Balance the subtrees before any repair
