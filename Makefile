@@ -17,10 +17,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_replace.tcl \
   macros.tcl pins.tcl rows.tcl pdn.tcl pdn_trim.tcl)
-PLACE_TCL := flow/scan_stitch.tcl
-DETAIL_PLACE_TCL := flow/place_repair.tcl
+PLACE_TCL := flow/scan_stitch.tcl flow/tie_share.tcl
+DETAIL_PLACE_TCL := flow/place_repair.tcl flow/macro_inputs.tcl
 CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_repeaters.tcl flow/clock_balance.tcl
-ROUTE_INPUTS := flow/route.mk flow/global_route.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/macro_inputs.tcl
 
 # Content stamps
 # A stage reruns when the md5 of its inputs changes, not their dates. A stamp

@@ -4,3 +4,16 @@
 # routing. Sign-off's extraction gave a flop output 12% over its 300 fF limit
 # where this repair, at 10%, had seen the net within bounds.
 set ::env(CAP_MARGIN) 30
+
+# Buffer the SRAM inputs after the stage's own repair
+# The stock repair is a procedure of ORFS's global route step, so the buffers
+# are chained to it, and the step's detailed placement and incremental route
+# take them.
+source [file join [file dirname [info script]] macro_inputs.tcl]
+if {[info commands siceq_stock_repair_design] eq ""} {
+  rename repair_design_helper siceq_stock_repair_design
+  proc repair_design_helper {} {
+    siceq_stock_repair_design
+    siceq_buffer_macro_inputs route
+  }
+}

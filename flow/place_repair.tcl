@@ -5,6 +5,12 @@
 # nets of the datapath. Hold waits for the clock tree.
 estimate_parasitics -placement
 report_worst_slack -max
+
+# Buffer the SRAM inputs over their slew limit
+source [file join [file dirname [info script]] macro_inputs.tcl]
+siceq_buffer_macro_inputs place
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring

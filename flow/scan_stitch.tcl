@@ -352,3 +352,6 @@ puts "siceq scan: stitched $chain_count chains with $latches lockup latches"
 
 # Join the supply pins of the latches, ties and the placer's new buffers.
 global_connect
+
+# Share the tie cells between nearby loads
+source [file join [file dirname [info script]] tie_share.tcl]
