@@ -27,13 +27,15 @@ signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 # Whole flow to GDS with the ECO, the full sign-off and the own layout checks
-# The sign-off's verdict is kept, and the own checks run whatever it is.
+# The sign-off's verdict is kept, and the own checks run whatever it is. The
+# run writes its figures to runs/signoff.csv, which is committed with its
+# record.
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 SIGNOFF_OUT := build/signoff/siceq
 
 signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) ; echo $$? > build/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --record ; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks
 	test "$$(cat build/signoff.status)" = 0
 
