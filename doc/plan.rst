@@ -454,8 +454,15 @@ The macro area is 729,600 um2. The kit has no adder cell, and a scan flop
 takes 63.5 um2, so with about 5,000 flops a cell averages about 18 um2 and
 34,000 cells take about 610,000 um2. Utilization counts standard cells and
 macros over the core, so 52% gives a core of about 2.58 mm2, about 3,000 by
-860 um at 3.5 to 1. The first synthesis fixes the real figure, which is
-recorded in the run records.
+860 um at 3.5 to 1.
+
+The outline was frozen at RTL freeze from the synthesis of the frozen RTL:
+42,855 cells and 750,547 um2 with every flop at its scan twin's area, and
+the macros, at 52% with a 3.5 to 1 aspect. The die is 3,188.64 by 910.98 um
+and the core leaves a margin of 16 sites (7.68 um) and 2 rows (7.56 um) on
+each side. The flow configuration holds these figures, so a later saving of
+area lowers the utilization and leaves the outline, the macro rows and the
+pins where they are. The floorplan check holds the placed design to them.
 
 ::
 
@@ -489,10 +496,35 @@ the kit's fanout limit of 8 binds clocks too. The plan is at most 2.4 ns of
 insertion and 0.3 ns of skew at the slow corner, against limits of 2.7 and 0.6
 ns. ``clk_cfg`` has its own small tree reaching both edges.
 
+Clock wires longer than 450 um whose slew at the slow corner is over 0.15 ns
+get a chain of ``sg13g2_buf_8`` repeaters. The tree step then balances the
+subtrees below each tap and clock gate: a subtree whose earliest register is
+more than 0.40 ns ahead of its clock's latest gets a chain of
+``sg13g2_buf_4`` ahead of its root, and a subtree whose own registers spread
+over 0.40 ns is split below its root buffer first. The balancing reads clock
+wires with Metal4's resistance and capacitance, which put the registers of a
+routed tree within 0.05 ns of their extracted arrivals, so 0.2 ns of the
+0.6 ns skew limit is left to routing. The flow constraints limit clock-path
+slew to 0.19 ns at every corner, and the own clock check reads it at every
+pin of both trees in both modes.
+
 The grid uses Metal1 rails, Metal5 horizontal straps that also cross the
 SRAMs' Metal4 supply pins, and TopMetal1 vertical straps that are the block's
 supply pins. Nothing of the block is drawn on TopMetal2. Static drop is at most
 3% per rail.
+
+Fill
+----
+
+The macro carries filler cells in its rows (``sg13g2_fill_1`` and
+``sg13g2_fill_2``, no decap cells) and no metal or active fill. The chip
+fills every layer once the four copies and the chip's own routing are in
+place, because density is judged over windows that cross the abutted edges,
+and fill drawn inside each copy cannot see its neighbour or the chip's wires
+above it. The timing views and the sign-off's extraction therefore leave out
+the coupling to fill, which the integrator covers with the chip's own
+extraction. The kit's density rules are not run on the macro alone for the
+same reason.
 
 Scan
 ----

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/siceq.toml
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break
+.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 cell-counts
 
 # Reference model against cases worked by hand
 model:
@@ -32,6 +32,7 @@ signoff-early: $(PLACED_DB)
 # record.
 FINAL_DB := $(ECO_RESULTS)/6_final.odb
 FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := build/signoff/siceq
 
 signoff: eco
@@ -40,7 +41,7 @@ signoff: eco
 	test "$$(cat build/signoff.status)" = 0
 
 # Project checks of the routed design
-own-checks: clock-tree ir-current held-words scan-flush scan-flush-break
+own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2
 
 clock-tree: $(FINAL_DB)
 	SICEQ_DB=$(FINAL_DB) SICEQ_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -63,3 +64,16 @@ scan-flush: $(FINAL_DB)
 # The scan flush must fail on a copy with one chain broken
 scan-flush-break: $(FINAL_DB)
 	tests/scan/break_check.sh $(FINAL_NETLIST) 3
+
+# TopMetal2 wide-line spacing on the final GDS, and on a bad layout
+topmetal2: $(FINAL_DB)
+	tests/layout/topmetal2_check.sh $(FINAL_GDS)
+
+# Cells by kind at each stage of the flow and after the ECO
+cell-counts: $(FINAL_DB)
+	for stage in synth:$(FLOW_RESULTS)/1_synth.odb floorplan:$(FLOW_RESULTS)/2_floorplan.odb \
+	  place:$(FLOW_RESULTS)/3_place.odb cts:$(FLOW_RESULTS)/4_cts.odb route:$(FLOW_RESULTS)/6_final.odb \
+	  eco:$(FINAL_DB); do \
+	  SICEQ_STAGE=$${stage%%:*} SICEQ_DB=$${stage#*:} \
+	    openroad -no_init -no_splash -exit -threads 2 scripts/cell_counts.tcl | grep "cell_counts:" || exit 1; \
+	done
