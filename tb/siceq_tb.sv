@@ -7,11 +7,6 @@ module siceq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CFG_PERIOD = 20.0;
-  localparam real CORE_SKEW = 1.0;
-  localparam real CFG_SKEW = 2.0;
-  localparam int RESET_CYCLES = 16;
-  localparam int STATUS_SETTLE = 30;
   localparam int MAX_PACKETS = 64;
   localparam int MAX_DESCRIPTORS = 128;
   localparam int REAL_RATE_STEP = 4096;
@@ -19,12 +14,6 @@ module siceq_tb;
   localparam int PORT_STOP_CYCLES = 4;
   localparam int READY_AFTER_RESET = 8;
   localparam int CLAIM_AFTER_RESET = 8;
-  localparam bit [7:0] ADDR_ID = 8'h00;
-  localparam bit [7:0] ADDR_CTRL = 8'h01;
-  localparam bit [7:0] ADDR_NOISE_VAR = 8'h02;
-  localparam bit [7:0] ADDR_STATUS = 8'h03;
-  localparam int CTRL_RESET = 3;
-  localparam int NOISE_VAR_RESET = 256;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -33,99 +22,9 @@ module siceq_tb;
   localparam int OTHER_RANDOM = 1;
   localparam int OTHER_REAL = 2;
 
-  // Design ports
-  logic clk_core = 1'b0;
-  logic clk_cfg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
-  logic [1:0] strap_pos = 2'd0;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [7:0] scan_w_si = 8'd0;
-  logic [7:0] scan_e_so;
-  logic smp_w_valid = 1'b0;
-  logic smp_w_sop = 1'b0;
-  logic [1:0] smp_w_carrier = 2'd0;
-  logic [3:0] smp_w_tag = 4'd0;
-  logic [11:0] smp_w_i = 12'd0;
-  logic [11:0] smp_w_q = 12'd0;
-  logic smp_e_valid;
-  logic smp_e_sop;
-  logic [1:0] smp_e_carrier;
-  logic [3:0] smp_e_tag;
-  logic [11:0] smp_e_i;
-  logic [11:0] smp_e_q;
-  logic desc_valid = 1'b0;
-  logic desc_ready;
-  logic desc_last = 1'b0;
-  logic [31:0] desc_data = 32'd0;
-  logic sym_valid;
-  logic sym_ready = 1'b0;
-  logic sym_last;
-  logic [26:0] sym_data;
-  logic cfg_w_req = 1'b0;
-  logic cfg_w_we = 1'b0;
-  logic [9:0] cfg_w_addr = 10'd0;
-  logic [31:0] cfg_w_wdata = 32'd0;
-  logic cfg_w_ack;
-  logic [31:0] cfg_w_rdata;
-  logic cfg_e_req;
-  logic cfg_e_we;
-  logic [9:0] cfg_e_addr;
-  logic [31:0] cfg_e_wdata;
-  logic cfg_e_ack = 1'b0;
-  logic [31:0] cfg_e_rdata = 32'd0;
+  `include "tb/siceq_dut.svh"
 
-  siceq dut (
-    .clk_core      (clk_core),
-    .clk_cfg       (clk_cfg),
-    .rst_core_n    (rst_core_n),
-    .rst_cfg_n     (rst_cfg_n),
-    .strap_pos     (strap_pos),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_w_si     (scan_w_si),
-    .scan_e_so     (scan_e_so),
-    .smp_w_valid   (smp_w_valid),
-    .smp_w_sop     (smp_w_sop),
-    .smp_w_carrier (smp_w_carrier),
-    .smp_w_tag     (smp_w_tag),
-    .smp_w_i       (smp_w_i),
-    .smp_w_q       (smp_w_q),
-    .smp_e_valid   (smp_e_valid),
-    .smp_e_sop     (smp_e_sop),
-    .smp_e_carrier (smp_e_carrier),
-    .smp_e_tag     (smp_e_tag),
-    .smp_e_i       (smp_e_i),
-    .smp_e_q       (smp_e_q),
-    .desc_valid    (desc_valid),
-    .desc_ready    (desc_ready),
-    .desc_last     (desc_last),
-    .desc_data     (desc_data),
-    .sym_valid     (sym_valid),
-    .sym_ready     (sym_ready),
-    .sym_last      (sym_last),
-    .sym_data      (sym_data),
-    .cfg_w_req     (cfg_w_req),
-    .cfg_w_we      (cfg_w_we),
-    .cfg_w_addr    (cfg_w_addr),
-    .cfg_w_wdata   (cfg_w_wdata),
-    .cfg_w_ack     (cfg_w_ack),
-    .cfg_w_rdata   (cfg_w_rdata),
-    .cfg_e_req     (cfg_e_req),
-    .cfg_e_we      (cfg_e_we),
-    .cfg_e_addr    (cfg_e_addr),
-    .cfg_e_wdata   (cfg_e_wdata),
-    .cfg_e_ack     (cfg_e_ack),
-    .cfg_e_rdata   (cfg_e_rdata)
-  );
-
-  // Run settings
-  string test_name = "";
-  int seed = 1;
-  real core_period = 8.333;
-  real watchdog_ns = 1.0e6;
-  int eq_taps = 6;
+  `include "tb/siceq_bench.svh"
 
   // Clocks
   initial begin
@@ -154,27 +53,7 @@ module siceq_tb;
     fail($sformatf("watchdog expired at %0t with %0d symbols still expected", $realtime, sym_expected.size()));
   end
 
-  bit failed = 1'b0;
-
-  function automatic void fail(string message);
-    if (!failed) begin
-      failed = 1'b1;
-      $display("ERROR at %0t: %s", $realtime, message);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endfunction
-
   // Core side links
-
-  typedef struct packed {
-    logic valid;
-    logic sop;
-    logic [1:0] carrier;
-    logic [3:0] tag;
-    logic [11:0] i;
-    logic [11:0] q;
-  } chain_beat_t;
 
   typedef struct {
     chain_beat_t beat;
@@ -195,9 +74,6 @@ module siceq_tb;
     int position;
     int user;
   } sym_expect_t;
-
-  event core_tick;
-  longint core_cycle = 0;
 
   // Sample chain state
   own_sample_t own_queue[$];
@@ -555,29 +431,21 @@ module siceq_tb;
     end
   endfunction
 
-  initial begin : core_loop
-    forever begin
-      @(posedge clk_core);
-      core_cycle++;
-      sample_chain();
-      sample_reset();
-      sample_desc();
-      sample_sym();
-      ->core_tick;
-      #(CORE_SKEW);
-      drive_chain();
-      drive_desc();
-      drive_sym();
-    end
-  end
+  function automatic void sample_core();
+    sample_chain();
+    sample_reset();
+    sample_desc();
+    sample_sym();
+  endfunction
 
-  task automatic core_wait(int cycles);
-    repeat (cycles) @(core_tick);
-  endtask
+  function automatic void drive_core();
+    drive_chain();
+    drive_desc();
+    drive_sym();
+  endfunction
 
   // Register master and eastern copies
 
-  longint cfg_cycle = 0;
   logic prev_w_req = 1'b0;
   logic prev_w_we = 1'b0;
   logic [9:0] prev_w_addr = 10'd0;
@@ -680,7 +548,7 @@ module siceq_tb;
     end
   endfunction
 
-  // Check the forwarded request and the returned acknowledge
+  // Check the forwarded request and the returned acknowledge, then step the eastern copies
   function automatic void sample_cfg();
     if (cfg_cycle > 3) begin
       if (cfg_e_req !== prev_w_req || cfg_e_we !== prev_w_we || cfg_e_addr !== prev_w_addr ||
@@ -717,23 +585,13 @@ module siceq_tb;
     prev_w_wdata = cfg_w_wdata;
     prev_e_ack = cfg_e_ack;
     prev_e_rdata = cfg_e_rdata;
+    step_east();
   endfunction
 
-  initial begin : cfg_loop
-    forever begin
-      @(posedge clk_cfg);
-      cfg_cycle++;
-      sample_cfg();
-      step_east();
-      #(CFG_SKEW);
-      cfg_e_ack = (east_count() > 0) ? east_out_ack[1] : 1'b0;
-      cfg_e_rdata = (east_count() > 0) ? east_out_rdata[1] : 32'd0;
-    end
-  end
-
-  task automatic cfg_wait(int cycles);
-    repeat (cycles) @(posedge clk_cfg);
-  endtask
+  function automatic void drive_cfg();
+    cfg_e_ack = (east_count() > 0) ? east_out_ack[1] : 1'b0;
+    cfg_e_rdata = (east_count() > 0) ? east_out_rdata[1] : 32'd0;
+  endfunction
 
   // Run one four-phase request and measure both acknowledge edges
   task automatic reg_access(input bit write, input int copy, input bit [7:0] address, input bit [31:0] wdata,
@@ -2378,13 +2236,7 @@ module siceq_tb;
   // Run selection
 
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
+    read_run_settings("workload");
     $display("run %s: seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": run_workload();

@@ -8,20 +8,11 @@ module siceq_row_tb;
   timeprecision 1ps;
 
   localparam int COPIES = 4;
-  localparam real CFG_PERIOD = 20.0;
-  localparam real CORE_SKEW = 1.0;
-  localparam real CFG_SKEW = 2.0;
-  localparam int RESET_CYCLES = 16;
-  localparam int STATUS_SETTLE = 30;
   localparam int SWEEP_CYCLES = 24;
-  localparam bit [7:0] ADDR_ID = 8'h00;
-  localparam bit [7:0] ADDR_CTRL = 8'h01;
-  localparam bit [7:0] ADDR_NOISE_VAR = 8'h02;
-  localparam bit [7:0] ADDR_STATUS = 8'h03;
-  localparam int CTRL_RESET = 3;
-  localparam int NOISE_VAR_RESET = 256;
 
   // Row ports
+  // The copies meet at shared array elements, so the row declares its own
+  // ports and instances instead of taking tb/siceq_dut.svh.
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_core_n[COPIES];
@@ -101,24 +92,10 @@ module siceq_row_tb;
     );
   end
 
-  // Run settings
-  string test_name = "";
-  int seed = 1;
-  real core_period = 8.333;
+  `include "tb/siceq_bench.svh"
+
   real cfg_phase = 0.0;
   real core_start = 0.0;
-  real watchdog_ns = 1.0e6;
-  int eq_taps = 6;
-  bit failed = 1'b0;
-
-  function automatic void fail(string message);
-    if (!failed) begin
-      failed = 1'b1;
-      $display("ERROR at %0t: %s", $realtime, message);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endfunction
 
   initial begin
     #1;
@@ -129,6 +106,7 @@ module siceq_row_tb;
   end
 
   // Clocks with a chosen start phase
+  // Both clocks wait 1 ps, so that main has drawn the phases from the seed.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 8.333;
@@ -152,17 +130,6 @@ module siceq_row_tb;
 
   // Core side
 
-  typedef struct packed {
-    logic valid;
-    logic sop;
-    logic [1:0] carrier;
-    logic [3:0] tag;
-    logic [11:0] i;
-    logic [11:0] q;
-  } chain_beat_t;
-
-  event core_tick;
-  longint core_cycle = 0;
   chain_beat_t chain_history[COPIES + 1][4];
   chain_beat_t own_queue[COPIES][$];
   int next_carrier = 0;
@@ -282,21 +249,6 @@ module siceq_row_tb;
     end
   endfunction
 
-  initial begin : core_loop
-    forever begin
-      @(posedge clk_core);
-      core_cycle++;
-      sample_core();
-      ->core_tick;
-      #(CORE_SKEW);
-      drive_core();
-    end
-  end
-
-  task automatic core_wait(int cycles);
-    repeat (cycles) @(core_tick);
-  endtask
-
   // Send one descriptor on a copy's north link
   task automatic send_descriptor(int k, packet_source source, int tag);
     bit [31:0] beats[$];
@@ -320,7 +272,6 @@ module siceq_row_tb;
 
   // Register side
 
-  longint cfg_cycle = 0;
   logic prev_req[COPIES];
   logic prev_we[COPIES];
   logic [9:0] prev_addr[COPIES];
@@ -338,41 +289,36 @@ module siceq_row_tb;
   end
 
   // Check each forwarding stage and that no acknowledge comes unasked
-  initial begin : cfg_loop
-    forever begin
-      @(posedge clk_cfg);
-      cfg_cycle++;
-      if (cfg_cycle > 2) begin
-        for (int k = 0; k < COPIES; k++) begin
-          if (cfg_req[k + 1] !== prev_req[k] || cfg_we[k + 1] !== prev_we[k] || cfg_addr[k + 1] !== prev_addr[k] ||
-              cfg_wdata[k + 1] !== prev_wdata[k]) begin
-            fail($sformatf("copy %0d forwarded req %b addr %h at clk_cfg cycle %0d, west had %b %h", k,
-                           cfg_req[k + 1], cfg_addr[k + 1], cfg_cycle, prev_req[k], prev_addr[k]));
-          end
+  function automatic void sample_cfg();
+    if (cfg_cycle > 2) begin
+      for (int k = 0; k < COPIES; k++) begin
+        if (cfg_req[k + 1] !== prev_req[k] || cfg_we[k + 1] !== prev_we[k] || cfg_addr[k + 1] !== prev_addr[k] ||
+            cfg_wdata[k + 1] !== prev_wdata[k]) begin
+          fail($sformatf("copy %0d forwarded req %b addr %h at clk_cfg cycle %0d, west had %b %h", k,
+                         cfg_req[k + 1], cfg_addr[k + 1], cfg_cycle, prev_req[k], prev_addr[k]));
         end
       end
-      if (master_idle && cfg_ack[0] !== 1'b0) begin
-        fail($sformatf("acknowledge %b at the west end with no request at clk_cfg cycle %0d", cfg_ack[0], cfg_cycle));
-      end
-      for (int k = 0; k < COPIES; k++) begin
-        prev_req[k] = cfg_req[k];
-        prev_we[k] = cfg_we[k];
-        prev_addr[k] = cfg_addr[k];
-        prev_wdata[k] = cfg_wdata[k];
-      end
-      if (cfg_random) begin
-        #(CFG_SKEW);
-        cfg_req[0] = 1'($urandom);
-        cfg_we[0] = 1'($urandom);
-        cfg_addr[0] = 10'($urandom);
-        cfg_wdata[0] = $urandom;
-      end
     end
-  end
+    if (master_idle && cfg_ack[0] !== 1'b0) begin
+      fail($sformatf("acknowledge %b at the west end with no request at clk_cfg cycle %0d", cfg_ack[0], cfg_cycle));
+    end
+    for (int k = 0; k < COPIES; k++) begin
+      prev_req[k] = cfg_req[k];
+      prev_we[k] = cfg_we[k];
+      prev_addr[k] = cfg_addr[k];
+      prev_wdata[k] = cfg_wdata[k];
+    end
+  endfunction
 
-  task automatic cfg_wait(int cycles);
-    repeat (cycles) @(posedge clk_cfg);
-  endtask
+  // Drive random requests into the west end until power-up quiets it
+  function automatic void drive_cfg();
+    if (cfg_random) begin
+      cfg_req[0] = 1'($urandom);
+      cfg_we[0] = 1'($urandom);
+      cfg_addr[0] = 10'($urandom);
+      cfg_wdata[0] = $urandom;
+    end
+  endfunction
 
   // Run one request from the west end and hold it to 2k + 3 cycles
   task automatic reg_access(input bit write, input int copy, input bit [7:0] address, input bit [31:0] wdata,
@@ -695,13 +641,7 @@ module siceq_row_tb;
   endtask
 
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "registers";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
+    read_run_settings("registers");
     cfg_phase = $urandom_range(0, 19999) / 1000.0;
     core_start = $urandom_range(0, 8332) / 1000.0;
     $display("run %s: seed %0d, clk_cfg phase %0.3f ns, clk_core start %0.3f ns", test_name, seed, cfg_phase,

@@ -44,7 +44,7 @@ bench pkt_ctrl_tb pkt_ctrl_tb_6 -GEQ_TAPS=6 $CTRL_RTL $KIT $SRAM_MODELS
 bench pkt_ctrl_tb pkt_ctrl_tb_8 -GEQ_TAPS=8 $CTRL_RTL $KIT $SRAM_MODELS
 
 # The smoke bench runs the whole top with the real datapath
-bench siceq_tb siceq_tb rtl/siceq_pkg.sv $(ls rtl/*.sv | grep -v siceq_pkg) $KIT $SRAM_MODELS
+bench siceq_smoke_tb siceq_smoke_tb rtl/siceq_pkg.sv $(ls rtl/*.sv | grep -v siceq_pkg) $KIT $SRAM_MODELS
 
 if [ "$failed" -ne 0 ]; then
   echo "run_ctrl: FAILED"

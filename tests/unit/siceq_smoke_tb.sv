@@ -1,7 +1,7 @@
 // siceq smoke bench with the real datapath
 `timescale 1ns/1ps
 
-module siceq_tb;
+module siceq_smoke_tb;
 
   localparam logic [1:0] STRAP = 2'd1;
 
@@ -217,9 +217,9 @@ module siceq_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS siceq_tb");
+      $display("PASS siceq_smoke_tb");
     end else begin
-      $display("FAIL siceq_tb: %0d errors", errors);
+      $display("FAIL siceq_smoke_tb: %0d errors", errors);
     end
     $finish;
   end
