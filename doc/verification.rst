@@ -87,6 +87,14 @@ Top-level testbench
 ``siceq`` at its default parameters. It reads ``EQ_TAPS`` from the ``ID``
 register and gives it to the model.
 
+The bench shares two include files with the other benches.
+``tb/siceq_dut.svh`` declares the single-copy ports and the ``dut``
+instance, for this bench and the four-state check, and ``tb/siceq_bench.svh``
+holds the port timing, register constants, run settings and clock loops,
+for this bench and the row bench. The sign-off's record of its inputs lists
+the files of ``design.json`` only, so a change to an include file alone does
+not show among them.
+
 ``clk_core`` runs at ``+period_ns`` and ``clk_cfg`` at 20 ns. Every input is
 driven 1 ns (core) or 2 ns (register side) after a rising edge, and every
 output is sampled at the edge. Both resets are held for 20 ``clk_cfg`` cycles
@@ -406,6 +414,37 @@ netlist the flush passed in about 160 s and the broken copy failed.
 ``scripts/held_words.py`` finds the 22 bits of ``u_cfg_sync.config_word``
 and the 32 of ``u_cfg_sync.status_word`` and fails unless each has its
 reset pin tied high. A copy with one bit's reset on ``rst_n`` fails.
+
+Layout checks
+-------------
+
+Three scripts judge the routed design with the sign-off command's extracted
+parasitics and current files. ``make own-checks`` runs them with the netlist
+checks above.
+
+``scripts/clock_tree.tcl`` (``make clock-tree``) reads the final database
+once for each corner and mode, in a session of its own, because a pin's
+arrival property with two corners loaded is the worse of the two. At each
+corner it fails where a clock's insertion delay at its flops is over 2.7 ns
+or their skew is over 0.6 ns. It then walks each clock network from its
+port through the buffers, inverters and clock gates to the flops, latches
+and SRAMs, and reads the slew at every pin of those nets: trunk, tap,
+repeater and balancing buffers, clock gates and their copies, lockup
+latches, and the SRAM and flop clock pins. A pin over the flow constraints'
+0.19 ns clock-path limit fails at any corner and in either mode, and a
+register clock pin over 0.15 ns fails at the typical corner. With the
+clock-path limit lowered to 0.12 ns, run 11's database failed with 34 pins
+over it at the slow corner, and it failed on its own 0.730 ns of
+``clk_cfg`` skew.
+
+``scripts/ir_current.tcl`` (``make ir-current``) fails where a supply wire
+or via carries more than the technology LEF's DC current limit.
+
+``scripts/topmetal2.py`` (``make topmetal2``) reads the final GDS and fails
+where a TopMetal2 line wider than 5 um runs beside another closer than 5 um
+for over 50 um, a rule that the kit's deck leaves out. The block draws
+nothing on TopMetal2, so the check passes with no shape. It rejects a drawn
+layout with two 10 um straps 3 um apart (``tests/layout/topmetal2_bad.py``).
 
 Running
 -------
