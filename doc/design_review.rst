@@ -88,10 +88,12 @@ First review
      - moderate
      - Hold between two abutted copies had no budget, with about -0.18 ns of
        slack at the insertion and skew limits.
-     - Inputs of the sample chain, register port and scan chains carry at
-       least 0.2 ns of delay ahead of their first register at the fast
-       corner, with a minimum input delay of 0 ns.
-     - The two-copy timing check with the Liberty models. Not written yet.
+     - Inputs of the sample chain, register port and scan chains from an
+       abutted copy have a minimum input delay of -0.5 ns, and outputs to
+       one a minimum output delay of 0 ns (superseded by S2, which sets the
+       allowance).
+     - The two-copy check (``make two-copy``), with the Liberty models and
+       flat.
    * - R9
      - minor
      - The register port latency was stated as one stage and as two.
@@ -133,9 +135,10 @@ Second review
      - Every chain ends in a lockup latch ahead of ``scan_e_so``, clocked by
        the last flop's clock and open while that clock is low. The scan links
        between copies are part of the two-copy hold check in shift mode.
-     - Built: every chain ends in a ``sg13g2_dllrq_1`` latch at the east
-       edge (scan stitching in the flow). Not built yet: the two-copy hold
-       check in shift mode.
+     - Every chain ends in a ``sg13g2_dllrq_1`` latch at the east edge
+       (scan stitching in the flow). The two-copy check (``make two-copy``)
+       times the scan links in shift mode at every corner with the shift
+       models and flat.
    * - S2
      - moderate
      - Hold between abutted copies counted only the macros' own trees. At the
@@ -145,7 +148,10 @@ Second review
      - The two-copy check applies a chip-level skew allowance of 0.5 ns
        between neighbouring clock pins, and the chain links get the minimum
        delay for it at every corner.
-     - Not built yet: the two-copy check comes with the Liberty models.
+     - The constraints give the links' inputs -0.5 ns of minimum input
+       delay (derived in the plan under "Two abutted copies"), and the
+       two-copy check (``make two-copy``) applies 0.5 ns between the clock
+       pins in both directions.
    * - S3
      - moderate
      - "Packet start" could mean the first sample or the start of processing.
