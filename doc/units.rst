@@ -79,6 +79,13 @@ from just after ``T + 1`` until the next read's capture. The wrapper ties
 is not used. A read and a write in one cycle cannot be expressed, and the
 wrapper asserts that ``en`` is never set with an unknown ``we``.
 
+The three wrappers differ only in the macro they instantiate and in their
+widths, and they stay three modules. A single wrapper with width parameters
+would still need a generate choice of the macro by name, because each macro
+is its own cell, and it would rename the wrappers' registers and instances
+in the frozen and signed-off netlist. The duplication is the 47 lines of
+each file.
+
 Clock gate and synchronizers
 ----------------------------
 
