@@ -97,7 +97,8 @@ What was not run or stays weak:
 - `lock` was not applicable in run 12, whose checkout had no copy of the
   locked limits beside it. `signoff lock` in the project passes.
 - The kit's extra DRC rules are left out of the sign-off, as at a release
-  of over 10,000 cells. EXTRA_DRC_TEXT
+  of over 10,000 cells. A run of the whole deck on run 12's GDS is
+  recorded in [runs/12_clean_run.rst](runs/12_clean_run.rst).
 - The kit's density rules are not run, because the chip fills the metal and
   active layers (design plan, section Fill).
 - The Liberty models leave out the constraints' derates, and the
