@@ -237,8 +237,16 @@ and the worst hold on the register requests at the fast corner with copy 1
 late. On run 11's database, with -0.2 ns on the links, the worst hold was
 +0.199 ns (models) and +0.133 ns (flat) on the sample chain.
 
-Not run
--------
+Not run or not finished
+-----------------------
 
 The kit's extra DRC rules and the density rules were not part of the
-sign-off run (see the plan under "Fill" for density).
+sign-off run (see the plan under "Fill" for density). The kit's whole deck
+without density (``run_drc.py --mp=2 --no_density``, extra rules included)
+was started on this run's GDS at 10:22, beside the sign-off. By 12:20 the
+35 rule tables of the main deck (Activ to TopMetal2, vias, pads, latch-up,
+forbidden layers, angles) had finished with no marker, and the off-grid
+table was running. The extra rules (``sg13g2_maximal``, 272 rules) had
+printed nothing past their set-up after two hours and were still running
+when this record was written, so they are neither passed nor failed. The
+row ``extra_drc`` in ``signoff/pending`` holds them open.

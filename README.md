@@ -74,7 +74,8 @@ of commit 2d140bd, with an empty `build/`, flow variant `base` and its ECO
 `base_eco`, on 8 threads. It ended in `SIGNOFF PASS` (28 checks passed in
 both modes at every corner, with the kit's main DRC rules and LVS, setup
 +0.085 ns and hold +0.045 ns), and every own check passed on its database.
-[signoff/pending](signoff/pending) is empty. The run's figures are in
+[signoff/pending](signoff/pending) holds one project row, the kit's
+extra DRC rules, whose run had not finished (below). The run's figures are in
 [runs/signoff.csv](runs/signoff.csv) and its record in
 [runs/12_clean_run.rst](runs/12_clean_run.rst). The commits after 2d140bd
 add checks, views and documents and share bench code, and leave the RTL,
@@ -97,8 +98,11 @@ What was not run or stays weak:
 - `lock` was not applicable in run 12, whose checkout had no copy of the
   locked limits beside it. `signoff lock` in the project passes.
 - The kit's extra DRC rules are left out of the sign-off, as at a release
-  of over 10,000 cells. A run of the whole deck on run 12's GDS is
-  recorded in [runs/12_clean_run.rst](runs/12_clean_run.rst).
+  of over 10,000 cells. The whole deck was run on run 12's GDS beside
+  the sign-off: its 35 main tables finished with no marker, and the extra
+  rules had printed nothing past their set-up after two hours, so they are
+  neither passed nor failed (`extra_drc` in `signoff/pending`,
+  [runs/12_clean_run.rst](runs/12_clean_run.rst)).
 - The kit's density rules are not run, because the chip fills the metal and
   active layers (design plan, section Fill).
 - The Liberty models leave out the constraints' derates, and the
