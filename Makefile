@@ -17,7 +17,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_replace.tcl \
   macros.tcl pins.tcl rows.tcl pdn.tcl pdn_trim.tcl)
-PLACE_TCL := flow/scan_stitch.tcl flow/tie_share.tcl
+PLACE_TCL := flow/scan_stitch.tcl flow/tie_share.tcl flow/port_buffers.tcl
 DETAIL_PLACE_TCL := flow/place_repair.tcl flow/macro_inputs.tcl
 CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_repeaters.tcl flow/clock_balance.tcl
 ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/macro_inputs.tcl

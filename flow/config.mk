@@ -82,6 +82,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SICEQ_SCAN_CHAINS = 8
 
+# Port buffers
+# Every signal port meets one buffer placed at its pin after global
+# placement, fixed and kept from repair, so that a neighbour sees one cell
+# input or a strong driver and a stub. The constraints drive and load the
+# ports as this cell would, and the plan derives the stub from the pin
+# capacitance target.
+export SICEQ_PORT_BUFFER = sg13g2_buf_4
+export SICEQ_CLOCK_PORTS = clk_core clk_cfg
+export SICEQ_PORT_SEARCH = 30
+export SICEQ_PORT_STUB = 20
+
 # Clock tree
 include $(FLOW_DIR)/clock.mk
 

@@ -355,3 +355,6 @@ global_connect
 
 # Share the tie cells between nearby loads
 source [file join [file dirname [info script]] tie_share.tcl]
+
+# Buffer every signal port at its pin
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -274,6 +274,43 @@ foreach bterm [$block getBTerms] {
 check [expr {$misplaced == 0}] "$misplaced ports off their side, layer or free stretch"
 check [expr {$unmatched == 0 && $pairs > 0}] "$pairs west pins, $unmatched without an east partner at the same offset"
 
+# Port buffers: one fixed buffer at each signal pin
+set port_master [setting SICEQ_PORT_BUFFER text]
+set clock_ports [setting SICEQ_CLOCK_PORTS text]
+set stub_limit [setting SICEQ_PORT_STUB number]
+set buffered 0
+set unbuffered 0
+set far 0
+set worst_stub 0.0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || [[$inst getMaster] getName] ne $port_master || \
+      [$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch] || ![$net isDoNotTouch]} {
+    puts "check_floorplan: $name is not met by one fixed $port_master kept from repair"
+    incr unbuffered
+    continue
+  }
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  set x_gap [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
+  set y_gap [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
+  set stub [um [expr {$x_gap + $y_gap}]]
+  set worst_stub [expr {max($worst_stub, $stub)}]
+  if {$stub > $stub_limit} {
+    puts [format "check_floorplan: %s has its buffer %.2f um away" $name $stub]
+    incr far
+  }
+  incr buffered
+}
+check [expr {$unbuffered == 0 && $buffered > 0}] "$buffered signal ports with a fixed $port_master, $unbuffered without"
+check [expr {$far == 0}] [format "port buffers within %.1f um of their pins, worst %.2f um" $stub_limit $worst_stub]
+
 set clock [pin_place clk_core]
 set west_edge [[lindex $north_members 1] getBBox]
 set east_edge [[lindex $north_members 2] getBBox]
