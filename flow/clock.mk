@@ -21,6 +21,12 @@ export SICEQ_TRUNK_BUFFER = sg13g2_buf_16
 export SICEQ_SKEW_TARGET = 0.40
 export SICEQ_BALANCE_BUFFER = sg13g2_buf_4
 
+# The routed-database ECO balances only a clock whose registers spread over
+# 0.50 ns with the sign-off extraction. No routing is left to come by then,
+# so the tree builder's 0.2 ns allowance shrinks to the ECO route's own 0.1,
+# and a tree that meets that is left as routed.
+export SICEQ_ECO_SKEW_TARGET = 0.50
+
 # Repeaters
 # A far group of sinks whose slew at the slow corner is over 0.15 ns gets a
 # repeater every 450 um. The slew of those long wires hardly changes from

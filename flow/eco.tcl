@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # Balance the clock subtrees again
-# With the routed wires, a few clk_cfg registers behind the long repeater
-# chains arrive 0.73 ns after the earliest at the slow corner. The new
+# Only subtrees more than the ECO's own target ahead of their clock's latest
+# register are delayed, so a tree that meets it gets no buffer. The new
 # buffers' nets carry no extracted load, which the timing after the ECO
 # route corrects.
 proc siceq_refresh_timing {} {
@@ -35,6 +35,7 @@ proc siceq_refresh_timing {} {
 }
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
+set ::env(SICEQ_SKEW_TARGET) $::env(SICEQ_ECO_SKEW_TARGET)
 source [file join [file dirname [info script]] clock_balance.tcl]
 siceq_refresh_timing
 
