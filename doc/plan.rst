@@ -576,3 +576,42 @@ receiving copy's is the early one, which only adds margin.
 The two-copy check times two copies with their Liberty models at every
 corner, in both modes, for setup and hold, with 5% derates on both trees
 and the 0.5 ns allowance between the clock pins in both directions.
+
+Port buffers
+------------
+
+Every signal port meets exactly one cell of the macro, an ``sg13g2_buf_4``
+placed on the free site nearest its pin. An input pin sees the buffer's
+input and a stub of wire. An output pin is driven by the buffer through a
+stub. The long wire between the edge and the logic then lies between the
+macro's own cells, is repaired with them, and is timed inside the macro, so
+that the Liberty models of one copy do not depend on its neighbour. Only
+the clock pins (``clk_core``, ``clk_cfg``), which feed the trunk, and the
+seven reserved inputs ``desc_data[30:24]``, which have no load, are left
+without a buffer.
+
+The constraints drive every input from an ``sg13g2_buf_4`` and load every
+output with 10 fF, or 20 fF on the north and south links. Each pin's
+Liberty capacitance must stay within the load that the constraints put on
+an output, so that a neighbour's output buffer, timed against that load,
+meets the real one:
+
+==============================  ======  ======  ======
+at the pin of an input          slow    typ     fast
+==============================  ======  ======  ======
+``sg13g2_buf_4`` input (fF)     3.46    3.70    3.99
+target (fF)                     10      10      10
+left for the stub (fF)          6.5     6.3     6.0
+==============================  ======  ======  ======
+
+At the extraction's 0.18 to 0.25 fF/um on Metal2 and Metal3, 6.0 fF allows
+24 um of wire. The flow places each buffer within 20 um of its pin (edge to
+edge, ``SICEQ_PORT_STUB``), which leaves the rest for the cell's own pin and
+the via stack. An output pin's capacitance is its stub alone. On an
+abutted link, the sending buffer then drives two stubs and one buffer
+input, at most 10 fF, the load that the constraints assume.
+
+The buffers are placed after global placement, fixed and marked
+do-not-touch together with their pin nets, so that legalization, repair,
+the clock tree and the ECO leave them where they are. Hold repair on the
+abutted inputs puts its delay cells behind the input buffer.

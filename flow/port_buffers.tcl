@@ -134,8 +134,8 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
-  lappend port_buffers $buffer $net
-  take $y $x [expr {$x + [$port_master getWidth]}]
+  lappend port_buffers $buffer $net [$bterm getIoType]
+  take $y $x [expr {$x + 2 * [$port_master getWidth]}]
   incr placed
 }
 puts "siceq ports: $placed port buffers ($::env(SICEQ_PORT_BUFFER)) placed at their pins, $created of them new"
@@ -143,8 +143,14 @@ puts "siceq ports: [llength $unread] ports without a load or driver: [join $unre
 
 # Keep the buffers and their pin nets from repair
 # The global connection skips cells marked do-not-touch, so it comes first.
+# An output buffer stays open to sizing, because repair stops with RSZ-3006
+# where a net to be buffered ends on a do-not-touch cell. Its pin net still
+# keeps repair from removing it, and the free site beside each buffer leaves
+# room to size it up in place.
 global_connect
-foreach {buffer net} $port_buffers {
-  $buffer setDoNotTouch 1
+foreach {buffer net direction} $port_buffers {
+  if {$direction eq "INPUT"} {
+    $buffer setDoNotTouch 1
+  }
   $net setDoNotTouch 1
 }

@@ -278,6 +278,9 @@ check [expr {$unmatched == 0 && $pairs > 0}] "$pairs west pins, $unmatched witho
 set port_master [setting SICEQ_PORT_BUFFER text]
 set clock_ports [setting SICEQ_CLOCK_PORTS text]
 set stub_limit [setting SICEQ_PORT_STUB number]
+if {![regexp {^sg13g2_buf_(\d+)$} $port_master -> port_strength]} {
+  stop "SICEQ_PORT_BUFFER = $port_master is no sg13g2 buffer"
+}
 set buffered 0
 set unbuffered 0
 set far 0
@@ -290,8 +293,12 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] != 1 || [[$inst getMaster] getName] ne $port_master || \
-      [$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch] || ![$net isDoNotTouch]} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set master [[$inst getMaster] getName]
+  set strength [expr {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] ? $drive : 0}]
+  if {[llength $iterms] != 1 || [$inst getPlacementStatus] ne "FIRM" || ![$net isDoNotTouch] || \
+      ($input && ($master ne $port_master || ![$inst isDoNotTouch])) || \
+      (!$input && $strength < $port_strength)} {
     puts "check_floorplan: $name is not met by one fixed $port_master kept from repair"
     incr unbuffered
     continue
