@@ -142,4 +142,5 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/siceq/$(FLOW_VARIANT)
 
 include mk/checks.mk
+include mk/paths.mk
 include mk/views.mk
