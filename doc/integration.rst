@@ -319,6 +319,181 @@ outputs with a 10 fF load, and ``desc_ready`` and the ``sym_*`` outputs with
 The resets and ``strap_pos`` are bounded to one core period from the pin
 with clock latency ignored, and carry no hold check.
 
+Port loads and slews
+--------------------
+
+The block's constraints drive every data input from an ``sg13g2_buf_4``
+with an ideal ramp at its input, and load every output with 10 fF, or
+20 fF on ``desc_ready`` and the ``sym_*`` outputs. The port budgets hold at
+the chip only if no input presents more than that load to the output that
+drives it, and if the slew that reaches an input lies in the range at which
+the models are checked. Each signal pin is therefore meant to see a single
+``sg13g2_buf_4`` at the pin with a short stub, and the outputs' own wire is
+held to the same targets.
+
+Pin capacitance
+~~~~~~~~~~~~~~~
+
+``make port-caps`` reads the six Liberty models and fails when the
+capacitance of a signal pin is over its target in any of them.
+
+.. table:: Pin capacitance targets
+
+   =========================  ===========================================
+   pins                       largest capacitance in any model
+   =========================  ===========================================
+   ``desc_*``, ``sym_*``      20 fF
+   every other signal pin     10 fF
+   ``clk_core``, ``clk_cfg``  listed only, judged by the clock-tree check
+   =========================  ===========================================
+
+The clock pins are driven by your clock tree, not by a buffer of the size
+that the constraints assume for data. Their load is judged by the clock-tree
+check, which times the tree behind each clock pin with the constraints'
+``sg13g2_buf_4`` driver and holds every clock network pin, the pin's own
+loads included, to 0.19 ns at every corner.
+
+.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, release 1.0 views of run 12)
+
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+   group                          direction  target  slow   typical  fast   largest at            pins over
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+   ``cfg_e`` requests             out        10      232.0  207.1    182.3  ``cfg_e_addr[5]``     34 of 44
+   ``cfg_w`` acknowledges         out        10      134.2  119.8    105.4  ``cfg_w_ack``         5 of 33
+   ``cfg_e`` acknowledges         in         10      107.1  95.9     84.6   ``cfg_e_rdata[5]``    33 of 33
+   ``cfg_w`` requests             in         10      80.3   72.0     63.7   ``cfg_w_wdata[31]``   15 of 44
+   ``smp_w_*``                    in         10      49.3   44.3     39.3   ``smp_w_carrier[1]``  1 of 32
+   ``smp_e_*``                    out        10      3.7    3.3      2.9    ``smp_e_tag[2]``      0 of 32
+   ``scan_w_si``                  in         10      3.4    3.3      3.1    ``scan_w_si[6]``      0 of 8
+   ``scan_e_so``                  out        10      2.3    2.0      1.8    ``scan_e_so[1]``      0 of 8
+   ``desc_*``                     in         20      15.4   14.0     12.6   ``desc_data[18]``     0 of 34
+   ``desc_ready``                 out        20      1.6    1.4      1.2    ``desc_ready``        0 of 1
+   ``sym_ready``                  in         20      12.9   11.9     10.9   ``sym_ready``         0 of 1
+   ``sym_*``                      out        20      14.4   12.9     11.4   ``sym_data[17]``      0 of 29
+   ``rst_core_n``, ``rst_cfg_n``  in         10      4.4    4.3      4.2    ``rst_core_n``        0 of 2
+   ``strap_pos``                  in         10      3.6    3.6      3.6    ``strap_pos[1]``      0 of 2
+   ``scan_en``, ``test_mode``     in         10      3.6    3.7      3.7    ``scan_en``           0 of 2
+   ``clk_core``, ``clk_cfg``      in         none    54.4   50.0     45.7   ``clk_cfg``           \-
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+
+Release 1.0 fails the check on 88 pins, all of them register port pins
+except ``smp_w_carrier[1]``, and their capacitance is almost all wire
+inside the block.
+
+Slews at the data inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints set no ``set_max_transition`` on data pins. The only one is
+the flow's 0.19 ns on clock paths. The kit's Liberty limit of 2.507 ns on
+every standard cell input is the end of its tables and says nothing about
+the row. The range that the Liberty check uses is therefore what an
+``sg13g2_buf_4`` presents to a pin under the targets above, with the ideal
+ramp at its input that ``set_driving_cell`` assumes.
+
+- The smallest slew comes from the fast corner with the lightest load, one
+  ``sg13g2_buf_4`` input (4.1 fF) and no wire: 0.012 ns falling.
+- The largest slew comes from the slow corner over the longest wire that the
+  targets allow. A link carries at most 10 fF on each side of the abutment,
+  20 fF in all. A north or south pin carries the constraints' 20 fF of chip
+  wire and its own 20 fF, 40 fF in all, which gives 0.087 ns rising. A
+  slower ramp at the buffer's own input raises this, to 0.097 ns with
+  0.3 ns there, so the check uses 0.10 ns.
+
+.. table:: Output slew in ns of ``sg13g2_buf_4``, from the kit's Liberty in OpenSTA, ideal ramp at its input unless given
+
+   ======  ============================  =====  =====
+   corner  load                          rise   fall
+   ======  ============================  =====  =====
+   fast    4 fF (one buffer input)       0.014  0.012
+   slow    20 fF (a link)                0.058  0.048
+   slow    40 fF (a north or south pin)  0.087  0.072
+   slow    40 fF, 0.3 ns at its input    0.097  0.081
+   ======  ============================  =====  =====
+
+Both figures are set in ``mk/views.mk`` (``VIEWS_INPUT_SLEW_MIN`` and
+``VIEWS_INPUT_SLEW_MAX``) and are applied at every corner. At the fast
+corner the largest slew that a buffer presents is about 0.037 ns, so
+0.10 ns there is on the safe side.
+
+``make liberty-check`` times every data input of the routed design with an
+ideal ramp of each slew at the pin, in place of the ``sg13g2_buf_4`` driver.
+At the chip the delay of the buffer that drives a link lies in the
+neighbour's clock-to-output arc, so the receiving copy's setup and hold arcs
+count from the pin. The models' setup and hold values do not vary with the
+input slew, so each must lie within 50 ps of full timing at both slews.
+
+.. table:: Worst setup difference in ps, model minus routed design, func mode (Liberty check, ``build/views/liberty_check.txt``, release 1.0 views of run 12)
+
+   =======  ===========================  ===========================
+   corner   at 0.012 ns                  at 0.10 ns
+   =======  ===========================  ===========================
+   slow     +206.5 (``cfg_e_rdata[5]``)  +157.8 (``cfg_e_rdata[5]``)
+   typical  +109.5 (``cfg_e_rdata[5]``)  +67.6 (``cfg_e_rdata[5]``)
+   fast     +56.0 (``cfg_e_rdata[5]``)   -42.4 (``cfg_w_wdata[11]``)
+   =======  ===========================  ===========================
+
+Hold differs by the same amounts with the opposite sign, and shift mode
+gives the same figures. ``write_timing_model`` builds an input's arcs with
+the constraints' driver in place, so the arcs of ``cfg_e_rdata[5]`` hold that
+buffer's delay into the pin's own 107 fF of wire. A pin of a few fF (for
+example ``smp_w_valid``, 2.3 fF) stays within the limit, at -37 ps at the
+slow corner with 0.10 ns. Release 1.0 fails the check on 708 arcs.
+
+Link slews and loads
+~~~~~~~~~~~~~~~~~~~~
+
+The flat runs of the two-copy check also record, for every link net, the
+slew at each leaf pin (rising and falling, late) and the capacitance of the
+net and of each copy's part of it. A hierarchical pin carries no slew, so the
+slew at a link pin is seen at the leaf pins beside it, the driver in the
+sending copy and the loads in the receiving copy. The check fails when any
+of the following holds:
+
+- a pin's slew is over its Liberty ``max_transition``, or over a
+  ``set_max_transition`` of the integration constraints on its port or the
+  whole design;
+- the slew into the receiving copy is over 0.10 ns, the largest slew that
+  the Liberty check compares the models at;
+- the net's capacitance is over the ``max_capacitance`` of its driver;
+- the capacitance beyond the sending pin (the receiving copy's wire and
+  pins) is over the constraints' ``set_load`` on that output, 10 fF.
+
+Each copy's part of a link's wire is taken from its own SPEF by
+``scripts/views/stitch_links.py`` and must add up to the wire of the
+stitched net that the timer holds.
+
+.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, release 1.0 views of run 12)
+
+   =====================  =====  =======  =====  ====================
+   link                   slow   typical  fast   beyond the pin, slow
+   =====================  =====  =======  =====  ====================
+   sample chain           0.324  0.190    0.109  49.3
+   register requests      0.573  0.334    0.192  80.3
+   register acknowledges  1.184  0.693    0.403  107.1
+   scan chains            0.036  0.023    0.015  3.4
+   =====================  =====  =======  =====  ====================
+
+Release 1.0 fails on the slew into the receiving copy on 78, 67 and 35
+links at the slow, typical and fast corners, and on the load beyond the
+sending pin on 49 links at every corner. No link is over its driver's
+``max_capacitance`` (at most 186 fF on an ``sg13g2_buf_1`` rated for 300 fF)
+or over a Liberty ``max_transition``. The setup and hold results in the
+tables above are unchanged.
+
+``make views-tests`` also runs ``tests/views/port_caps_break.sh``, which sets
+pins just over and under their targets in copies of the models, and
+``tests/views/two_copy_load_break.sh``, which loads one link with about
+4.4 pF and limits another input's slew to 1 ps in a copy of the constraints.
+``tests/views/liberty_break.sh`` moves one arc in a model and one routed arc
+at the largest slew alone.
+
+The rules leave some cases open. The ``desc_*`` and ``sym_*`` pins, the
+resets, the straps and the test pins are held to their capacitance targets
+but not to a slew, because no neighbour drives them in the two-copy check.
+The flat runs see the slew at the leaf pins beside the abutment rather than
+at the pin itself. No ``set_max_transition`` on data is in the constraints
+yet, so that rule applies only once one is added.
+
 Resets
 ------
 

@@ -17,6 +17,12 @@ VIEWS_MODES := func shift
 VIEWS_SKEW ?= 0.5
 VIEWS_THREADS ?= 4
 
+# Smallest and largest slew in ns that the chip presents to a data input,
+# derived in the integration guide, section Port loads and slews
+VIEWS_INPUT_SLEW_MIN ?= 0.012
+VIEWS_INPUT_SLEW_MAX ?= 0.10
+VIEWS_SLEW_STAMP := $(VIEWS_CHECK)/input_slews.txt
+
 VIEWS_SOURCES = $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef) \
   $(wildcard constraints/*.sdc) signoff/siceq.toml
@@ -33,7 +39,8 @@ VIEWS_FILES := $(VIEWS_OUT)/siceq.gds $(VIEWS_OUT)/siceq.v $(VIEWS_OUT)/siceq.pg
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_STA := sta -no_init -exit -threads $(VIEWS_THREADS)
 
-.PHONY: views pin-match liberty-check two-copy views-tests pin-match-break liberty-check-break two-copy-break FORCE
+.PHONY: views pin-match port-caps liberty-check two-copy views-tests pin-match-break port-caps-break \
+  liberty-check-break two-copy-break two-copy-load-break FORCE
 
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)"
@@ -97,11 +104,22 @@ pin-match: $(VIEWS_OUT)/siceq.lef $(VIEWS_CHECK)/pin_shapes.tsv
 	scripts/views/pin_match.py --shapes $(VIEWS_CHECK)/pin_shapes.tsv --lef $(VIEWS_OUT)/siceq.lef \
 	  --summary $(VIEWS_OUT)/pin_match.txt
 
+# Pin capacitance of the models against the port targets
+port-caps: $(VIEWS_LIBS)
+	scripts/views/port_caps.py --summary $(VIEWS_OUT)/port_caps.txt \
+	  $(foreach run,$(VIEWS_RUNS),$(run):$(VIEWS_OUT)/siceq_$(run).lib)
+
 # Models against full timing of the routed design
-$(VIEWS_CHECK)/arcs_%.tsv: $(VIEWS_STAMP) scripts/views/arc_times.tcl $(VIEWS_TCL)
+$(VIEWS_SLEW_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "min $(VIEWS_INPUT_SLEW_MIN) max $(VIEWS_INPUT_SLEW_MAX)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_CHECK)/arcs_%.tsv: $(VIEWS_STAMP) $(VIEWS_SLEW_STAMP) scripts/views/arc_times.tcl $(VIEWS_TCL)
 	@run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
 	echo "liberty_check: timing the routed design, $$mode at $$corner"; \
 	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	  VIEWS_INPUT_SLEW_MIN=$(VIEWS_INPUT_SLEW_MIN) VIEWS_INPUT_SLEW_MAX=$(VIEWS_INPUT_SLEW_MAX) \
 	  VIEWS_ARCS=$@.new $(VIEWS_OPENROAD) scripts/views/arc_times.tcl 2>&1 \
 	  | tee $(VIEWS_LOGS)/arc_times_$*.log | grep '^liberty_check:'
 	mv $@.new $@
@@ -114,8 +132,10 @@ liberty-check: $(VIEWS_LIBS) $(foreach run,$(VIEWS_RUNS),$(VIEWS_CHECK)/arcs_$(r
 $(VIEWS_CHECK)/siceq_pair.v: $(VIEWS_STAMP) scripts/views/copies.py
 	scripts/views/copies.py $(VIEWS_NETLIST) --copies 2 --top siceq_pair --out $@
 
-$(VIEWS_CHECK)/links_%.spef: $(VIEWS_CHECK)/siceq_pair.v scripts/views/stitch_links.py
-	scripts/views/stitch_links.py $< $(VIEWS_SPEF_DIR)/$*.spef --out $@
+# A pattern rule with two targets makes both in one run
+$(VIEWS_CHECK)/links_%.spef $(VIEWS_CHECK)/links_%.tsv: $(VIEWS_CHECK)/siceq_pair.v scripts/views/stitch_links.py
+	scripts/views/stitch_links.py $< $(VIEWS_SPEF_DIR)/$*.spef --out $(VIEWS_CHECK)/links_$*.spef \
+	  --shares $(VIEWS_CHECK)/links_$*.tsv
 
 $(VIEWS_CHECK)/slacks_model_%.tsv: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_OUT)/siceq_%.lib $(VIEWS_SDCS) scripts/views/two_copy.tcl
 	@run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
@@ -124,18 +144,20 @@ $(VIEWS_CHECK)/slacks_model_%.tsv: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_OUT)/sice
 	  $(VIEWS_STA) scripts/views/two_copy.tcl 2>&1 | tee $(VIEWS_LOGS)/two_copy_model_$*.log | grep '^two_copy:'
 	mv $@.new $@
 
+# The flat runs also record the slew and capacitance of every link
 $(VIEWS_CHECK)/slacks_flat_%.tsv: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_SDCS) scripts/views/two_copy.tcl \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/links_$(corner).spef)
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/links_$(corner).spef $(VIEWS_CHECK)/links_$(corner).tsv)
 	@run=$*; mode=$${run%%_*}; corner=$${run#*_}; \
 	VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_PAIR_KIND=flat VIEWS_PAIR=$< VIEWS_SKEW=$(VIEWS_SKEW) \
 	  VIEWS_SDC=$(VIEWS_OUT)/siceq_$$mode.sdc VIEWS_NETLIST=$(VIEWS_PG_NETLIST) \
 	  VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef VIEWS_LINK_SPEF=$(VIEWS_CHECK)/links_$$corner.spef \
+	  VIEWS_LINK_CAPS=$(VIEWS_CHECK)/links_$$corner.tsv \
 	  VIEWS_SLACKS=$@.new $(VIEWS_STA) scripts/views/two_copy.tcl 2>&1 \
 	  | tee $(VIEWS_LOGS)/two_copy_flat_$*.log | grep '^two_copy:'
 	mv $@.new $@
 
 two-copy: $(foreach kind,model flat,$(foreach run,$(VIEWS_RUNS),$(VIEWS_CHECK)/slacks_$(kind)_$(run).tsv))
-	scripts/views/two_copy.py --summary $(VIEWS_OUT)/two_copy.txt $^
+	scripts/views/two_copy.py --input-slew-max $(VIEWS_INPUT_SLEW_MAX) --summary $(VIEWS_OUT)/two_copy.txt $^
 
 # Each check must fail on a doctored input
 pin-match-break: $(VIEWS_OUT)/siceq.lef $(VIEWS_CHECK)/pin_shapes.tsv
@@ -147,4 +169,11 @@ liberty-check-break: $(VIEWS_OUT)/siceq_func_slow_1p08V_125C.lib $(VIEWS_CHECK)/
 two-copy-break: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_OUT)/siceq_func_fast_1p32V_m40C.lib $(VIEWS_OUT)/siceq_func.sdc
 	tests/views/two_copy_break.sh $(VIEWS_OUT) func fast_1p32V_m40C
 
-views-tests: pin-match-break liberty-check-break two-copy-break
+port-caps-break: $(VIEWS_LIBS)
+	tests/views/port_caps_break.sh $(VIEWS_OUT)
+
+two-copy-load-break: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_OUT)/siceq_func.sdc $(VIEWS_OUT)/siceq.pg.v \
+    $(VIEWS_OUT)/siceq_fast_1p32V_m40C.spef $(VIEWS_CHECK)/links_fast_1p32V_m40C.spef $(VIEWS_CHECK)/links_fast_1p32V_m40C.tsv
+	tests/views/two_copy_load_break.sh $(VIEWS_OUT) func fast_1p32V_m40C $(VIEWS_INPUT_SLEW_MAX)
+
+views-tests: pin-match-break port-caps-break liberty-check-break two-copy-break two-copy-load-break

@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] common.tcl]
 set corner [required_env VIEWS_CORNER]
 set views_mode [required_env VIEWS_MODE]
 set out [required_env VIEWS_ARCS]
+set input_slews [list min [required_env VIEWS_INPUT_SLEW_MIN] max [required_env VIEWS_INPUT_SLEW_MAX]]
+foreach {label slew} $input_slews {
+  if {![string is double -strict $slew] || $slew <= 0} {
+    stop "the $label input slew is $slew, not a time in ns"
+  }
+}
 
 # Load the routed design
 puts "liberty_check: routed design, $views_mode at $corner"
@@ -16,18 +22,22 @@ if {![string match *$corner* [file tail $spef]]} {
 read_corner_libraries $corner
 read_db $database
 
-# Apply the views constraints without their port budgets
+# Apply the views constraints without their port budgets and drivers
 # The model counts every arc from an input or a clock pin at time zero, so
-# the budgets are replaced below by zero delays on every port.
-rename set_input_delay views_set_input_delay
-rename set_output_delay views_set_output_delay
-proc set_input_delay {args} {}
-proc set_output_delay {args} {}
+# the budgets are replaced below by zero delays on every port. The data
+# inputs get a ramp at the pin instead of the sg13g2_buf_4 driver, because
+# at the chip the delay of the neighbour's output buffer is already in its
+# own clock-to-output arc.
+set replaced {set_input_delay set_output_delay set_driving_cell}
+foreach command $replaced {
+  rename $command kept_$command
+  proc $command {args} {}
+}
 source [file join [file dirname [info script]] siceq_views.sdc]
-rename set_input_delay {}
-rename set_output_delay {}
-rename views_set_input_delay set_input_delay
-rename views_set_output_delay set_output_delay
+foreach command $replaced {
+  rename $command {}
+  rename kept_$command $command
+}
 
 # Drop the on-chip variation derates, which write_timing_model leaves out
 unset_timing_derate
@@ -50,48 +60,52 @@ proc ns {seconds} {
   format %.5f [expr {$seconds * 1e9}]
 }
 
-# Setup and hold of each data input against each clock
+# Setup and hold of each data input against each clock, at each input slew
 # An arc's value is the data delay less the capture clock's latency, plus
 # the register's own setup time, or the reverse for hold. Only paths that a
 # clock launches and captures itself count, as the model knows no crossing,
 # along with paths under a bound set on the port itself. In shift mode both
 # clocks reach the same endpoints in phase, so several paths are asked for at
 # each endpoint to find the one of its own clock.
-set inputs 0
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      set worst {}
-      foreach end [sta::find_timing_paths -${edge}_from $port -path_delay $side \
-          -group_path_count 100000 -endpoint_path_count 8] {
-        set target [$end target_clk]
-        if {$target eq "NULL"} {
-          continue
+foreach {label slew} $input_slews {
+  puts "liberty_check: data inputs with a $slew ns ramp at the pin"
+  emit input_slew - - - $label [format %.5f $slew] -
+  set_input_transition $slew [all_inputs -no_clocks]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set worst {}
+        foreach end [sta::find_timing_paths -${edge}_from $port -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 8] {
+          set target [$end target_clk]
+          if {$target eq "NULL"} {
+            continue
+          }
+          set clock [get_name $target]
+          if {![$end is_path_delay]
+              && (![$end is_check] || [get_name [sta::get_property $end startpoint_clock]] ne $clock)} {
+            continue
+          }
+          if {$side eq "max"} {
+            set value [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
+          } else {
+            set value [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
+          }
+          if {![dict exists $worst $clock] || $value > [lindex [dict get $worst $clock] 0]} {
+            dict set worst $clock [list $value [get_full_name [$end pin]]]
+          }
         }
-        set clock [get_name $target]
-        if {![$end is_path_delay]
-            && (![$end is_check] || [get_name [sta::get_property $end startpoint_clock]] ne $clock)} {
-          continue
+        set kind [expr {$side eq "max" ? "setup" : "hold"}]
+        dict for {clock found} $worst {
+          lassign $found value endpoint
+          emit $kind $name $clock $edge $label [ns $value] $endpoint
         }
-        if {$side eq "max"} {
-          set value [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]
-        } else {
-          set value [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
-        }
-        if {![dict exists $worst $clock] || $value > [lindex [dict get $worst $clock] 0]} {
-          dict set worst $clock [list $value [get_full_name [$end pin]]]
-        }
-      }
-      set kind [expr {$side eq "max" ? "setup" : "hold"}]
-      dict for {clock found} $worst {
-        lassign $found value endpoint
-        emit $kind $name $clock $edge - [ns $value] $endpoint
       }
     }
   }
-  incr inputs
 }
+set inputs [llength [all_inputs -no_clocks]]
 
 # Clock to each output, from every clock edge that reaches it
 set outputs 0

@@ -13,12 +13,15 @@ KINDS = {
     "rising_edge": "clock to output", "falling_edge": "clock to output",
     "min_clock_tree_path": "clock latency", "max_clock_tree_path": "clock latency",
 }
-ORDER = ["setup", "hold", "clock to output, late", "clock to output, early", "clock latency"]
+SLEWS = ("min", "max")
+ORDER = ["setup, min slew", "setup, max slew", "hold, min slew", "hold, max slew",
+         "clock to output, late", "clock to output, early", "clock latency"]
 
 
 def read_arcs(path):
     arcs = {}
     loads = {}
+    slews = {}
     ended = False
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
@@ -30,13 +33,17 @@ def read_arcs(path):
         kind, pin, clock, edge, detail, value, endpoint = fields
         if kind == "load":
             loads[pin] = float(value)
+        elif kind == "input_slew":
+            slews[detail] = float(value)
         elif kind in ("setup", "hold", "clock_to_output", "latency"):
             arcs[(kind, pin, clock, edge, detail)] = (float(value), endpoint)
         else:
             raise ValueError(f"{path}:{number}: unknown record {kind}")
     if not ended:
         raise ValueError(f"{path} has no end record, so its session did not finish")
-    return arcs, loads
+    if set(slews) != set(SLEWS):
+        raise ValueError(f"{path} gives the input slews {', '.join(sorted(slews)) or 'none'}, not min and max")
+    return arcs, loads, slews
 
 
 def compare(mode, corner, lib_path, arcs_path, limit):
@@ -47,7 +54,7 @@ def compare(mode, corner, lib_path, arcs_path, limit):
     cells = library.children("cell")
     if len(cells) != 1:
         raise ValueError(f"{lib_path} holds {len(cells)} cells, not one")
-    full, loads = read_arcs(arcs_path)
+    full, loads, slews = read_arcs(arcs_path)
 
     # Model arcs by kind, pin, clock and edge; both capture edges merge
     model = {}
@@ -62,9 +69,10 @@ def compare(mode, corner, lib_path, arcs_path, limit):
             if kind in ("setup", "hold"):
                 for table, edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
                     for group in timing.children(table):
-                        key = (kind, name, clock, edge, "-")
                         value = liberty.table_value(group)
-                        model[key] = max(value, model.get(key, value))
+                        for slew in SLEWS:
+                            key = (kind, name, clock, edge, slew)
+                            model[key] = max(value, model.get(key, value))
             elif kind == "clock to output":
                 if name not in loads:
                     raise ValueError(f"the routed design gives no load for {name}")
@@ -93,13 +101,16 @@ def compare(mode, corner, lib_path, arcs_path, limit):
         kind = "clock latency" if key[0] == "latency" else key[0].replace("_", " ")
         if key[0] == "clock_to_output":
             kind += ", late" if key[4].endswith("max") else ", early"
+        elif key[0] in ("setup", "hold"):
+            kind += f", {key[4]} slew"
         difference = value - full[key][0]
         worst = results.get(kind)
         if worst is None or abs(difference) > abs(worst[0]):
             results[kind] = (difference, key, value, full[key][0])
         results.setdefault(kind + " count", [0])[0] += 1
         if abs(difference) > limit:
-            failures.append(f"{mode} {corner}: {kind} {key[1]} against {key[2]} ({key[3]} {key[4]}): "
+            detail = f"{key[3]}, {slews[key[4]]:.3f} ns ramp" if key[4] in slews else f"{key[3]} {key[4]}"
+            failures.append(f"{mode} {corner}: {key[0].replace('_', ' ')} {key[1]} against {key[2]} ({detail}): "
                             f"model {value:.3f} ns, routed {full[key][0]:.3f} ns, {difference * 1000:+.0f} ps")
     for key in sorted(full):
         if key not in model:
@@ -114,7 +125,7 @@ def compare(mode, corner, lib_path, arcs_path, limit):
         count = results[kind + " count"][0]
         rows.append((mode, corner, kind, count, difference, f"{key[1]} {key[2]} {key[3]} {key[4]}".replace(" - ", " ")))
         print(f"liberty_check: {mode} {corner} {kind}: {count} arcs, worst {difference * 1000:+.1f} ps at {key[1]} against {key[2]}")
-    return rows, failures
+    return rows, failures, slews
 
 
 def main():
@@ -126,19 +137,25 @@ def main():
 
     rows = []
     failures = []
+    ramps = set()
     for run in args.runs:
         try:
             name, lib_path, arcs_path = run.split(":")
             mode, corner = name.split("_", 1)
-            found, failed = compare(mode, corner, lib_path, arcs_path, args.limit_ps / 1000)
+            found, failed, slews = compare(mode, corner, lib_path, arcs_path, args.limit_ps / 1000)
+            ramps.add(tuple(slews[slew] for slew in SLEWS))
         except (ValueError, OSError, IndexError, KeyError) as error:
             found, failed = [], [f"{run}: {error}"]
         rows += found
         failures += failed
+    if len(ramps) > 1:
+        failures.append("the runs differ in their input slews: " + "; ".join(f"{low} and {high} ns" for low, high in sorted(ramps)))
 
     with open(args.summary, "w") as out:
         out.write("# Liberty models against full timing of the routed design, by make liberty-check\n")
         out.write(f"# limit {args.limit_ps:.0f} ps; model minus routed design, without derates\n")
+        for low, high in sorted(ramps):
+            out.write(f"# data inputs driven by a ramp at the pin of {low:.3f} ns (min slew) and {high:.3f} ns (max slew)\n")
         out.write("mode\tcorner\tarc kind\tarcs\tworst ps\tat\n")
         for mode, corner, kind, count, difference, where in rows:
             out.write(f"{mode}\t{corner}\t{kind}\t{count}\t{difference * 1000:+.1f}\t{where}\n")

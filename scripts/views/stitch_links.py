@@ -49,6 +49,17 @@ def port_nets(path, wanted):
     return names, header, nets
 
 
+def picofarads(header):
+    """Size of the file's capacitance unit in pF."""
+    for line in header:
+        fields = line.split()
+        if fields[0] == "*C_UNIT" and len(fields) == 3:
+            scale = {"PF": 1.0, "FF": 1e-3}.get(fields[2].upper())
+            if scale is not None:
+                return float(fields[1]) * scale
+    sys.exit("stitch_links: FAIL  cannot read the capacitance unit of the parasitics")
+
+
 def merge(link, halves, names):
     """One D_NET for a link from the two copies' port nets."""
     nodes = {}
@@ -123,6 +134,7 @@ def main():
     parser.add_argument("pair", help="two-copy netlist from copies.py")
     parser.add_argument("spef", help="parasitics of one copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--shares", required=True, help="wire capacitance of each link in each copy")
     args = parser.parse_args()
 
     # Links from the pair netlist: copy 0 east pin and copy 1 west pin on one net
@@ -152,7 +164,14 @@ def main():
         out.write("\n".join(header) + "\n\n")
         for link, east, west in bits:
             out.write("\n".join(merge(link, [(0, nets[east]), (1, nets[west])], names)))
-    print(f"stitch_links: {len(bits)} link nets from {args.spef} into {args.out}")
+
+    # Write each copy's share of every link's wire in pF
+    unit = picofarads(header)
+    with open(args.shares, "w") as out:
+        out.write("# link\tcopy 0 port\tcopy 1 port\tcopy 0 wire (pF)\tcopy 1 wire (pF)\n")
+        for link, east, west in bits:
+            out.write(f"{link}\t{east}\t{west}\t{nets[east]['total'] * unit:.6f}\t{nets[west]['total'] * unit:.6f}\n")
+    print(f"stitch_links: {len(bits)} link nets from {args.spef} into {args.out}, wire shares in {args.shares}")
 
 
 if __name__ == "__main__":

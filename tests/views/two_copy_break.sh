@@ -18,7 +18,7 @@ for allowance in 0.5 "$skew"; do
     VIEWS_SLACKS=$out/slacks_$allowance.tsv sta -no_init -exit -threads 4 scripts/views/two_copy.tcl \
     > "$out/two_copy_$allowance.log" 2>&1
   grep '^two_copy:' "$out/two_copy_$allowance.log"
-  scripts/views/two_copy.py --summary "$out/two_copy_$allowance.txt" "$out/slacks_$allowance.tsv" \
+  scripts/views/two_copy.py --slacks-only --summary "$out/two_copy_$allowance.txt" "$out/slacks_$allowance.tsv" \
     | tee "$out/summary_$allowance.log"
   eval "status_${allowance//./_}=\$?"
 done
