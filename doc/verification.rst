@@ -418,7 +418,7 @@ reset pin tied high. A copy with one bit's reset on ``rst_n`` fails.
 Layout checks
 -------------
 
-Three scripts judge the routed design with the sign-off command's extracted
+Four scripts judge the routed design with the sign-off command's extracted
 parasitics and current files. ``make own-checks`` runs them with the netlist
 checks above.
 
@@ -437,6 +437,22 @@ clock-path limit lowered to 0.12 ns, run 11's database failed with 34 pins
 over it at the slow corner, and it failed on its own 0.730 ns of
 ``clk_cfg`` skew.
 
+``scripts/path_groups.tcl`` (``make path-groups``) times the final
+database with the sign-off's parasitics and constraints, one mode and
+corner in each session, and gives the worst setup and hold slack of each
+group: register to register for each pair of clocks, input to register,
+register to output, input to output, into and out of the SRAMs, and the
+clock gates. In ``func`` mode it also gives register to register and the
+port groups without the paths that only shift uses (scan data pins, scan
+ports, ``test_mode`` and the lockup latches), so that the logic's own
+margin can be read apart from the scan paths. It fails on a negative slack,
+on an empty register or port group, on a worst path that lies in no group
+and on a session that does not finish. Its ``all`` rows equal the sign-off's
+worst slacks to 0.1 ps on run 12. ``tests/timing/path_groups_break.sh``
+(``make path-groups-break``) cuts the core clock to 7.833 ns in a copy of
+the constraints and passes only if the check then fails on a core register
+path.
+
 ``scripts/ir_current.tcl`` (``make ir-current``) fails where a supply wire
 or via carries more than the technology LEF's DC current limit.
 
@@ -445,6 +461,15 @@ where a TopMetal2 line wider than 5 um runs beside another closer than 5 um
 for over 50 um, a rule that the kit's deck leaves out. The block draws
 nothing on TopMetal2, so the check passes with no shape. It rejects a drawn
 layout with two 10 um straps 3 um apart (``tests/layout/topmetal2_bad.py``).
+
+The floorplan check (``scripts/check_floorplan.tcl``, ``make
+check-floorplan``, in CI) also holds the placed design to the port buffers
+of the plan. Every signal port with a load or driver must meet one fixed
+buffer, an input buffer of exactly ``sg13g2_buf_4`` marked do-not-touch and
+an output buffer of at least that strength, with a do-not-touch pin net, no
+more than 20 um from its pin. It fails on run 12's placement (298 ports
+without such a buffer) and, with the distance cut to 5 um, on a placement
+that meets the plan.
 
 Running
 -------

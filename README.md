@@ -146,9 +146,12 @@ been seen to fail on a bad input.
 | `scan-flush-break` | `tests/scan/break_check.sh` | the scan flush passes on a copy with one chain broken |
 | `topmetal2` | `scripts/topmetal2.py` | a TopMetal2 line wider than 5 um runs beside another closer than 5 um for over 50 um, or the check passes a drawn bad layout |
 | `pin-match` | `scripts/views/pin_match.py` | a west pin has no east partner on the same layer and offset, on the LEF or the database, or a pin lies off its edge |
-| `liberty-check` | `scripts/views/liberty_check.py` | an arc of a Liberty model differs from full timing of the routed design by more than 50 ps |
-| `two-copy` | `scripts/views/two_copy.py` | a link between two abutted copies misses setup or hold with 0.5 ns between their clock pins, with the models or flat |
-| `views-tests` | `tests/views/*_break.sh` | one of the three checks above passes a doctored input |
+| `path-groups` | `scripts/path_groups.tcl` | a setup or hold slack is negative in any group (register to register per clock pair, port, SRAM and clock-gate paths, and in `func` the same without scan-only paths), an expected group is empty, or a session does not finish |
+| `path-groups-break` | `tests/timing/path_groups_break.sh` | the path groups pass with the core clock cut to 7.833 ns |
+| `port-caps` | `scripts/views/port_caps.py` | a signal pin of a Liberty model is over 10 fF (20 fF on `desc_*` and `sym_*`) |
+| `liberty-check` | `scripts/views/liberty_check.py` | an arc of a Liberty model differs from full timing of the routed design by more than 50 ps, at 0.012 or 0.10 ns of input slew |
+| `two-copy` | `scripts/views/two_copy.py` | a link between two abutted copies misses setup or hold with 0.5 ns between their clock pins, with the models or flat, or in flat timing a link pin's slew is over a Liberty or constraint limit or over 0.10 ns into the receiving copy, or a link's load is over its driver's limit or over 10 fF beyond the sending pin |
+| `views-tests` | `tests/views/*_break.sh` | `pin-match`, `port-caps`, `liberty-check` or `two-copy` passes a doctored input |
 | `xcheck` (in CI) | `tests/xcheck/run.sh` | a control output is unknown after reset in a four-state simulation |
 
 ## Hand-off views
