@@ -40,6 +40,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 siceq_refresh_timing
 
 # Repair slew, load, setup and hold
+# The new nets carry no extracted load until the ECO route, so the repair
+# sees only their pins. Buffers under sg13g2_buf_4 are barred here, because
+# an sg13g2_buf_1 that repair chose for fanout drove 335 fF at sign-off.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -cap_margin 20 -slew_margin 20 -verbose
 # Buffer every macro input still over the slew limit
 # repair_design left two SRAM control pins over their 0.595 ns limit at the
@@ -82,7 +86,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-repair_timing -setup -setup_margin 0.03 -verbose
+# Size cells and keep pins in place
+# A pin swap moves a routed net's pins away from its extracted nodes. After
+# two swaps and two resizes the ECO read +0.035 ns or more on every path,
+# and sign-off then read -0.069 ns on a path that the ECO had repaired. The
+# margin covers the rest of that gap.
+repair_timing -setup -setup_margin 0.10 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Give each hold miss that is left a delay cell of its own
