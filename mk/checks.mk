@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/siceq.toml
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 cell-counts
+.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 extra-drc extra-drc-test cell-counts
 
 # Reference model against cases worked by hand
 model:
@@ -68,6 +68,22 @@ scan-flush-break: $(FINAL_DB)
 # TopMetal2 wide-line spacing on the final GDS, and on a bad layout
 topmetal2: $(FINAL_DB)
 	tests/layout/topmetal2_check.sh $(FINAL_GDS)
+
+# The kit's extra DRC rules on the final GDS, in windows, with the SRAMs as
+# black boxes. It takes about an hour on six cores, so it stays out of
+# own-checks. EXTRA_DRC_CPUS (for example 9-14) pins each run of the deck to
+# one of the cores listed.
+EXTRA_DRC_GDS ?= $(FINAL_GDS)
+EXTRA_DRC_JOBS ?= 6
+EXTRA_DRC_CPUS ?=
+
+extra-drc:
+	scripts/extra_drc.py $(EXTRA_DRC_GDS) --out build/extra_drc --jobs $(EXTRA_DRC_JOBS) \
+	  $(if $(EXTRA_DRC_CPUS),--cpus $(EXTRA_DRC_CPUS))
+
+# The extra DRC check must fail on a drawn bad layout
+extra-drc-test:
+	tests/layout/extra_drc_check.sh
 
 # Cells by kind at each stage of the flow and after the ECO
 cell-counts: $(FINAL_DB)

@@ -30,6 +30,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 12 clean run          final      0.278     0.000     0.030      0          0    904,553
 12 clean run          sign-off   0.085     0.000     0.045      n/a        0    905,063
 13 release            sign-off   0.085     0.000     0.045      n/a        0    905,063
+14 extra DRC rules    extra DRC  n/a       n/a       n/a        n/a        0    905,063
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -43,3 +44,6 @@ all corners, with its own extraction, and the DRC column there counts the
 kit's main rules' markers. Run 12 is one ``make signoff`` from a clean checkout: its
 final row is the flow variant ``base`` before the ECO, and its sign-off row
 the ECO's GDS (``base_eco``). Run 13 is the release run on run 12's GDS.
+Run 14 ran the kit's extra DRC rules on the same GDS, with the SRAMs as
+black boxes, and its DRC column counts the markers that no bare kit cell
+shows.
