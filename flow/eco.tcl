@@ -41,10 +41,14 @@ siceq_refresh_timing
 
 # Repair slew, load, setup and hold
 # The new nets carry no extracted load until the ECO route, so the repair
-# sees only their pins. Buffers under sg13g2_buf_4 are barred here, because
-# an sg13g2_buf_1 that repair chose for fanout drove 335 fF at sign-off.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# sees only their pins. Antenna diodes take a few long nets over the fanout
+# limit, and the split that repair makes leaves the whole wire on one new
+# driver (an sg13g2_buf_1 drove 335 fF at sign-off, and with it barred a
+# delay cell drove 647 fF). Drivers under sg13g2_buf_8, the strength of the
+# routed nets' own, are barred for this step.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_design -cap_margin 20 -slew_margin 20 -verbose
+unset_dont_use {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Buffer every macro input still over the slew limit
 # repair_design left two SRAM control pins over their 0.595 ns limit at the
 # slow corner. A buffer beside each such pin drives it alone.
@@ -86,12 +90,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the hold cells during setup repair
+# Setup repair once swapped the hold cell on scan_w_si[7] for a faster one.
+# The flow constraints then read +0.029 ns of hold there, and shift mode,
+# whose scan inputs count from another clock arrival, missed by 0.116 ns at
+# the fast corner.
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend hold_cells $inst
+  }
+}
+
 # Size cells and keep pins in place
 # A pin swap moves a routed net's pins away from its extracted nodes. After
 # two swaps and two resizes the ECO read +0.035 ns or more on every path,
 # and sign-off then read -0.069 ns on a path that the ECO had repaired. The
 # margin covers the rest of that gap.
 repair_timing -setup -setup_margin 0.10 -skip_pin_swap -verbose
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Give each hold miss that is left a delay cell of its own
