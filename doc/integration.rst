@@ -158,7 +158,7 @@ database and fails on any west pin whose east partner differs in layer or
 offset, on a pin that is not on the edge that the interface guide gives
 it, or on a shape on TopMetal2.
 
-.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12)
+.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12; run 15 gives the same)
 
    ==========  ===================  ==============================  ======
    view        west and east pairs  worst offset difference (um)    result
@@ -380,6 +380,10 @@ Release 1.0 fails the check on 88 pins, all of them register port pins
 except ``smp_w_carrier[1]``, and their capacitance is almost all wire
 inside the block.
 
+Release 1.1 (run 15) passes. With a buffer at every signal pin, an input
+pin is at most 5.3 fF (``smp_w_q[5]`` at the fast corner) and an output
+pin at most 1.1 fF, in every group and at every corner.
+
 Slews at the data inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -479,6 +483,17 @@ sending pin on 49 links at every corner. No link is over its driver's
 ``max_capacitance`` (at most 186 fF on an ``sg13g2_buf_1`` rated for 300 fF)
 or over a Liberty ``max_transition``. The setup and hold results in the
 tables above are unchanged.
+
+Release 1.1 (run 15) meets every capacitance rule, with at most 5.3 fF
+beyond a sending pin and 6.1 fF on a link net. Its slew into the receiving
+copy is 0.089, 0.102, 0.099 and 0.038 ns at the slow corner on the sample
+chain, register request, register acknowledge and scan links, so the check
+fails on ``cfg_w_wdata[7]`` and ``cfg_w_wdata[14]`` by 2 ps. The output
+buffers of those two pins see a slower input ramp than the 0.3 ns assumed
+above, because the wire from the register to the buffer at the pin is
+long. Until a layout meets 0.10 ns, treat the models of those two inputs
+as checked up to 0.10 ns only. The Liberty check of release 1.1 holds every
+arc within 39.5 ps at 0.10 ns.
 
 ``make views-tests`` also runs ``tests/views/port_caps_break.sh``, which sets
 pins just over and under their targets in copies of the models, and
@@ -625,14 +640,11 @@ as the two-copy check does. The script writes them for the two-copy netlist
 of ``scripts/views/copies.py``, and each of the three abutments of the row
 needs them.
 
-The acknowledge links across an abutment (``cfg_w_ack`` and
-``cfg_w_rdata`` into the western neighbour's ``cfg_e_ack`` and
-``cfg_e_rdata``) are driven by the neighbour's ``sg13g2_buf_1`` output
-buffers into about 200 fF of wire, with 0.52 ns of slew at the fast corner
-(run 11's views, with the same drivers in run 12). The block's SDC assumes
-an ``sg13g2_buf_4`` driver, and the models' setup and hold values at the
-inputs do not vary with the input slew. Timing passes with the real drivers
-in the two-copy check's flat runs.
+Every signal pin meets one ``sg13g2_buf_4`` of the block within 20 um
+(release 1.1), so a link between two copies is one buffer driving two
+stubs and one buffer input. Release 1.0 had no such buffers: its register
+port pins saw up to 232 fF of the block's wire, and ``sg13g2_buf_1`` output
+buffers drove the acknowledge links. Use release 1.1's views.
 
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view

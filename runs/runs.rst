@@ -31,6 +31,10 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 12 clean run          sign-off   0.085     0.000     0.045      n/a        0    905,063
 13 release            sign-off   0.085     0.000     0.045      n/a        0    905,063
 14 extra DRC rules    extra DRC  n/a       n/a       n/a        n/a        0    905,063
+15 port buffers       final      0.197     0.000     -0.004     0          0    902,800
+15 port buffers       sign-off   0.113     0.000     0.017      n/a        0    903,375
+16 release 1.1        sign-off   0.113     0.000     0.017      n/a        0    903,375
+17 extra DRC, 1.1     extra DRC  n/a       n/a       n/a        n/a        0    903,375
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -47,3 +51,7 @@ the ECO's GDS (``base_eco``). Run 13 is the release run on run 12's GDS.
 Run 14 ran the kit's extra DRC rules on the same GDS, with the SRAMs as
 black boxes, and its DRC column counts the markers that no bare kit cell
 shows.
+Run 15 is the ``make signoff`` of release 1.1, with a buffer at every
+signal pin. Its final row is the flow's own report of the routed ``base``
+variant, and its sign-off row the ECO's GDS. Run 16 is the release run on
+that GDS, and run 17 the extra DRC rules on it.
