@@ -87,7 +87,7 @@ slew rule on two register-request links by 2 ps (below). The run's figures
 are in [runs/signoff.csv](runs/signoff.csv) and its record in
 [runs/15_port_buffers.rst](runs/15_port_buffers.rst).
 
-**Release 1.1** is commit 6e204b7: the RTL, constraints and flow of run 15
+**Release 1.1** is commit 6e204b7 (tag `release-1.1`): the RTL, constraints and flow of run 15
 and its sign-off record. Its release run (run 16,
 [runs/16_release.rst](runs/16_release.rst)), `signoff run --release` on run
 15's GDS from that commit, ended in `SIGNOFF PASS` with 30 checks passed,
@@ -99,7 +99,7 @@ slow corner), which stays listed until a layout meets it.
 [signoff/pending](signoff/pending) lists the markers of the kit's extra DRC
 rules on the SRAM abstracts' cut edges, rule by rule (below).
 
-**Release 1.0** is commit aca2ab7, whose `make signoff` builds run 12's
+**Release 1.0** is commit aca2ab7 (tag `release-1.0`), whose `make signoff` builds run 12's
 layout. Its release run (run 13, [runs/13_release.rst](runs/13_release.rst))
 ended in `SIGNOFF PASS` with setup +0.085 ns, hold +0.045 ns, 905,063 um2
 of standard cells and 47.7 mW on the workload. Release 1.1 has setup
@@ -115,11 +115,12 @@ What was not run or stays weak:
 - The kit's extra DRC rules are left out of the sign-off, as at a release
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
-  1.1's, 54 minutes each on six cores). Every marker lies on the cut edge of an SRAM abstract, 30 um
-  inside its outline, and the bare abstract shows the same marker; none
-  comes from the standard cells or the routing. They are listed by rule in
-  `signoff/pending`. Below Metal4 the SRAMs are checked only within 30 um
-  of their outlines, as the kit's layout.
+  1.1's, 54 minutes each on six cores). Every marker lies on the cut edge
+  of an SRAM abstract, 30 um inside its outline, and the bare abstract
+  shows the same marker. None comes from the standard cells or the
+  routing. They are listed by rule in `signoff/pending`. Below Metal4 the
+  SRAMs are checked only within 30 um of their outlines, since their
+  inside is the kit's own layout.
 - The kit's density rules are not run, because the chip fills the metal and
   active layers (design plan, section Fill).
 - The Liberty models leave out the constraints' derates (integration
