@@ -504,7 +504,9 @@ more than 0.40 ns ahead of its clock's latest gets a chain of
 over 0.40 ns is split below its root buffer first. The balancing reads clock
 wires with Metal4's resistance and capacitance, which put the registers of a
 routed tree within 0.05 ns of their extracted arrivals, so 0.2 ns of the
-0.6 ns skew limit is left to routing. The flow constraints limit clock-path
+0.6 ns skew limit is left to routing. The routed-database ECO balances again
+with the sign-off's extraction, but only a clock whose registers spread over
+0.50 ns, since no routing is left to come. The flow constraints limit clock-path
 slew to 0.19 ns at every corner, and the own clock check reads it at every
 pin of both trees in both modes.
 
