@@ -90,6 +90,110 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Output buffers' input ramps
+# Each output port's buffer, its timing pin, the pin's worst slew, and the
+# driver of its input net.
+proc siceq_output_ramps {} {
+  set block [ord::get_db_block]
+  set ramps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 961 "output [$bterm getName] has no net"
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      utl::error FLW 962 "output [$bterm getName] has [llength $drivers] drivers"
+    }
+    set buffer [[lindex $drivers 0] getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      utl::error FLW 963 "output [$bterm getName] is not driven by a buffer"
+    }
+    set feeders {}
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend feeders $iterm
+      }
+    }
+    if {[llength $feeders] != 1} {
+      utl::error FLW 964 "the buffer of output [$bterm getName] has [llength $feeders] drivers"
+    }
+    set pin ""
+    foreach candidate [get_pins -of_objects [sta::find_net [[$input getNet] getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $input} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 965 "[$buffer getName]/A is not found by timing"
+    }
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {![string is double -strict $value]} {
+        utl::error FLW 966 "no slew at [get_full_name $pin]"
+      }
+      if {$value < 1e3 && $value > $slew} {
+        set slew $value
+      }
+    }
+    lappend ramps [list [$bterm getName] $input $pin $slew [lindex $feeders 0]]
+  }
+  return $ramps
+}
+
+# Cut each slow input ramp of an output buffer
+# A weak driver over a long wire gave one output buffer 1.48 ns of input slew
+# at the slow corner, and its abutted link 0.102 ns against the models'
+# 0.100 ns. Each ramp over SICEQ_PORT_DRIVE_SLEW gets a chain of buffers on
+# the line from its driver to the output buffer, one a segment of at most
+# SICEQ_PORT_DRIVE_SEGMENT, the first beside the driver. They are kept
+# through setup repair, which would otherwise remove them.
+set dbu [$block getDbUnitsPerMicron]
+set drive_buffers {}
+foreach ramp [siceq_output_ramps] {
+  lassign $ramp port input pin slew feeder
+  if {$slew <= $::env(SICEQ_PORT_DRIVE_SLEW)} {
+    continue
+  }
+  lassign [$feeder getAvgXY] found x0 y0
+  if {!$found} {
+    lassign [[$feeder getInst] getLocation] x0 y0
+  }
+  lassign [$input getAvgXY] found x1 y1
+  if {!$found} {
+    lassign [[$input getInst] getLocation] x1 y1
+  }
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set segments [expr {max(1, int(ceil($length / $::env(SICEQ_PORT_DRIVE_SEGMENT))))}]
+  set load $pin
+  for {set i [expr {$segments - 1}]} {$i >= 0} {incr i -1} {
+    set name eco_port_drive_[expr {[llength $drive_buffers] + 1}]
+    set x [expr {($x0 + ($x1 - $x0) * double($i) / $segments) / $dbu}]
+    set y [expr {($y0 + ($y1 - $y0) * double($i) / $segments) / $dbu}]
+    insert_buffer -buffer_cell $::env(SICEQ_PORT_DRIVE_CELL) -load_pins $load \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 967 "insert_buffer left no $name"
+    }
+    lappend drive_buffers $inst
+    set load [get_pins $name/A]
+  }
+  puts [format "eco: %d buffers drive output %s over %.0f um, slew %.3f ns" \
+    $segments $port $length $slew]
+}
+puts "eco: [llength $drive_buffers] buffers drive output buffers"
+
 # Keep the hold cells during setup repair
 # Setup repair once swapped the hold cell on scan_w_si[7] for a faster one.
 # The flow constraints then read +0.029 ns of hold there, and shift mode,
@@ -98,6 +202,12 @@ foreach inst [$block getInsts] {
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend hold_cells $inst
+  }
+}
+foreach inst $drive_buffers {
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend hold_cells $inst
   }
@@ -177,5 +287,13 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set worst {"" 0.0}
+foreach ramp [siceq_output_ramps] {
+  if {[lindex $ramp 3] > [lindex $worst 1]} {
+    set worst [list [lindex $ramp 0] [lindex $ramp 3]]
+  }
+}
+puts [format "eco: worst input slew of an output buffer %.3f ns, at output %s (global-route estimate)" \
+  [lindex $worst 1] [lindex $worst 0]]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
