@@ -617,3 +617,16 @@ The buffers are placed after global placement, fixed and marked
 do-not-touch together with their pin nets, so that legalization, repair,
 the clock tree and the ECO leave them where they are. Hold repair on the
 abutted inputs puts its delay cells behind the input buffer.
+
+An output buffer is only as sharp as the ramp at its input. The slew range
+at which the models are checked assumes at most 0.30 ns there at the slow
+corner (integration guide, "Port loads and slews"), which gives 0.057 ns at
+the pin with a link's 10 fF and 0.097 ns with the heaviest load that the
+targets allow, 40 fF. Repair alone leaves long weak nets to the east and
+west buffers, up to 1.48 ns behind an ``sg13g2_buf_2`` over 2 mm of wire.
+The routed-database ECO therefore times every output buffer's input at the
+slow corner with sign-off's extraction, and cuts each ramp over 0.30 ns
+into segments of at most 800 um, each driven by an ``sg13g2_buf_8`` on the
+line from the driver to the buffer, the first beside the driver. An
+``sg13g2_buf_8`` drives the 0.17 pF of such a segment in about 0.16 ns.
+The settings are in ``flow/eco.mk``.

@@ -453,6 +453,17 @@ worst slacks to 0.1 ps on run 12. ``tests/timing/path_groups_break.sh``
 the constraints and passes only if the check then fails on a core register
 path.
 
+``scripts/port_ramps.tcl`` (``make port-ramps``) times the final database
+in ``func`` mode at the slow corner with the sign-off's parasitics, and
+fails where the buffer that drives an output port sees more input slew than
+the 0.30 ns that the routed-database ECO holds it to (``flow/eco.mk``), or
+where an output is not driven by a one-input buffer. It writes each
+output's figure to ``build/port_ramps.txt`` and gives the worst by port
+group. Run 15's database fails it on 54 outputs, at up to 1.481 ns on
+``cfg_e_wdata[14]``. ``tests/timing/port_ramps_break.sh`` (``make
+port-ramps-break``) adds 1 pF of wire ahead of the ``cfg_e_req`` buffer and
+passes only if the check then fails on that output.
+
 ``scripts/ir_current.tcl`` (``make ir-current``) fails where a supply wire
 or via carries more than the technology LEF's DC current limit.
 

@@ -176,6 +176,8 @@ been seen to fail on a bad input.
 | `pin-match` | `scripts/views/pin_match.py` | a west pin has no east partner on the same layer and offset, on the LEF or the database, or a pin lies off its edge |
 | `path-groups` | `scripts/path_groups.tcl` | a setup or hold slack is negative in any group (register to register per clock pair, port, SRAM and clock-gate paths, and in `func` the same without scan-only paths), an expected group is empty, or a session does not finish |
 | `path-groups-break` | `tests/timing/path_groups_break.sh` | the path groups pass with the core clock cut to 7.833 ns |
+| `port-ramps` | `scripts/port_ramps.tcl` | the buffer that drives an output port sees over 0.30 ns of input slew at the slow corner in `func` mode (`flow/eco.mk`), an output is not driven by a one-input buffer, or a pin has no slew |
+| `port-ramps-break` | `tests/timing/port_ramps_break.sh` | the port ramps pass with 1 pF of extra wire ahead of the `cfg_e_req` buffer |
 | `port-caps` | `scripts/views/port_caps.py` | a signal pin of a Liberty model is over 10 fF (20 fF on `desc_*` and `sym_*`) |
 | `liberty-check` | `scripts/views/liberty_check.py` | an arc of a Liberty model differs from full timing of the routed design by more than 50 ps, at 0.012 or 0.10 ns of input slew |
 | `two-copy` | `scripts/views/two_copy.py` | a link between two abutted copies misses setup or hold with 0.5 ns between their clock pins, with the models or flat, or in flat timing a link pin's slew is over a Liberty or constraint limit or over 0.10 ns into the receiving copy, or a link's load is over its driver's limit or over 10 fF beyond the sending pin |
