@@ -177,17 +177,21 @@ foreach ramp [siceq_output_ramps] {
   set segments [expr {max(1, int(ceil($length / $::env(SICEQ_PORT_DRIVE_SEGMENT))))}]
   set load $pin
   for {set i [expr {$segments - 1}]} {$i >= 0} {incr i -1} {
-    set name eco_port_drive_[expr {[llength $drive_buffers] + 1}]
+    set name eco_port_drive_[expr {[llength $drive_buffers] + 1}]_
     set x [expr {($x0 + ($x1 - $x0) * double($i) / $segments) / $dbu}]
     set y [expr {($y0 + ($y1 - $y0) * double($i) / $segments) / $dbu}]
-    insert_buffer -buffer_cell $::env(SICEQ_PORT_DRIVE_CELL) -load_pins $load \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 967 "insert_buffer left no $name"
+    # insert_buffer appends a number to the names and returns the instance
+    set buffer [insert_buffer -buffer_cell $::env(SICEQ_PORT_DRIVE_CELL) -load_pins $load \
+      -location [list $x $y] -buffer_name $name -net_name ${name}net]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$buffer eq "" || $inst eq "NULL"} {
+      utl::error FLW 967 "insert_buffer gave no instance for $name"
     }
     lappend drive_buffers $inst
-    set load [get_pins $name/A]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    if {[llength $load] != 1} {
+      utl::error FLW 968 "[$inst getName] has [llength $load] inputs"
+    }
   }
   puts [format "eco: %d buffers drive output %s over %.0f um, slew %.3f ns" \
     $segments $port $length $slew]
