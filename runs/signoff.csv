@@ -1,16 +1,16 @@
 name,figure,value
 siceq,bench_chain_cycles,2
 siceq,bench_packet_cycles,51732
-siceq,cell_area_um2,903375
+siceq,cell_area_um2,905420
 siceq,core_area_um2,2.84281e+06
 siceq,die_area_um2,2.90479e+06
 siceq,excepted_endpoints,162
 siceq,exceptions,14
-siceq,hold_slack_ns,0.016764
+siceq,hold_slack_ns,0.017013
 siceq,max_delays_ns,8.333
 siceq,period_ns,8.333
-siceq,power_mw,47.5037
-siceq,setup_slack_ns,0.11251
+siceq,power_mw,47.5185
+siceq,setup_slack_ns,0.095639
 siceq,synth_cells,88275
 siceq,timed_endpoints,26552
-siceq,wire_length_um,2.98417e+06
+siceq,wire_length_um,2.9856e+06
