@@ -382,7 +382,8 @@ inside the block.
 
 Release 1.1 (run 15) passes. With a buffer at every signal pin, an input
 pin is at most 5.3 fF (``smp_w_q[5]`` at the fast corner) and an output
-pin at most 1.1 fF, in every group and at every corner.
+pin at most 1.1 fF, in every group and at every corner. Release 1.2
+(run 19) gives the same figures.
 
 Slews at the data inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,15 +486,19 @@ or over a Liberty ``max_transition``. The setup and hold results in the
 tables above are unchanged.
 
 Release 1.1 (run 15) meets every capacitance rule, with at most 5.3 fF
-beyond a sending pin and 6.1 fF on a link net. Its slew into the receiving
-copy is 0.089, 0.102, 0.099 and 0.038 ns at the slow corner on the sample
-chain, register request, register acknowledge and scan links, so the check
-fails on ``cfg_w_wdata[7]`` and ``cfg_w_wdata[14]`` by 2 ps. The output
-buffers of those two pins see a slower input ramp than the 0.3 ns assumed
-above, because the wire from the register to the buffer at the pin is
-long. Until a layout meets 0.10 ns, treat the models of those two inputs
-as checked up to 0.10 ns only. The Liberty check of release 1.1 holds every
-arc within 39.5 ps at 0.10 ns.
+beyond a sending pin and 6.1 fF on a link net, but its slew into the
+receiving copy reaches 0.102 ns at the slow corner on ``cfg_w_wdata[7]``
+and ``cfg_w_wdata[14]``. Its output buffers there saw up to 1.481 ns of
+input ramp from long wires inside the block, against the 0.3 ns assumed
+above.
+
+Release 1.2 (run 19) holds every output buffer's input ramp to 0.30 ns at
+the slow corner (worst 0.292 ns, ``make port-ramps``; design plan, section
+Port buffers) and meets every rule. Its worst slews into the receiving copy
+at the slow corner are 0.050, 0.050, 0.043 and 0.038 ns on the sample
+chain, register request, register acknowledge and scan links (0.024 ns or
+less at the fast corner), with at most 5.1 fF beyond a sending pin. The
+Liberty check holds every arc within 39.5 ps at 0.10 ns.
 
 ``make views-tests`` also runs ``tests/views/port_caps_break.sh``, which sets
 pins just over and under their targets in copies of the models, and
@@ -641,10 +646,12 @@ of ``scripts/views/copies.py``, and each of the three abutments of the row
 needs them.
 
 Every signal pin meets one ``sg13g2_buf_4`` of the block within 20 um
-(release 1.1), so a link between two copies is one buffer driving two
+(release 1.1 on), so a link between two copies is one buffer driving two
 stubs and one buffer input. Release 1.0 had no such buffers: its register
 port pins saw up to 232 fF of the block's wire, and ``sg13g2_buf_1`` output
-buffers drove the acknowledge links. Use release 1.1's views.
+buffers drove the acknowledge links. Release 1.1's output buffers could
+see slow input ramps, which took two links to 0.102 ns of slew, over the
+range at which the models are checked. Use release 1.2's views.
 
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view

@@ -35,6 +35,10 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 15 port buffers       sign-off   0.113     0.000     0.017      n/a        0    903,375
 16 release 1.1        sign-off   0.113     0.000     0.017      n/a        0    903,375
 17 extra DRC, 1.1     extra DRC  n/a       n/a       n/a        n/a        0    903,375
+18 port ramps, trial  sign-off   0.096     0.000     0.017      n/a        0    905,420
+19 clean run, 1.2     final      0.197     0.000     -0.004     0          0    902,800
+19 clean run, 1.2     sign-off   0.096     0.000     0.017      n/a        0    905,420
+20 release 1.2        sign-off   0.096     0.000     0.017      n/a        0    905,420
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -54,4 +58,7 @@ shows.
 Run 15 is the ``make signoff`` of release 1.1, with a buffer at every
 signal pin. Its final row is the flow's own report of the routed ``base``
 variant, and its sign-off row the ECO's GDS. Run 16 is the release run on
-that GDS, and run 17 the extra DRC rules on it.
+that GDS, and run 17 the extra DRC rules on it. Run 18 tried the ECO's cuts
+of slow output-buffer ramps on run 15's routed variant, on six threads.
+Run 19 is the ``make signoff`` of release 1.2 from a clean checkout, and
+run 20 the release run on its GDS.

@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/15_port_buffers.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/19_clean_run.png)
 
-The picture is the routed layout of run 15 (release 1.1), 3,188.64 x
+The picture is the routed layout of run 19 (release 1.2), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,35 +25,35 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 15 is the `make signoff` of release 1.1 (status below).
+Run 19 is the `make signoff` of release 1.2 (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.113 ns over both modes and all corners; the functional logic's own margin, scan paths left out, is also +0.113 ns | 15, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.017 ns over both modes and all corners, on the scan link `scan_w_si[7]` in shift mode at the fast corner; +0.050 ns in functional mode | 15 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,802 logic cells and flops, 52,680 placed cells with ties, tree, repair, port buffers and diodes (table below) | 15 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.096 ns over both modes and all corners; the functional logic's own margin, scan paths left out, is also +0.096 ns | 19, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.017 ns over both modes and all corners, on the scan link `scan_w_si[7]` in shift mode at the fast corner; +0.050 ns in functional mode | 19 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,802 logic cells and flops, 52,769 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 19 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,732 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 35 cycles | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 15 |
-| starting utilization | 52% | 52.1% at the floorplan, 57.4% after routing with the macros | 15 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 15, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`) | 298 fixed `sg13g2_buf_4`, at most 6.88 um from their pins; largest signal pin 5.3 fF (232 fF in release 1.0) | 15, `port-caps` |
-| scan | eight chains, balanced | 8 chains of 778 and 779 flops with 13 lockup latches, flushed in simulation | 15, `scan-flush` |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 19 |
+| starting utilization | 52% | 52.1% at the floorplan, 57.5% after the ECO with the macros | 19 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 19, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`) | 298 fixed `sg13g2_buf_4`, at most 6.88 um from their pins; largest signal pin 5.3 fF (232 fF in release 1.0); every output buffer's input ramp within 0.30 ns at the slow corner (worst 0.292 ns; 1.481 ns in release 1.1) | 19, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 778 and 779 flops with 13 lockup latches, flushed in simulation | 19, `scan-flush` |
 | RTL line and branch coverage | 90% | 99.4% and 97.9% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.50 ns `clk_core`, 2.44 ns `clk_cfg` at the slow corner | 15, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.494 ns `clk_core`, 0.525 ns `clk_cfg` at the slow corner | 15, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 93 ps at typical; 0.141 ns at the slow corner, worst of 10,753 pins | 15, `clock-tree` |
-| static IR drop | 3% per rail | 0.093%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 15, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 15, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.0 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 15, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.510 ns with the models, +0.428 ns flat, fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.102 ns at the slow corner, **2 ps over** on `cfg_w_wdata[7]` and `[14]` (check fails) | 15, `two-copy` |
+| clock insertion | 2.7 ns | 2.50 ns `clk_core`, 2.44 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.492 ns `clk_core`, 0.525 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 93 ps at typical; 0.141 ns at the slow corner, worst of 10,753 pins | 19, `clock-tree` |
+| static IR drop | 3% per rail | 0.093%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 19, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 19, `topmetal2` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.0 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 19, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.510 ns with the models, +0.428 ns flat, fast corner); load beyond the sending pin at most 5.1 fF at the slow corner; link slew at most 0.050 ns at the slow corner (0.102 ns in release 1.1) | 19, `two-copy` |
 
-Cells by stage and kind in run 15 (from `make cell-counts`; repair
+Cells by stage and kind in run 19 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
-floorplan removes, and the port buffers count as repair buffers):
+floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -62,48 +62,50 @@ floorplan removes, and the port buffers count as repair buffers):
 | placement | 36,572 | 6,230 | 28 | 1,595 | 0 | 4,971 | 0 | 13 | 0 | 49,409 | 803,329 |
 | clock tree | 36,572 | 6,230 | 65 | 1,595 | 2,501 | 4,982 | 340 | 13 | 0 | 52,298 | 898,400 |
 | routed | 36,572 | 6,230 | 65 | 1,595 | 2,501 | 5,040 | 518 | 13 | 108 | 52,642 | 902,800 |
-| ECO | 36,572 | 6,230 | 65 | 1,595 | 2,501 | 5,057 | 521 | 13 | 126 | 52,680 | 903,375 |
+| ECO | 36,572 | 6,230 | 65 | 1,595 | 2,501 | 5,143 | 521 | 13 | 129 | 52,769 | 905,420 |
 
 The plan's estimate of about 34,000 cells compares with the 42,802 logic
 cells and flops. The sign-off's `synth_cells` (88,275) counts the
-synthesized netlist with ABC's buffers. After the ECO, run 15 has 113
-fewer hold cells and 48 fewer clock buffers than run 12 (release 1.0), and
-its ECO added none to the tree.
+synthesized netlist with ABC's buffers. After the ECO, run 19 has 113
+fewer hold cells and 48 fewer clock buffers than run 12 (release 1.0). Its
+ECO added no buffer to the tree and 86 ramp buffers ahead of the output
+buffers.
 
 ## Status
 
-siceq is **signed off** by run 15, the `make signoff` of release 1.1 on 8
-threads. It began in a clean checkout of commit af7eee3 with an empty
-`build/`. Its first two sign-offs failed on the ECO's own repairs, and the
-checkout was brought to commit 970eb49, whose only change to the flow's
-inputs is `flow/eco.tcl`, and `make signoff` ran again. The content stamps
-kept every stage up to the routed variant and redid the ECO, the sign-off
-and the own checks, so the result is the layout that a clean
-`make signoff` of 970eb49 builds. It ended in `SIGNOFF PASS` (29 checks
-passed, `lock` among them, in both modes at every corner, with the kit's
-main DRC rules and LVS, setup +0.113 ns and hold +0.017 ns). Every own
-check passed on its database except `two-copy`, which fails its new link
-slew rule on two register-request links by 2 ps (below). The run's figures
-are in [runs/signoff.csv](runs/signoff.csv) and its record in
-[runs/15_port_buffers.rst](runs/15_port_buffers.rst).
+siceq is **signed off** by run 19, the `make signoff` of release 1.2 on 8
+threads. It ran once in a clean checkout of commit 3fb7112 with an empty
+`build/`, from synthesis to the own checks, and ended in `SIGNOFF PASS`
+(29 checks passed, `lock` among them, in both modes at every corner, with
+the kit's main DRC rules and LVS, setup +0.096 ns and hold +0.017 ns).
+Every own check passed on its database, two-copy and port-ramps among
+them. The run's figures are in [runs/signoff.csv](runs/signoff.csv) and
+its record in [runs/19_clean_run.rst](runs/19_clean_run.rst).
 
-**Release 1.1** is commit 6e204b7 (tag `release-1.1`): the RTL, constraints and flow of run 15
-and its sign-off record. Its release run (run 16,
-[runs/16_release.rst](runs/16_release.rst)), `signoff run --release` on run
-15's GDS from that commit, ended in `SIGNOFF PASS` with 30 checks passed,
-`lock` and `record` among them. Release 1.1 changes the flow and not the
-RTL: every signal pin has its own buffer, so the Liberty models no longer
-depend on a neighbour. It is handed off with one own check failing, the
-two-copy check's slew rule (0.102 ns against 0.100 ns on two links at the
-slow corner), which stays listed until a layout meets it.
+**Release 1.2** is commit cf43684 (tag `release-1.2`): the RTL,
+constraints and flow of run 19 and its sign-off record. Its release run
+(run 20, [runs/20_release.rst](runs/20_release.rst)), `signoff run
+--release` on run 19's GDS from that commit, ended in `SIGNOFF PASS` with
+30 checks passed, `lock` and `record` among them. Release 1.2 is release
+1.1 with one change to the routed-database ECO: every output buffer whose
+input ramp is over 0.30 ns at the slow corner gets a chain of
+`sg13g2_buf_8` from its driver (run 18), so the slew into an abutted copy
+stays within the range at which the models are checked.
 [signoff/pending](signoff/pending) lists the markers of the kit's extra DRC
 rules on the SRAM abstracts' cut edges, rule by rule (below).
+
+**Release 1.1** is commit 6e204b7 (tag `release-1.1`), whose `make
+signoff` builds run 15's layout, with a buffer at every signal pin. Its
+release run (run 16) ended in `SIGNOFF PASS` with setup +0.113 ns, hold
++0.017 ns, 903,375 um2 and 47.5 mW, but its two-copy check fails: the slew
+into the receiving copy reaches 0.102 ns at the slow corner on
+`cfg_w_wdata[7]` and `cfg_w_wdata[14]`, 2 ps over. Release 1.2 costs
+17 ps of setup on an internal path, 2,045 um2 and 0.015 mW against it.
 
 **Release 1.0** is commit aca2ab7 (tag `release-1.0`), whose `make signoff` builds run 12's
 layout. Its release run (run 13, [runs/13_release.rst](runs/13_release.rst))
 ended in `SIGNOFF PASS` with setup +0.085 ns, hold +0.045 ns, 905,063 um2
-of standard cells and 47.7 mW on the workload. Release 1.1 has setup
-+0.113 ns, hold +0.017 ns, 903,375 um2 and 47.5 mW. Release 1.0's views
+of standard cells and 47.7 mW on the workload. Release 1.0's views
 fail the port-capacitance, Liberty and two-copy rules that came with
 release 1.1 (88 pins over target, up to 232 fF).
 
@@ -125,11 +127,13 @@ What was not run or stays weak:
   active layers (design plan, section Fill).
 - The Liberty models leave out the constraints' derates (integration
   guide).
-- The two-copy check fails on release 1.1: the slew into the receiving copy
-  reaches 0.102 ns at the slow corner on `cfg_w_wdata[7]` and
-  `cfg_w_wdata[14]`, over the 0.10 ns up to which the Liberty models are
-  checked. The output buffers' own input ramps, from long wires inside the
-  block, are slower than the 0.3 ns that the integration guide assumed.
+- The ECO cuts only the output ramps over 0.30 ns, so four port groups
+  lie within 25 ps of that limit in run 19 (`cfg_e_addr[2]` at 0.292 ns).
+  A later change to the routing near those nets can take one over, and
+  `port-ramps` then fails.
+- Run 19's worst setup path, inside the pass engine, lost 17 ps against
+  run 15 in the ECO, though it has no ramp buffer. The cause was not
+  traced.
 - The worst hold slack, +0.017 ns, is the scan link `scan_w_si[7]` into
   `u_rst_status.stage[0]` in shift mode at the fast corner. The flow's
   constraints read that path from another clock arrival than shift mode
