@@ -165,8 +165,5 @@ the five tests of ``views-tests``.
 Not run
 -------
 
-The kit's extra DRC rules were not run on this GDS. Run 17 found every
-marker on release 1.1's GDS on the SRAM abstracts' cut edges; the ramp
-buffers are standard cells placed by the detailed placer, which the kit's
-main rules in the sign-off check. Density rules were not run (plan,
-Fill).
+The kit's extra DRC rules are not part of the sign-off at this size and
+were run on this GDS as run 21. Density rules were not run (plan, Fill).

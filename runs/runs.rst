@@ -39,6 +39,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 19 clean run, 1.2     final      0.197     0.000     -0.004     0          0    902,800
 19 clean run, 1.2     sign-off   0.096     0.000     0.017      n/a        0    905,420
 20 release 1.2        sign-off   0.096     0.000     0.017      n/a        0    905,420
+21 extra DRC, 1.2     extra DRC  n/a       n/a       n/a        n/a        0    905,420
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -61,4 +62,4 @@ variant, and its sign-off row the ECO's GDS. Run 16 is the release run on
 that GDS, and run 17 the extra DRC rules on it. Run 18 tried the ECO's cuts
 of slow output-buffer ramps on run 15's routed variant, on six threads.
 Run 19 is the ``make signoff`` of release 1.2 from a clean checkout, and
-run 20 the release run on its GDS.
+run 20 the release run on its GDS, and run 21 the extra DRC rules on it.

@@ -117,7 +117,7 @@ What was not run or stays weak:
 - The kit's extra DRC rules are left out of the sign-off, as at a release
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
-  1.1's, 54 minutes each on six cores). Every marker lies on the cut edge
+  1.1's, run 21 on release 1.2's, about 55 minutes each on six cores). Every marker lies on the cut edge
   of an SRAM abstract, 30 um inside its outline, and the bare abstract
   shows the same marker. None comes from the standard cells or the
   routing. They are listed by rule in `signoff/pending`. Below Metal4 the
