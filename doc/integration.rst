@@ -402,7 +402,9 @@ ramp at its input that ``set_driving_cell`` assumes.
   20 fF in all. A north or south pin carries the constraints' 20 fF of chip
   wire and its own 20 fF, 40 fF in all, which gives 0.087 ns rising. A
   slower ramp at the buffer's own input raises this, to 0.097 ns with
-  0.3 ns there, so the check uses 0.10 ns.
+  0.3 ns there, so the check uses 0.10 ns. From release 1.2 on, the
+  routed-database ECO holds every output buffer's input ramp to 0.30 ns at
+  the slow corner, and ``make port-ramps`` checks it.
 
 .. table:: Output slew in ns of ``sg13g2_buf_4``, from the kit's Liberty in OpenSTA, ideal ramp at its input unless given
 
