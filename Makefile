@@ -145,3 +145,4 @@ clean-flow:
 include mk/checks.mk
 include mk/paths.mk
 include mk/views.mk
+include mk/power.mk
