@@ -18,6 +18,7 @@ import klayout.rdb as rdb
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
 HALO_UM = 50.0
 BORDER_UM = 30.0
+CUT_UM = 0.5
 MATCH_UM = 0.005
 SRAM_PREFIX = "RM_IHPSG13_1P_"
 KIT_PREFIXES = ("sg13g2_", SRAM_PREFIX)
@@ -142,6 +143,7 @@ def check_interiors(layout, top, interiors, layers):
 def prepare(layout, top, layers):
     check_far_layers(layout, top)
     interiors = collections.defaultdict(list)
+    cuts = []
     masters = sram_masters(top)
     for name, cell in sorted(masters.items()):
         interior = abstract_sram(layout, top, cell)
@@ -149,8 +151,9 @@ def prepare(layout, top, layers):
         for inst in top.each_inst():
             if inst.cell.name == name:
                 interiors[name].append(interior.transformed(inst.cplx_trans))
+                cuts.append((name, interior.transformed(inst.cplx_trans), inst.cplx_trans.inverted()))
     check_interiors(layout, top, interiors, layers)
-    return masters
+    return masters, interiors, cuts
 
 
 def plan_windows(top, dbu, size_um):
@@ -337,24 +340,42 @@ def owned(owner, box):
 def bare_markers(markers, layout, bare_gds):
     """Markers of each kit cell alone, in the cell's own coordinates"""
     bare_layout, bare = read_layout(bare_gds)
-    by_cell = collections.defaultdict(lambda: collections.defaultdict(db.Region))
+    by_cell = collections.defaultdict(lambda: collections.defaultdict(list))
     tolerance = int(round(MATCH_UM / bare_layout.dbu))
     for rule, box in markers:
         for inst in bare.each_touching_inst(box):
             if box.inside(inst.bbox()):
                 local = box.transformed(inst.cplx_trans.inverted())
-                by_cell[inst.cell.name][rule].insert(local.enlarged(tolerance, tolerance))
+                by_cell[inst.cell.name][rule].append(local.enlarged(tolerance, tolerance))
     return by_cell
 
 
-def explain(top, rule, box, by_cell):
+def shown_bare(by_cell, name, rule, local):
+    """Match one bare marker, not their union, so that a fault beside one is not taken for it"""
+    return any(local.inside(bare) for bare in by_cell[name][rule])
+
+
+def on_cut(box, cuts, tolerance):
+    """SRAM instance whose cut edge the marker touches, if any"""
+    for name, interior, inverse in cuts:
+        if box.touches(interior.enlarged(tolerance, tolerance)) and \
+                not box.inside(interior.enlarged(-tolerance - 1, -tolerance - 1)):
+            return name, inverse
+    return None, None
+
+
+def explain(top, rule, box, by_cell, interiors):
     for inst in top.each_touching_inst(box):
         name = inst.cell.name
-        if name in by_cell and rule in by_cell[name] and box.inside(inst.bbox()):
-            # Edge pairs on one line have boxes without area
-            local = db.Region(box.transformed(inst.cplx_trans.inverted()).enlarged(1, 1))
-            if not local.inside(by_cell[name][rule]).is_empty():
-                return name
+        if name not in by_cell or rule not in by_cell[name] or not box.inside(inst.bbox()):
+            continue
+        # Take an SRAM's bare markers only over its cleared interior, where
+        # the abstract keeps whole layers. In the ring, the bare abstract is a
+        # cut cell too, so it cannot tell a fault from a cut.
+        if name in interiors and not any(box.inside(interior) for interior in interiors[name]):
+            continue
+        if shown_bare(by_cell, name, rule, box.transformed(inst.cplx_trans.inverted())):
+            return name
     return None
 
 
@@ -363,10 +384,10 @@ def write_merged(path, top_name, rules, rows, dbu):
     report.top_cell_name = top_name
     cell = report.create_cell(top_name)
     categories = {rule: report.create_category(rule) for rule in rules}
-    for rule, box, window, cause in rows:
+    for rule, box, window, cause, sram in rows:
         item = report.create_item(cell.rdb_id(), categories[rule].rdb_id())
         item.add_value(box.to_dtype(dbu))
-        item.add_tag(report.tag_id(cause or "unexplained"))
+        item.add_tag(report.tag_id(cause))
     report.save(path)
 
 
@@ -402,7 +423,7 @@ def main():
     # Prepare the layout
     say(f"reading {args.gds}")
     layout, top = read_layout(os.path.abspath(args.gds))
-    masters = prepare(layout, top, deck_layers(deck))
+    masters, interiors, cuts = prepare(layout, top, deck_layers(deck))
     say(f"{len(masters)} SRAM masters replaced by abstracts ({minutes()})")
 
     # Cut the windows
@@ -447,27 +468,45 @@ def main():
                                 "kept": len(own), "halo": len(window_markers) - len(own)})
         kept += [(rule, box, job.name) for rule, box in own]
 
-    # Explain each marker by a bare kit cell
+    # Sort out the markers on the SRAM cuts, and explain the rest by bare kit cells
+    tolerance = int(round(CUT_UM / layout.dbu))
     table = collections.OrderedDict((rule, collections.Counter()) for rule in rules)
+    clip_by_master = collections.Counter()
     rows_out = []
     for rule, box, window in kept:
-        cause = explain(top, rule, box, by_cell)
-        table[rule]["kit" if cause else "unexplained"] += 1
-        table[rule][f"cell {cause}" if cause else "none"] += 1
-        rows_out.append((rule, box, window, cause))
+        sram, inverse = on_cut(box, cuts, tolerance)
+        # Pass a marker on a cut only if the bare abstract draws the same one,
+        # because the macro's own Metal4 and above can break a rule there too.
+        if sram and shown_bare(by_cell, sram, rule, box.transformed(inverse)):
+            cause = "clip"
+            table[rule]["clip"] += 1
+            table[rule][f"clip {sram}"] += 1
+            clip_by_master[sram] += 1
+        elif sram:
+            cause = "unexplained"
+            table[rule]["unexplained"] += 1
+            table[rule]["none"] += 1
+        else:
+            cause = explain(top, rule, box, by_cell, interiors) or "unexplained"
+            table[rule]["kit" if cause != "unexplained" else "unexplained"] += 1
+            table[rule][f"cell {cause}" if cause != "unexplained" else "none"] += 1
+        rows_out.append((rule, box, window, cause, sram or ""))
 
     with open(os.path.join(out, "markers.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["rule", "x1_um", "y1_um", "x2_um", "y2_um", "window", "cause"])
-        for rule, box, window, cause in rows_out:
+        writer.writerow(["rule", "x1_um", "y1_um", "x2_um", "y2_um", "window", "cause", "clip"])
+        for rule, box, window, cause, sram in rows_out:
             dbox = box.to_dtype(layout.dbu)
             writer.writerow([rule, f"{dbox.left:.3f}", f"{dbox.bottom:.3f}", f"{dbox.right:.3f}",
-                             f"{dbox.top:.3f}", window, cause or "unexplained"])
+                             f"{dbox.top:.3f}", window, cause, sram])
     write_merged(os.path.join(out, "extra_drc.lyrdb"), top.name, rules, rows_out, layout.dbu)
+    clip = sum(clip_by_master.values())
     unexplained = sum(counts["unexplained"] for counts in table.values())
     summary = {"gds": os.path.abspath(args.gds), "windows": windows_summary, "halo_um": args.halo,
-               "border_um": BORDER_UM, "minutes": round((time.monotonic() - started) / 60, 1),
-               "rules": len(rules), "markers": len(kept), "unexplained": unexplained,
+               "border_um": BORDER_UM, "cut_um": CUT_UM,
+               "minutes": round((time.monotonic() - started) / 60, 1),
+               "rules": len(rules), "markers": len(kept), "clip": clip, "layout": len(kept) - clip,
+               "unexplained": unexplained, "clip_by_master": dict(sorted(clip_by_master.items())),
                "by_rule": {rule: dict(counts) for rule, counts in table.items() if counts}}
     with open(os.path.join(out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
@@ -480,11 +519,16 @@ def main():
     for rule, counts in table.items():
         if counts:
             cells = ", ".join(f"{key[5:]} {value}" for key, value in counts.items() if key.startswith("cell "))
-            say(f"{rule}: {counts['kit'] + counts['unexplained']} markers, {counts['unexplained']} unexplained"
-                + (f"; kit cells alone: {cells}" if cells else ""))
+            total = counts["clip"] + counts["kit"] + counts["unexplained"]
+            say(f"{rule}: {total} markers, {counts['clip']} on the SRAM cuts, {counts['kit']} shown by kit cells, "
+                f"{counts['unexplained']} unexplained" + (f"; kit cells alone: {cells}" if cells else ""))
+    for name, count in sorted(clip_by_master.items()):
+        say(f"{name}: {count} markers on the cut {BORDER_UM:.0f} um inside the outline")
     if unexplained:
-        raise Failure(f"{unexplained} markers that no bare kit cell shows, in {out}/markers.csv")
-    say(f"pass, every one of {len(kept)} markers is shown by a bare kit cell ({minutes()})")
+        raise Failure(f"{unexplained} of {len(kept) - clip} markers off the SRAM cuts are shown by no bare kit "
+                      f"cell, in {out}/markers.csv")
+    say(f"pass, {clip} of {len(kept)} markers on the SRAM cuts and {len(kept) - clip} shown by bare kit cells "
+        f"({minutes()})")
 
 
 if __name__ == "__main__":
