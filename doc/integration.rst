@@ -97,6 +97,10 @@ routed run on the command line (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_PG_NETLIST`` and ``VIEWS_SPEF_DIR``). The views are
 generated files and are not kept in the repository.
 
+The figures in this guide are those of release 1.2 (commit cf43684), taken
+from run 19's database, and every table names the run that gave it. The
+figures of earlier releases are given under Release history.
+
 .. list-table:: Views in ``build/views``
    :header-rows: 1
    :widths: 24 40 36
@@ -158,7 +162,7 @@ database and fails on any west pin whose east partner differs in layer or
 offset, on a pin that is not on the edge that the interface guide gives
 it, or on a shape on TopMetal2.
 
-.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12; run 15 gives the same)
+.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 19)
 
    ==========  ===================  ==============================  ======
    view        west and east pairs  worst offset difference (um)    result
@@ -172,18 +176,21 @@ corner and mode, without derates, and compares every setup, hold,
 clock-to-output and clock latency arc of each model with it. It fails when
 an arc differs by more than 50 ps, or when an arc exists on one side only.
 
-.. table:: Worst difference in ps, model minus routed design (Liberty check, ``build/views/liberty_check.txt``, run 12)
+Run 19's record gives the largest difference over both modes and every
+corner, with the data inputs at the two slews derived under Slews at the
+data inputs. It gives no figure for the clock latency arcs alone, so that
+row is still run 12's.
 
-   ========  =====  =====  ====  ===============  =============
-   corner    mode   setup  hold  clock to output  clock latency
-   ========  =====  =====  ====  ===============  =============
-   slow      func   +0.0   -0.0  -3.6             -0.0
-   slow      shift  +0.0   -0.0  -3.6             +0.0
-   typical   func   +0.0   +0.0  -3.8             +0.0
-   typical   shift  +0.0   +0.0  -3.8             +0.0
-   fast      func   +0.0   +0.0  -4.1             +0.0
-   fast      shift  +0.0   +0.0  -4.1             +0.0
-   ========  =====  =====  ====  ===============  =============
+.. table:: Difference between model and routed design, over both modes and every corner (Liberty check, ``build/views/liberty_check.txt``, run 19)
+
+   ===================================  ============
+   arcs                                 within (ps)
+   ===================================  ============
+   setup and hold, 0.012 ns input slew  21.0
+   setup and hold, 0.10 ns input slew   39.5
+   clock to output                      0.4
+   clock latency                        0.1 (run 12)
+   ===================================  ============
 
 ``make two-copy`` times the links between two abutted copies and is
 described under the links below. ``make views-tests`` shows each of the three
@@ -198,15 +205,18 @@ Metal2 at the north edge, ``clk_core`` at 1,594.56 um and ``clk_cfg`` at
 2,418.24 um from the west edge. The models and the integration SDCs give the
 clock pins no driver, because the chip's tree drives them.
 
-.. table:: Clock trees behind the pins, limits 2.7 ns insertion and 0.6 ns skew (clock-tree check)
+Run 19's record gives the trees at the slow corner only, so the typical
+and fast rows are still run 12's.
+
+.. table:: Clock trees behind the pins, limits 2.7 ns insertion and 0.6 ns skew (clock-tree check, run 19)
 
    ============  ===========  ===============  ===================  ===
    clock         corner       insertion (ns)   skew at flops (ns)   run
    ============  ===========  ===============  ===================  ===
-   ``clk_core``  slow         2.502            0.432                12
+   ``clk_core``  slow         2.497            0.492                19
    ``clk_core``  typical      1.587            0.284                12
    ``clk_core``  fast         1.074            0.202                12
-   ``clk_cfg``   slow         2.370            0.408                12
+   ``clk_cfg``   slow         2.438            0.525                19
    ``clk_cfg``   typical      1.493            0.255                12
    ``clk_cfg``   fast         1.019            0.173                12
    ============  ===========  ===============  ===================  ===
@@ -241,18 +251,21 @@ derates on both trees and moves copy 1's clock pins 0.5 ns later, then
 models and once flat, with both netlists, each copy's parasitics and the
 stitched parasitics of the link nets.
 
-.. table:: Worst link slack in ns over both skew directions (two-copy check, ``build/views/two_copy.txt``, run 12)
+Run 19's record gives the worst link slack over every corner and both
+modes. For setup it states only that every link was met, so the setup
+figures are still run 12's.
 
-   ========  =====  ============  ==========  ===========  =========
-   corner    mode   setup models  setup flat  hold models  hold flat
-   ========  =====  ============  ==========  ===========  =========
-   slow      func   +0.465        +0.256      +1.862       +1.678
-   slow      shift  +15.577       +15.351     +1.862       +1.678
-   typical   func   +1.588        +1.456      +0.964       +0.848
-   typical   shift  +16.863       +16.719     +0.964       +0.848
-   fast      func   +2.204        +2.115      +0.453       +0.396
-   fast      shift  +17.597       +17.501     +0.453       +0.396
-   ========  =====  ============  ==========  ===========  =========
+.. table:: Worst link slack in ns over both skew directions, both modes and every corner (two-copy check, ``build/views/two_copy.txt``, run 19)
+
+   =====  ===============  ===============  ==========================
+   check  with the models  flat             where
+   =====  ===============  ===============  ==========================
+   setup  +0.465 (run 12)  +0.256 (run 12)  slow corner, func (run 12)
+   hold   +0.510           +0.428           fast corner
+   =====  ===============  ===============  ==========================
+
+Run 19's record does not give the hold of each link, so the table below
+is still run 12's.
 
 .. table:: Hold in ns at the fast corner with the receiving copy's clock pins 0.5 ns late (two-copy check, ``build/views/two_copy.txt``, run 12)
 
@@ -353,37 +366,30 @@ check, which times the tree behind each clock pin with the constraints'
 ``sg13g2_buf_4`` driver and holds every clock network pin, the pin's own
 loads included, to 0.19 ns at every corner.
 
-.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, release 1.0 views of run 12)
+Run 19 passes the check. Its record gives the slow and fast corners of
+the groups below. The typical column, the pins named and the rows that the
+record leaves out are still run 12's, from before the port buffers.
 
-   =============================  =========  ======  =====  =======  =====  ====================  =========
-   group                          direction  target  slow   typical  fast   largest at            pins over
-   =============================  =========  ======  =====  =======  =====  ====================  =========
-   ``cfg_e`` requests             out        10      232.0  207.1    182.3  ``cfg_e_addr[5]``     34 of 44
-   ``cfg_w`` acknowledges         out        10      134.2  119.8    105.4  ``cfg_w_ack``         5 of 33
-   ``cfg_e`` acknowledges         in         10      107.1  95.9     84.6   ``cfg_e_rdata[5]``    33 of 33
-   ``cfg_w`` requests             in         10      80.3   72.0     63.7   ``cfg_w_wdata[31]``   15 of 44
-   ``smp_w_*``                    in         10      49.3   44.3     39.3   ``smp_w_carrier[1]``  1 of 32
-   ``smp_e_*``                    out        10      3.7    3.3      2.9    ``smp_e_tag[2]``      0 of 32
-   ``scan_w_si``                  in         10      3.4    3.3      3.1    ``scan_w_si[6]``      0 of 8
-   ``scan_e_so``                  out        10      2.3    2.0      1.8    ``scan_e_so[1]``      0 of 8
-   ``desc_*``                     in         20      15.4   14.0     12.6   ``desc_data[18]``     0 of 34
-   ``desc_ready``                 out        20      1.6    1.4      1.2    ``desc_ready``        0 of 1
-   ``sym_ready``                  in         20      12.9   11.9     10.9   ``sym_ready``         0 of 1
-   ``sym_*``                      out        20      14.4   12.9     11.4   ``sym_data[17]``      0 of 29
-   ``rst_core_n``, ``rst_cfg_n``  in         10      4.4    4.3      4.2    ``rst_core_n``        0 of 2
-   ``strap_pos``                  in         10      3.6    3.6      3.6    ``strap_pos[1]``      0 of 2
-   ``scan_en``, ``test_mode``     in         10      3.6    3.7      3.7    ``scan_en``           0 of 2
-   ``clk_core``, ``clk_cfg``      in         none    54.4   50.0     45.7   ``clk_cfg``           \-
-   =============================  =========  ======  =====  =======  =====  ====================  =========
+.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, run 19)
 
-Release 1.0 fails the check on 88 pins, all of them register port pins
-except ``smp_w_carrier[1]``, and their capacitance is almost all wire
-inside the block.
-
-Release 1.1 (run 15) passes. With a buffer at every signal pin, an input
-pin is at most 5.3 fF (``smp_w_q[5]`` at the fast corner) and an output
-pin at most 1.1 fF, in every group and at every corner. Release 1.2
-(run 19) gives the same figures.
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
+   group                                              direction  target  slow           typical (run 12)  fast           largest at (run 12)   pins over
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
+   ``cfg_e`` requests                                 out        10      1.1            207.1             0.8            ``cfg_e_addr[5]``     0 of 44
+   ``cfg_w`` acknowledges                             out        10      0.9            119.8             0.7            ``cfg_w_ack``         0 of 33
+   ``cfg_e`` acknowledges                             in         10      4.6            95.9              4.9            ``cfg_e_rdata[5]``    0 of 33
+   ``cfg_w`` requests                                 in         10      5.0            72.0              5.2            ``cfg_w_wdata[31]``   0 of 44
+   ``smp_w_*``                                        in         10      5.1            44.3              5.3            ``smp_w_carrier[1]``  0 of 32
+   ``smp_e_*``                                        out        10      1.1            3.3               0.9            ``smp_e_tag[2]``      0 of 32
+   ``scan_w_si``                                      in         10      5.0            3.3               5.2            ``scan_w_si[6]``      0 of 8
+   ``scan_e_so``                                      out        10      2.3 (run 12)   2.0               1.8 (run 12)   ``scan_e_so[1]``      0 of 8
+   ``desc_*``                                         in         20      4.9            14.0              5.1            ``desc_data[18]``     0 of 34
+   ``desc_ready``                                     out        20      1.6 (run 12)   1.4               1.2 (run 12)   ``desc_ready``        0 of 1
+   ``sym_ready``                                      in         20      12.9 (run 12)  11.9              10.9 (run 12)  ``sym_ready``         0 of 1
+   ``sym_*``                                          out        20      1.0            12.9              0.8            ``sym_data[17]``      0 of 29
+   resets, ``strap_pos``, ``scan_en``, ``test_mode``  in         10      4.9            4.3               5.1            ``rst_core_n``        0 of 6
+   ``clk_core``, ``clk_cfg``                          in         none    54.4 (run 12)  50.0              45.7 (run 12)  ``clk_cfg``           \-
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
 
 Slews at the data inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,22 +435,8 @@ neighbour's clock-to-output arc, so the receiving copy's setup and hold arcs
 count from the pin. The models' setup and hold values do not vary with the
 input slew, so each must lie within 50 ps of full timing at both slews.
 
-.. table:: Worst setup difference in ps, model minus routed design, func mode (Liberty check, ``build/views/liberty_check.txt``, release 1.0 views of run 12)
-
-   =======  ===========================  ===========================
-   corner   at 0.012 ns                  at 0.10 ns
-   =======  ===========================  ===========================
-   slow     +206.5 (``cfg_e_rdata[5]``)  +157.8 (``cfg_e_rdata[5]``)
-   typical  +109.5 (``cfg_e_rdata[5]``)  +67.6 (``cfg_e_rdata[5]``)
-   fast     +56.0 (``cfg_e_rdata[5]``)   -42.4 (``cfg_w_wdata[11]``)
-   =======  ===========================  ===========================
-
-Hold differs by the same amounts with the opposite sign, and shift mode
-gives the same figures. ``write_timing_model`` builds an input's arcs with
-the constraints' driver in place, so the arcs of ``cfg_e_rdata[5]`` hold that
-buffer's delay into the pin's own 107 fF of wire. A pin of a few fF (for
-example ``smp_w_valid``, 2.3 fF) stays within the limit, at -37 ps at the
-slow corner with 0.10 ns. Release 1.0 fails the check on 708 arcs.
+The differences of the current release at both slews are given in the
+Liberty check table under Accuracy.
 
 Link slews and loads
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,38 +461,21 @@ Each copy's part of a link's wire is taken from its own SPEF by
 ``scripts/views/stitch_links.py`` and must add up to the wire of the
 stitched net that the timer holds.
 
-.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, release 1.0 views of run 12)
+Run 19 holds every output buffer's input ramp within 0.30 ns at the slow
+corner (worst 0.292 ns, ``make port-ramps``; design plan, section Port
+buffers) and meets every rule. Its record gives no slew at the typical
+corner, so that column is still run 12's, from before the port buffers.
 
-   =====================  =====  =======  =====  ====================
-   link                   slow   typical  fast   beyond the pin, slow
-   =====================  =====  =======  =====  ====================
-   sample chain           0.324  0.190    0.109  49.3
-   register requests      0.573  0.334    0.192  80.3
-   register acknowledges  1.184  0.693    0.403  107.1
-   scan chains            0.036  0.023    0.015  3.4
-   =====================  =====  =======  =====  ====================
+.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, run 19)
 
-Release 1.0 fails on the slew into the receiving copy on 78, 67 and 35
-links at the slow, typical and fast corners, and on the load beyond the
-sending pin on 49 links at every corner. No link is over its driver's
-``max_capacitance`` (at most 186 fF on an ``sg13g2_buf_1`` rated for 300 fF)
-or over a Liberty ``max_transition``. The setup and hold results in the
-tables above are unchanged.
-
-Release 1.1 (run 15) meets every capacitance rule, with at most 5.3 fF
-beyond a sending pin and 6.1 fF on a link net, but its slew into the
-receiving copy reaches 0.102 ns at the slow corner on ``cfg_w_wdata[7]``
-and ``cfg_w_wdata[14]``. Its output buffers there saw up to 1.481 ns of
-input ramp from long wires inside the block, against the 0.3 ns assumed
-above.
-
-Release 1.2 (run 19) holds every output buffer's input ramp to 0.30 ns at
-the slow corner (worst 0.292 ns, ``make port-ramps``; design plan, section
-Port buffers) and meets every rule. Its worst slews into the receiving copy
-at the slow corner are 0.050, 0.050, 0.043 and 0.038 ns on the sample
-chain, register request, register acknowledge and scan links (0.024 ns or
-less at the fast corner), with at most 5.1 fF beyond a sending pin. The
-Liberty check holds every arc within 39.5 ps at 0.10 ns.
+   =====================  =====  ================  =====  ====================
+   link                   slow   typical (run 12)  fast   beyond the pin, slow
+   =====================  =====  ================  =====  ====================
+   sample chain           0.050  0.190             0.021  5.1
+   register requests      0.050  0.334             0.024  5.0
+   register acknowledges  0.043  0.693             0.019  4.6
+   scan chains            0.038  0.023             0.017  5.0
+   =====================  =====  ================  =====  ====================
 
 ``make views-tests`` also runs ``tests/views/port_caps_break.sh``, which sets
 pins just over and under their targets in copies of the models, and
@@ -563,7 +538,7 @@ Each copy has eight chains from ``scan_w_si[k]`` to ``scan_e_so[k]``. In the
 row, chain ``k`` passes through all four copies, from copy 0's
 ``scan_w_si[k]`` to copy 3's ``scan_e_so[k]``, so a chain of the row is four
 times as long as a copy's. The routed database has chains of 778 and 779
-flops in each copy (run 12). Drive ``scan_en`` and ``test_mode`` of every
+flops in each copy (run 19). Drive ``scan_en`` and ``test_mode`` of every
 copy from the chip's test control.
 
 Every chain ends in a lockup latch (``sg13g2_dllrq_1``) ahead of
@@ -598,19 +573,23 @@ included, because the block's drop was found with every TopMetal1 pin fed.
 The kit's deck leaves out the TopMetal2 wide-line spacing rule (TM2.bR), and
 ``scripts/topmetal2.py`` checks it on a GDS.
 
-.. table:: Static IR drop of one copy fed at every TopMetal1 pin, limit 3% per rail (sign-off ir check, ``build/signoff/siceq/report.json``)
+Run 19 gives the drop of the worse rail alone, so the rows by rail are
+still run 12's.
 
-   ======  ===============  ====  ===================  ===
-   rail    drop (%)         mV    share of the limit   run
-   ======  ===============  ====  ===================  ===
-   VDD     0.079            0.95  2.6%                 12
-   VSS     0.091            1.09  3.0%                 12
-   ======  ===============  ====  ===================  ===
+.. table:: Static IR drop of one copy fed at every TopMetal1 pin, limit 3% per rail (sign-off ir check, ``build/signoff/siceq/report.json``, run 19)
+
+   ==========  ========  ====  ==================  ===
+   rail        drop (%)  mV    share of the limit  run
+   ==========  ========  ====  ==================  ===
+   worse rail  0.093                               19
+   VDD         0.079     0.95  2.6%                12
+   VSS         0.091     1.09  3.0%                12
+   ==========  ========  ====  ==================  ===
 
 The block uses about 3% of the drop limit, and the rest is left to the
 chip's grid from the pads to the TopMetal1 pins. Every supply strap and via
 of the block carries less than its DC current limit (``ir_current``, run
-12).
+19).
 
 Fill and keep-outs
 ------------------
@@ -658,3 +637,168 @@ range at which the models are checked. Use release 1.2's views.
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view
 covers scan capture.
+
+Release history
+---------------
+
+The tables above give release 1.2, commit cf43684 (run 19). Release 1.1 is
+commit 6e204b7, with the views of run 15's database, and release 1.0 is
+commit aca2ab7, with the views of run 12's database.
+
+Pin match
+~~~~~~~~~
+
+.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12 of release 1.0 and run 15 of release 1.1)
+
+   ==========  ===================  ==============================  ======
+   view        west and east pairs  worst offset difference (um)    result
+   ==========  ===================  ==============================  ======
+   database    117                  0.000                           pass
+   LEF         117                  0.000                           pass
+   ==========  ===================  ==============================  ======
+
+Liberty check
+~~~~~~~~~~~~~
+
+The first table is the check as run in run 12's record, before it timed the
+data inputs at the two slews. The second is the check at both slews on the
+same views.
+
+.. table:: Worst difference in ps, model minus routed design (Liberty check, ``build/views/liberty_check.txt``, run 12 of release 1.0)
+
+   ========  =====  =====  ====  ===============  =============
+   corner    mode   setup  hold  clock to output  clock latency
+   ========  =====  =====  ====  ===============  =============
+   slow      func   +0.0   -0.0  -3.6             -0.0
+   slow      shift  +0.0   -0.0  -3.6             +0.0
+   typical   func   +0.0   +0.0  -3.8             +0.0
+   typical   shift  +0.0   +0.0  -3.8             +0.0
+   fast      func   +0.0   +0.0  -4.1             +0.0
+   fast      shift  +0.0   +0.0  -4.1             +0.0
+   ========  =====  =====  ====  ===============  =============
+
+.. table:: Worst setup difference in ps, model minus routed design, func mode (Liberty check, ``build/views/liberty_check.txt``, run 12 of release 1.0)
+
+   =======  ===========================  ===========================
+   corner   at 0.012 ns                  at 0.10 ns
+   =======  ===========================  ===========================
+   slow     +206.5 (``cfg_e_rdata[5]``)  +157.8 (``cfg_e_rdata[5]``)
+   typical  +109.5 (``cfg_e_rdata[5]``)  +67.6 (``cfg_e_rdata[5]``)
+   fast     +56.0 (``cfg_e_rdata[5]``)   -42.4 (``cfg_w_wdata[11]``)
+   =======  ===========================  ===========================
+
+Hold differs by the same amounts with the opposite sign, and shift mode
+gives the same figures. ``write_timing_model`` builds an input's arcs with
+the constraints' driver in place, so the arcs of ``cfg_e_rdata[5]`` hold that
+buffer's delay into the pin's own 107 fF of wire. A pin of a few fF (for
+example ``smp_w_valid``, 2.3 fF) stays within the limit, at -37 ps at the
+slow corner with 0.10 ns. Release 1.0 fails the check on 708 arcs.
+
+Clock trees
+~~~~~~~~~~~
+
+.. table:: Clock trees behind the pins, limits 2.7 ns insertion and 0.6 ns skew (clock-tree check, run 12 of release 1.0)
+
+   ============  ===========  ===============  ===================
+   clock         corner       insertion (ns)   skew at flops (ns)
+   ============  ===========  ===============  ===================
+   ``clk_core``  slow         2.502            0.432
+   ``clk_core``  typical      1.587            0.284
+   ``clk_core``  fast         1.074            0.202
+   ``clk_cfg``   slow         2.370            0.408
+   ``clk_cfg``   typical      1.493            0.255
+   ``clk_cfg``   fast         1.019            0.173
+   ============  ===========  ===============  ===================
+
+Two-copy slack
+~~~~~~~~~~~~~~
+
+.. table:: Worst link slack in ns over both skew directions (two-copy check, ``build/views/two_copy.txt``, run 12 of release 1.0)
+
+   ========  =====  ============  ==========  ===========  =========
+   corner    mode   setup models  setup flat  hold models  hold flat
+   ========  =====  ============  ==========  ===========  =========
+   slow      func   +0.465        +0.256      +1.862       +1.678
+   slow      shift  +15.577       +15.351     +1.862       +1.678
+   typical   func   +1.588        +1.456      +0.964       +0.848
+   typical   shift  +16.863       +16.719     +0.964       +0.848
+   fast      func   +2.204        +2.115      +0.453       +0.396
+   fast      shift  +17.597       +17.501     +0.453       +0.396
+   ========  =====  ============  ==========  ===========  =========
+
+The hold of each link in run 12 is the table under Links between
+neighbours above.
+
+Port-caps check
+~~~~~~~~~~~~~~~
+
+.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, run 12 of release 1.0)
+
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+   group                          direction  target  slow   typical  fast   largest at            pins over
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+   ``cfg_e`` requests             out        10      232.0  207.1    182.3  ``cfg_e_addr[5]``     34 of 44
+   ``cfg_w`` acknowledges         out        10      134.2  119.8    105.4  ``cfg_w_ack``         5 of 33
+   ``cfg_e`` acknowledges         in         10      107.1  95.9     84.6   ``cfg_e_rdata[5]``    33 of 33
+   ``cfg_w`` requests             in         10      80.3   72.0     63.7   ``cfg_w_wdata[31]``   15 of 44
+   ``smp_w_*``                    in         10      49.3   44.3     39.3   ``smp_w_carrier[1]``  1 of 32
+   ``smp_e_*``                    out        10      3.7    3.3      2.9    ``smp_e_tag[2]``      0 of 32
+   ``scan_w_si``                  in         10      3.4    3.3      3.1    ``scan_w_si[6]``      0 of 8
+   ``scan_e_so``                  out        10      2.3    2.0      1.8    ``scan_e_so[1]``      0 of 8
+   ``desc_*``                     in         20      15.4   14.0     12.6   ``desc_data[18]``     0 of 34
+   ``desc_ready``                 out        20      1.6    1.4      1.2    ``desc_ready``        0 of 1
+   ``sym_ready``                  in         20      12.9   11.9     10.9   ``sym_ready``         0 of 1
+   ``sym_*``                      out        20      14.4   12.9     11.4   ``sym_data[17]``      0 of 29
+   ``rst_core_n``, ``rst_cfg_n``  in         10      4.4    4.3      4.2    ``rst_core_n``        0 of 2
+   ``strap_pos``                  in         10      3.6    3.6      3.6    ``strap_pos[1]``      0 of 2
+   ``scan_en``, ``test_mode``     in         10      3.6    3.7      3.7    ``scan_en``           0 of 2
+   ``clk_core``, ``clk_cfg``      in         none    54.4   50.0     45.7   ``clk_cfg``           \-
+   =============================  =========  ======  =====  =======  =====  ====================  =========
+
+Release 1.0 fails the check on 88 pins, all of them register port pins
+except ``smp_w_carrier[1]``, and their capacitance is almost all wire
+inside the block.
+
+Release 1.1 (run 15) passes. With a buffer at every signal pin, an input
+pin is at most 5.3 fF (``smp_w_q[5]`` at the fast corner) and an output
+pin at most 1.1 fF, in every group and at every corner.
+
+Two-copy slews and loads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, run 12 of release 1.0)
+
+   =====================  =====  =======  =====  ====================
+   link                   slow   typical  fast   beyond the pin, slow
+   =====================  =====  =======  =====  ====================
+   sample chain           0.324  0.190    0.109  49.3
+   register requests      0.573  0.334    0.192  80.3
+   register acknowledges  1.184  0.693    0.403  107.1
+   scan chains            0.036  0.023    0.015  3.4
+   =====================  =====  =======  =====  ====================
+
+Release 1.0 fails on the slew into the receiving copy on 78, 67 and 35
+links at the slow, typical and fast corners, and on the load beyond the
+sending pin on 49 links at every corner. No link is over its driver's
+``max_capacitance`` (at most 186 fF on an ``sg13g2_buf_1`` rated for 300 fF)
+or over a Liberty ``max_transition``. The setup and hold results in the
+tables above are unchanged.
+
+Release 1.1 (run 15) meets every capacitance rule, with at most 5.3 fF
+beyond a sending pin and 6.1 fF on a link net, but its slew into the
+receiving copy reaches 0.102 ns at the slow corner on ``cfg_w_wdata[7]``
+and ``cfg_w_wdata[14]``. Its output buffers there saw up to 1.481 ns of
+input ramp from long wires inside the block, against the 0.3 ns assumed
+above.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+.. table:: Static IR drop of one copy fed at every TopMetal1 pin, limit 3% per rail (sign-off ir check, ``build/signoff/siceq/report.json``, run 12 of release 1.0)
+
+   ======  ===============  ====  ===================
+   rail    drop (%)         mV    share of the limit
+   ======  ===============  ====  ===================
+   VDD     0.079            0.95  2.6%
+   VSS     0.091            1.09  3.0%
+   ======  ===============  ====  ===================

@@ -82,7 +82,7 @@ Every own check passed on its database, two-copy and port-ramps among
 them. The run's figures are in [runs/signoff.csv](runs/signoff.csv) and
 its record in [runs/19_clean_run.rst](runs/19_clean_run.rst).
 
-**Release 1.2** is commit cf43684 (tag `release-1.2`): the RTL,
+**Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
 (run 20, [runs/20_release.rst](runs/20_release.rst)), `signoff run
 --release` on run 19's GDS from that commit, ended in `SIGNOFF PASS` with
@@ -94,7 +94,7 @@ stays within the range at which the models are checked.
 [signoff/pending](signoff/pending) lists the markers of the kit's extra DRC
 rules on the SRAM abstracts' cut edges, rule by rule (below).
 
-**Release 1.1** is commit 6e204b7 (tag `release-1.1`), whose `make
+**Release 1.1** is commit 6e204b7, whose `make
 signoff` builds run 15's layout, with a buffer at every signal pin. Its
 release run (run 16) ended in `SIGNOFF PASS` with setup +0.113 ns, hold
 +0.017 ns, 903,375 um2 and 47.5 mW, but its two-copy check fails: the slew
@@ -102,7 +102,7 @@ into the receiving copy reaches 0.102 ns at the slow corner on
 `cfg_w_wdata[7]` and `cfg_w_wdata[14]`, 2 ps over. Release 1.2 costs
 17 ps of setup on an internal path, 2,045 um2 and 0.015 mW against it.
 
-**Release 1.0** is commit aca2ab7 (tag `release-1.0`), whose `make signoff` builds run 12's
+**Release 1.0** is commit aca2ab7, whose `make signoff` builds run 12's
 layout. Its release run (run 13, [runs/13_release.rst](runs/13_release.rst))
 ended in `SIGNOFF PASS` with setup +0.085 ns, hold +0.045 ns, 905,063 um2
 of standard cells and 47.7 mW on the workload. Release 1.0's views
