@@ -238,6 +238,25 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
   puts "eco: delay cell ahead of [get_full_name $pin]"
 }
 
+# Repair hold in shift mode as well
+# The flow constraints free scan_en and test_mode, and their port budgets
+# count from the functional clock arrivals. Sign-off times shift mode with
+# both pins and the resets held high, where the scan inputs count from the
+# shift tree's mean arrival, so a scan link can pass here and miss there.
+# Functional hold checks are a subset of the flow's, with the same arrivals.
+read_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_shift.sdc]
+set_propagated_clock [all_clocks]
+puts "eco: shift mode"
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.05 -verbose
+report_worst_slack -min
+unset_case_analysis [get_ports {rst_core_n rst_cfg_n}]
+siceq_refresh_timing
+set_propagated_clock [all_clocks]
+puts "eco: flow constraints again"
+report_worst_slack -max
+report_worst_slack -min
+
 # Move only new and resized cells
 set changed {}
 set locked {}
