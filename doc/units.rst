@@ -65,6 +65,7 @@ All three wrappers have the same ports.
 port                dir    meaning
 ==================  =====  =========================================================
 ``clk``             in     ungated ``clk_core``
+``test_en``         in     ``scan_en``, opens the capture register's clock gate
 ``en``              in     access this cycle
 ``we``              in     1 write, 0 read
 ``addr``            in     word address (9 bits, or 8 for ``sram_tap``)
@@ -74,7 +75,11 @@ port                dir    meaning
 
 A read at edge ``T`` puts the word on the macro pins after ``T``. The capture
 register next to the pins loads it at ``T + 1``, so ``rdata`` holds the word
-from just after ``T + 1`` until the next read's capture. The wrapper ties
+from just after ``T + 1`` until the next read's capture. The capture register
+has a clock gate of its own, opened by a flop that registers ``en & ~we`` at
+``T``, so it is clocked only on the edge after a read. The macro holds its
+output through writes and idle cycles, so the word in ``rdata`` is the same
+as with a capture on every edge. The wrapper ties
 ``A_DLY`` high, the bit masks to all ones and the BIST port off. Write-through
 is not used. A read and a write in one cycle cannot be expressed, and the
 wrapper asserts that ``en`` is never set with an unknown ``we``.
@@ -161,8 +166,12 @@ Clock gating
 Each large unit runs on its own gated clock: ``chan_est``, ``weight_solve``,
 ``pass_engine`` (with its delay line), and the register file. The enable is
 the unit's ``busy`` or ``start``, so a gated unit holds its state while idle.
-Every gate is a ``clk_gate`` instance in the top or in the unit, and is held
-open by ``scan_en`` in shift mode.
+Register words that load rarely have gates of their own: the per-user
+descriptor words of ``desc_in``, the energy words of ``pkt_ctrl``, the held
+words of the clock crossing, each of the eight queue entries and four
+word-buffer entries of ``sym_out``, and the capture register of each SRAM
+wrapper. Every gate is a ``clk_gate`` instance
+in the top or in the unit, and is held open by ``scan_en`` in shift mode.
 
 Pass engine structure
 ---------------------

@@ -489,6 +489,7 @@ module siceq #(
 
   sram_chip u_chip0 (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(chip_en[0]),
     .we(chip_we[0]),
     .addr(chip_addr[0]),
@@ -498,6 +499,7 @@ module siceq #(
 
   sram_chip u_chip1 (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(chip_en[1]),
     .we(chip_we[1]),
     .addr(chip_addr[1]),
@@ -507,6 +509,7 @@ module siceq #(
 
   sram_chip u_chip2 (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(chip_en[2]),
     .we(chip_we[2]),
     .addr(chip_addr[2]),
@@ -516,6 +519,7 @@ module siceq #(
 
   sram_chip u_chip3 (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(chip_en[3]),
     .we(chip_we[3]),
     .addr(chip_addr[3]),
@@ -577,6 +581,7 @@ module siceq #(
 
   sram_sym u_sym (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(sym_en),
     .we(sym_we),
     .addr(sym_addr),
@@ -586,6 +591,7 @@ module siceq #(
 
   sym_out u_sym_out (
     .clk(clk_core),
+    .test_en(scan_en),
     .rst_n(rst_n),
     .push(drain_push),
     .push_user(drain_user),
@@ -629,6 +635,7 @@ module siceq #(
 
   sram_tap u_tap (
     .clk(clk_core),
+    .test_en(scan_en),
     .en(tap_mem_en),
     .we(tap_mem_we),
     .addr(tap_mem_addr),

@@ -1,6 +1,7 @@
 // Chip buffer wrapper
 module sram_chip (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -30,9 +31,26 @@ module sram_chip (
     .A_BIST_BM('0)
   );
 
-  // Capture at the pins on every edge. The macro holds its output between
-  // reads, and the path from the pins has no room for an enable mux.
+  // Capture at the pins on the edge after each read
+  // The macro holds its output between reads, and the path from the pins has
+  // no room for an enable mux, so the capture register has a clock gate of
+  // its own. Clocked on every edge, its flops drew up to 0.35 mW a wrapper
+  // on the workload, though the macro is read on under 8% of the cycles.
+  logic read_q;
+  logic rclk;
+
   always_ff @(posedge clk) begin
+    read_q <= en & ~we;
+  end
+
+  clk_gate u_read_gate (
+    .clk(clk),
+    .en(read_q),
+    .test_en(test_en),
+    .gclk(rclk)
+  );
+
+  always_ff @(posedge rclk) begin
     rdata <= dout;
   end
 

@@ -1,6 +1,7 @@
 // Soft-symbol output
 module sym_out (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_n,
   input  logic        push,
   input  logic [2:0]  push_user,
@@ -65,13 +66,30 @@ module sym_out (
   logic [6:0]  index;
   logic [11:0] symbol;
 
-  // Queue a region after the user's last pass
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_user[queue_tail] <= push_user;
-      queue_tag[queue_tail] <= push_tag;
-      queue_final[queue_tail] <= push_final;
+  // Queue a region after the user's last pass, one gated entry each
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic gclk;
+
+    clk_gate u_gate (
+      .clk(clk),
+      .en(push & (queue_tail == 3'(e))),
+      .test_en(test_en),
+      .gclk(gclk)
+    );
+
+    logic [2:0] user;
+    logic [7:0] tag;
+    logic       final_pass;
+
+    always_ff @(posedge gclk) begin
+      user <= push_user;
+      tag <= push_tag;
+      final_pass <= push_final;
     end
+
+    assign queue_user[e] = user;
+    assign queue_tag[e] = tag;
+    assign queue_final[e] = final_pass;
   end
 
   assign queue_pop = ~active & (queue_count != 4'd0);
@@ -156,13 +174,32 @@ module sym_out (
   // Buffer the captured words
   assign fifo_push = flight_valid[1];
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_tail] <= rdata[23:0];
-      fifo_word[fifo_tail] <= flight_word[1];
-      fifo_tag[fifo_tail] <= flight_tag[1];
-      fifo_final[fifo_tail] <= flight_final[1];
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic gclk;
+
+    clk_gate u_gate (
+      .clk(clk),
+      .en(fifo_push & (fifo_tail == 2'(e))),
+      .test_en(test_en),
+      .gclk(gclk)
+    );
+
+    logic [23:0] data;
+    logic [5:0]  word_index;
+    logic [7:0]  tag;
+    logic        final_word;
+
+    always_ff @(posedge gclk) begin
+      data <= rdata[23:0];
+      word_index <= flight_word[1];
+      tag <= flight_tag[1];
+      final_word <= flight_final[1];
     end
+
+    assign fifo_data[e] = data;
+    assign fifo_word[e] = word_index;
+    assign fifo_tag[e] = tag;
+    assign fifo_final[e] = final_word;
   end
 
   assign load = (fifo_count != 3'd0) & (~sym_valid | sym_ready);
