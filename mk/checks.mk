@@ -41,7 +41,7 @@ signoff: eco
 	test "$$(cat build/signoff.status)" = 0
 
 # Project checks of the routed design
-own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 path-groups path-groups-break port-ramps port-ramps-break pin-match port-caps liberty-check two-copy views-tests
+own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 path-groups path-groups-break port-ramps port-ramps-break pin-match port-caps liberty-check two-copy views-tests power-split power-split-break sram-use sram-use-break
 
 clock-tree: $(FINAL_DB)
 	SICEQ_DB=$(FINAL_DB) SICEQ_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \

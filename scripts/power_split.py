@@ -553,6 +553,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", nargs="?", default="build/signoff/siceq")
     parser.add_argument("--out", default="build/power_split")
+    parser.add_argument("--budget-mw", type=float, help="fail when the sign-off's power is over this")
     args = parser.parse_args()
     started = time.time()
     folder = Path(args.signoff)
@@ -819,6 +820,13 @@ def main():
 
     print(f"power_split: {total * 1e3:.3f} mW in {count(len(instances))} instances, "
           f"{time.time() - started:.1f} s, tables in {out}")
+
+    # Hold the power to its budget
+    if args.budget_mw is not None:
+        power = figures[FIGURES["total"]]
+        if power > args.budget_mw:
+            fail(f"{power:.3f} mW is over the budget of {args.budget_mw:.3f} mW")
+        print(f"power_split: PASS, {power:.3f} mW within the budget of {args.budget_mw:.3f} mW")
 
 
 if __name__ == "__main__":

@@ -52,4 +52,16 @@ echo "power_split_break: line 1000 cut after three fields in $folder"
 awk -F '\t' -v OFS='\t' 'NR == 1000 { print $1, $2, $3; next } { print }' "$table" > "$folder/power/instances.tsv"
 expect "$folder" ".*instances\.tsv line 1000: 3 fields" || exit 1
 
-echo "power_split_break: PASS, both doctored tables were refused"
+# Hold an intact table to a budget below its power
+folder=$(copy budget)
+echo "power_split_break: the intact table against a budget of 1 mW in $folder"
+ln -s "$(realpath "$table")" "$folder/power/instances.tsv"
+scripts/power_split.py "$folder" --out "$folder/tables" --budget-mw 1 | tee "$folder/power_split.log"
+status=$?
+if [ "$status" -ne 1 ] || ! tail -n 1 "$folder/power_split.log" | grep -Eq "^power_split: FAIL .* over the budget of 1\.000 mW"; then
+  echo "power_split_break: FAIL, exit status $status without the budget miss on $folder"
+  exit 1
+fi
+echo "power_split_break: PASS, $folder was refused"
+
+echo "power_split_break: PASS, the two doctored tables and the budget miss were refused"
