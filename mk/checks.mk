@@ -9,10 +9,11 @@ PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 model:
 	tests/model/run.sh
 
-# Unit benches of the datapath and the control units
+# Unit benches of the datapath, the control units and the clock gates
 unit:
 	tests/unit/run.sh
 	tests/unit/run_ctrl.sh
+	tests/unit/run_gates.sh
 
 # Four-state reset check in Icarus
 xcheck:
