@@ -6,18 +6,18 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # Tree buffers
-# Left to choose, the tree builder takes sg13g2_buf_16 for every buffer, and
-# in release 1.2 its 1,689 buffers drew 20.0 mW of the 47.5 mW. A tree
-# buffer drives two branches of at most 100 um and a leaf at most eight
-# flops, about 40 fF, which a buf_8 drives within 15 ps of a buf_16 at the
-# slow corner, at half the internal energy and input load. buf_4 leaves put
-# the latest register 0.2 ns later, which the 2.7 ns insertion limit does
-# not allow. The clk_cfg tree and the clock gates' drivers stay strong.
-export SICEQ_TREE_ROOT_BUFFER = sg13g2_buf_8
+# The tree builder lays out every tree with sg13g2_buf_16, as in release
+# 1.2, whose 1,689 tree buffers drew 20.0 mW of its 47.5 mW. The tree step
+# then swaps the core clock's tree buffers for sg13g2_buf_8, which drives a
+# tree stage of about 40 fF within 15 ps of a buf_16 at the slow corner, at
+# half the internal energy and input load. The clk_cfg trees and the
+# buffers that drive clock gates keep the buf_16, because their latest
+# registers set the insertion. Laid out with buf_8 from the start, the
+# clk_cfg trees had 16 levels where buf_16 gives 9, and buf_4 leaves put
+# the latest register 0.2 ns later. The plan's power section gives the
+# figures.
+export SICEQ_TREE_BUILD_BUFFER = sg13g2_buf_16
 export SICEQ_TREE_BUFFER = sg13g2_buf_8
-export SICEQ_TREE_SINK_BUFFER = sg13g2_buf_8
-export SICEQ_TREE_STRONG_CLOCK = clk_cfg
-export SICEQ_TREE_STRONG_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 

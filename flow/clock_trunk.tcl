@@ -175,6 +175,6 @@ foreach gate_net [$block getNets] {
 # database has it, so the names are joined, not passed as a Tcl list.
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(SICEQ_TREE_BUFFER) -tree_buf $::env(SICEQ_TREE_BUFFER) -root_buf $::env(SICEQ_TREE_ROOT_BUFFER) \
-  -sink_clustering_buffer $::env(SICEQ_TREE_SINK_BUFFER)]
+  -buf_list $::env(SICEQ_TREE_BUILD_BUFFER) -tree_buf $::env(SICEQ_TREE_BUILD_BUFFER) \
+  -root_buf $::env(SICEQ_TREE_BUILD_BUFFER) -sink_clustering_buffer $::env(SICEQ_TREE_BUILD_BUFFER)]
 puts "clock_trunk: trees on [llength $clock_nets] nets"

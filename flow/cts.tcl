@@ -9,62 +9,50 @@ set ::siceq_flow_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
 read_sdc $::siceq_flow_sdc
 estimate_parasitics -placement
 
-# Keep the configuration clock's tree strong
-# The clk_cfg tree reaches registers at both ends of the die through about
-# ten levels of tree buffers, and its latest register set the insertion.
-# With sg13g2_buf_8 there it came 0.16 ns later than with sg13g2_buf_16, for
-# a tree that drew 1.1 mW in all, so its tree buffers go back to the
-# stronger cell. Clock gates are followed but not resized.
+# Swap the core clock's tree buffers for weaker ones
+# Every buffer below the clk_cfg port, and every buffer that drives a clock
+# gate, keeps its cell. A tap tree's leaf drives the copies of several gates
+# over a long wire, up to 180 fF, and the gated trees below it hold the
+# latest registers.
 set block [ord::get_db_block]
-set strong_master [[ord::get_db] findMaster $::env(SICEQ_TREE_STRONG_BUFFER)]
-set nets [list [$block findNet $::env(SICEQ_TREE_STRONG_CLOCK)]]
-set strengthened 0
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
+set kept [dict create]
+set pending [list [$block findNet clk_cfg]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $cell]} {
-      set output [$inst findITerm X]
-    } elseif {[string match sg13g2_*lgcp_* $cell]} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
       set output [$inst findITerm GCLK]
-    } else {
-      continue
     }
-    if {[$output getNet] ne "NULL"} {
-      lappend nets [$output getNet]
-    }
-    if {[string match clkbuf_* [$inst getName]] && $cell ne [$strong_master getName]} {
-      $inst swapMaster $strong_master
-      incr strengthened
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && ![dict exists $kept [$inst getName]]} {
+      dict set kept [$inst getName] 1
+      lappend pending [$output getNet]
     }
   }
 }
-puts "cts: $strengthened $::env(SICEQ_TREE_STRONG_CLOCK) tree buffers set to [$strong_master getName]"
-
-# Give the clock gates strong drivers
-# A tap tree's leaf drives the copies of several clock gates over a long
-# wire (up to 180 fF), and the gated trees below hold the latest registers.
-set strengthened 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set buffer [$driver getInst]
-  if {[string match clkbuf_* [$buffer getName]] && [[$buffer getMaster] getName] ne [$strong_master getName]} {
-    $buffer swapMaster $strong_master
-    incr strengthened
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set kept [[$driver getInst] getName] 1
+    }
   }
 }
-puts "cts: $strengthened clock gate drivers set to [$strong_master getName]"
+set weak_master [[ord::get_db] findMaster $::env(SICEQ_TREE_BUFFER)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![dict exists $kept [$inst getName]]
+      && [[$inst getMaster] getName] eq $::env(SICEQ_TREE_BUILD_BUFFER)} {
+    $inst swapMaster $weak_master
+    incr swapped
+  }
+}
+puts "cts: $swapped tree buffers set to $::env(SICEQ_TREE_BUFFER), [dict size $kept] clk_cfg cells and gate drivers kept"
 estimate_parasitics -placement
 
 # Break the long clock wires
