@@ -541,6 +541,15 @@ low, so the next copy in the row captures the bit half a shift cycle later
 whichever of its trees is faster. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clk_gate``, held open by ``scan_en``.
 
+The flow repairs hold against one set of constraints that leaves
+``scan_en`` and ``test_mode`` free, so that shift paths and the reset bypass
+are repaired together with the functional paths. Functional mode holds both
+pins low. Its hold checks are therefore a subset of the flow's, with the same
+clock arrivals, and need no repair of their own. Shift mode differs: both
+pins and the resets are held high, and the scan inputs' budgets count from
+the shift tree's mean arrival. The routed-database ECO therefore repairs
+hold a second time with the shift constraints, at the same 0.05 ns margin.
+
 Two abutted copies
 ------------------
 
@@ -630,3 +639,77 @@ into segments of at most 800 um, each driven by an ``sg13g2_buf_8`` on the
 line from the driver to the buffer, the first beside the driver. An
 ``sg13g2_buf_8`` drives the 0.17 pF of such a segment in about 0.16 ns.
 The settings are in ``flow/eco.mk``.
+
+Power
+-----
+
+Release 1.2 drew 47.5 mW at the typical corner on the sign-off's workload
+(run 19). Its split by kind of cell is in the run 22 record:
+
+======================================  =======  ======  =======
+kind                                    cells    mW      share
+======================================  =======  ======  =======
+tree-builder clock buffers              1,689    20.0    42%
+flops                                   6,230    17.8    37%
+logic                                   36,572   3.7     8%
+repair buffers                          4,810    1.9     4%
+SRAM macros                             6        1.5     3%
+gates, dummy loads, other clock cells   875      2.1     4%
+port buffers, hold cells, latches       869      0.4     1%
+======================================  =======  ======  =======
+
+Two things dominate. The tree builder, left to choose, built every buffer
+of the trees from ``sg13g2_buf_16``, and a flop costs about 2.6 uW of
+internal power on each clocked edge whatever its data does. The SRAMs draw
+little, because each is enabled only on the cycles that read or write it,
+at most 15% of the cycles, and every read word is used (run 22). An SRAM
+enable tied to the words in use would save nothing.
+
+These fixes are taken:
+
+=========================================================  ===========  ===================================
+fix                                                        expected     reason (run 22 table line)
+=========================================================  ===========  ===================================
+the core clock's tree buffers swapped for ``sg13g2_buf_8``  7.7 mW       tree-builder clock buffers,
+after the tree is laid out, except the ``clk_cfg`` trees                20.0 mW
+and the buffers that drive clock gates
+a clock gate on each SRAM capture register, opened by the  1.3 mW       ``u_chipN.rdata``, ``u_sym.rdata``,
+cycle after a read                                                      ``u_tap.rdata``: 300 flops,
+                                                                        1.5 mW, clocked on every edge
+a clock gate on each queue and word-buffer entry of        1.0 mW       ``u_sym_out`` queue and FIFO
+``sym_out``, opened by its own write                                    fields: 252 flops, 1.1 mW
+=========================================================  ===========  ===================================
+
+The tree buffers were judged on run 19's placement with run 19's activity
+(run 23). The tree builder still lays the trees out with ``sg13g2_buf_16``,
+and the tree step then swaps the core clock's tree buffers for
+``sg13g2_buf_8``. A ``sg13g2_buf_8`` drives a tree stage of about 40 fF
+within 15 ps of a ``sg13g2_buf_16`` at the slow corner, at half the
+internal energy and half the input load on the stage above. The
+``clk_cfg`` trees and the buffers in front of the clock gates keep
+``sg13g2_buf_16``, because their wires are the longest and their latest
+registers set the insertion. Laid out with ``sg13g2_buf_8`` from the start,
+the ``clk_cfg`` trees got 16 levels where ``sg13g2_buf_16`` gives 9, and
+``sg13g2_buf_4`` leaves saved another 1.6 mW but put the latest register
+0.2 ns later. Both would break the margin to the 2.7 ns insertion limit.
+
+These are left:
+
+- The pass engine's pass settings (``taps_q``, ``weights_q``, 200 flops,
+  0.5 mW) load once a pass behind the pass engine's own gate. A gate below
+  another gate would be the first in the trees, which the flow's trunk and
+  balancing have not been tried on.
+- The canceller's delay line (896 flops, 4.5 mW) shifts on every cycle
+  that the pass engine runs, and its data changes on half of them. Its
+  power is the function's.
+- Operand isolation of the multipliers and adder trees would save part of
+  the 3.7 mW of logic. The pass engine's units are already stopped with
+  their clock between passes, and their inputs change only when they are
+  in use.
+- Hold cells draw 0.2 mW and repair buffers 1.9 mW, most of it the
+  switching of long nets that the buffers drive. Neither is a lever.
+- The other 102 quiet register groups that are clocked on every edge hold
+  2.3 mW in 563 flops. The largest is the fill unit's write word (48 flops,
+  0.2 mW), and most have under 16 flops, each of which would need a gate
+  and a tree of its own.
+

@@ -482,6 +482,40 @@ more than 20 um from its pin. It fails on run 12's placement (298 ports
 without such a buffer) and, with the distance cut to 5 um, on a placement
 that meets the plan.
 
+Power checks
+------------
+
+``scripts/power_split.py`` (``make power-split``) reads the sign-off's power
+report, its power of each instance, the workload's activity and the final
+netlist, and writes the power by kind of cell, by clock gate, by unit, by
+register group and by SRAM to ``build/power_split``. It fails where the
+split recomputed from the instances differs from the report, where an
+instance has no kind, where a line of any input cannot be read, and where
+the sign-off's power is over the budget of 40.4 mW, 15% below release 1.2.
+Run 19 fails it at 47.519 mW. ``tests/power/power_split_break.sh`` (``make
+power-split-break``) renames one instance to an unknown pattern, cuts one
+line short, and holds an intact table to 1 mW, and passes only if each is
+refused.
+
+``tests/power/sram_use.sh`` (``make sram-use``) runs the workload on the
+RTL with the locked bench and a counter bound to the top, and writes for
+each SRAM its enabled, read and write cycles and the reads whose word the
+logic takes up. It fails unless the bench passes, every SRAM reports, the
+enabled cycles are the reads and writes, and every traced read lines up with
+its consumer. ``tests/power/sram_use_break.sh`` feeds it a missing SRAM, a
+trace shifted by one edge and three broken logs.
+
+``tests/unit/run_gates.sh`` (in ``make unit``) checks the clock gates of
+the SRAM capture registers and of the symbol output's entries edge by edge.
+The SRAM bench compares ``rdata`` with a model of the capture and counts
+every rise of the gated clock, which must follow exactly the edges after
+reads, or every edge with ``test_en`` high. The ``sym_out`` bench checks each
+entry's gate against its own writes and the symbols against the stimulus.
+Doctored copies of the RTL, with a capture gate that writes also open and
+with entry gates held open, must fail. The first is the mutant that the
+sign-off's mutation check leaves alive, since the macro holds its output on
+a write and no port shows the extra edge.
+
 Running
 -------
 
