@@ -2,8 +2,13 @@
 
 # Tree
 # The kit's fanout limit of 8 binds the tree too, so leaves drive at most 8.
+# Tree buffers stand up to 200 um apart. At 100 um, with the placement of
+# release 1.3's RTL, the clk_cfg trees, whose registers lie at both ends of
+# the die, grew to 16 levels and their latest register came 2.82 ns after
+# the pin, over the 2.7 ns limit. At 200 um it came at 2.43 ns and the core
+# clock's at 2.51 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 
 # Tree buffers
 # The tree builder lays out every tree with sg13g2_buf_16, as in release
@@ -12,12 +17,16 @@ export CTS_BUF_DISTANCE = 100
 # tree stage of about 40 fF within 15 ps of a buf_16 at the slow corner, at
 # half the internal energy and input load. The clk_cfg trees and the
 # buffers that drive clock gates keep the buf_16, because their latest
-# registers set the insertion. Laid out with buf_8 from the start, the
-# clk_cfg trees had 16 levels where buf_16 gives 9, and buf_4 leaves put
-# the latest register 0.2 ns later. The plan's power section gives the
-# figures.
+# registers set the insertion. buf_4 leaves put the latest register 0.2 ns
+# later. The plan's power section gives the figures.
 export SICEQ_TREE_BUILD_BUFFER = sg13g2_buf_16
 export SICEQ_TREE_BUFFER = sg13g2_buf_8
+
+# Far registers
+# A register more than this far from its leaf's driver moves to a nearer
+# leaf of its own tree. With sparse clk_cfg registers the tree builder left
+# two handshake flops 1.4 mm from their leaf, behind four repeaters.
+export SICEQ_CLOCK_REHANG = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 

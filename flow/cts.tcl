@@ -8,13 +8,113 @@ set ::clock_tree_built 1
 set ::siceq_flow_sdc [file join $::env(SICEQ_CONSTRAINTS) siceq_flow.sdc]
 read_sdc $::siceq_flow_sdc
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Hang far registers on a nearer leaf
+# With sparse sinks the tree builder can leave a register on a leaf over a
+# millimetre away, behind a chain of repeaters. Such a register moves to
+# the nearest leaf of the same tree, the tree below the same clock gate or
+# clock pin, that has room within the fanout limit of 8.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} {
+      return [$inst getName]
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net $input
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {double($::env(SICEQ_CLOCK_REHANG)) * $dbu}]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr sinks
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+  }
+  if {$registers > 0} {
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves [tree_root $net] [list $net $x $y $sinks]
+  }
+}
+set moved 0
+dict for {root members} $leaves {
+  foreach member $members {
+    lassign $member net driver_x driver_y sinks
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"
+          || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other [dict get $leaves $root] {
+        lassign $other other_net other_x other_y other_sinks
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_net ne $net && $other_sinks < 8 && $other_distance < $best_distance / 2} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set target [lindex $best 0]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+      puts [format "cts: %s moved from %s (%.0f um) to %s (%.0f um)" [$iterm getName] [$net getName] \
+        [expr {$distance / $dbu}] [$target getName] [expr {$best_distance / $dbu}]]
+      # Count the move in both leaves
+      set updated {}
+      foreach other [dict get $leaves $root] {
+        lassign $other other_net other_x other_y other_sinks
+        if {$other_net eq $target} {
+          incr other_sinks
+        } elseif {$other_net eq $net} {
+          incr other_sinks -1
+        }
+        lappend updated [list $other_net $other_x $other_y $other_sinks]
+      }
+      dict set leaves $root $updated
+    }
+  }
+}
+puts "cts: $moved far registers hung on nearer leaves"
+estimate_parasitics -placement
 
 # Swap the core clock's tree buffers for weaker ones
 # Every buffer below the clk_cfg port, and every buffer that drives a clock
 # gate, keeps its cell. A tap tree's leaf drives the copies of several gates
 # over a long wire, up to 180 fF, and the gated trees below it hold the
 # latest registers.
-set block [ord::get_db_block]
 set kept [dict create]
 set pending [list [$block findNet clk_cfg]]
 while {[llength $pending] > 0} {
