@@ -667,18 +667,26 @@ enable tied to the words in use would save nothing.
 
 These fixes are taken:
 
-=========================================================  ===========  ===================================
-fix                                                        expected     reason (run 22 table line)
-=========================================================  ===========  ===================================
-the core clock's tree buffers swapped for ``sg13g2_buf_8``  7.7 mW       tree-builder clock buffers,
-after the tree is laid out, except the ``clk_cfg`` trees                20.0 mW
-and the buffers that drive clock gates
-a clock gate on each SRAM capture register, opened by the  1.3 mW       ``u_chipN.rdata``, ``u_sym.rdata``,
-cycle after a read                                                      ``u_tap.rdata``: 300 flops,
-                                                                        1.5 mW, clocked on every edge
-a clock gate on each queue and word-buffer entry of        1.0 mW       ``u_sym_out`` queue and FIFO
-``sym_out``, opened by its own write                                    fields: 252 flops, 1.1 mW
-=========================================================  ===========  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - expected
+     - reason (run 22 table line)
+   * - The core clock's tree buffers are swapped for ``sg13g2_buf_8`` after
+       the tree is laid out, except on the ``clk_cfg`` trees and in front of
+       the clock gates, and tree buffers stand up to 200 um apart.
+     - 8.6 mW
+     - tree-builder clock buffers, 20.0 mW
+   * - A clock gate on each SRAM capture register, opened on the cycle after
+       a read.
+     - 1.3 mW
+     - ``u_chipN.rdata``, ``u_sym.rdata`` and ``u_tap.rdata``: 300 flops,
+       1.5 mW, clocked on every edge
+   * - A clock gate on each queue and word-buffer entry of ``sym_out``,
+       opened by its own write.
+     - 1.0 mW
+     - ``u_sym_out`` queue and word-buffer fields: 252 flops, 1.1 mW
 
 The tree buffers were judged on run 19's placement with run 19's activity
 (run 23). The tree builder still lays the trees out with ``sg13g2_buf_16``,
@@ -688,10 +696,19 @@ within 15 ps of a ``sg13g2_buf_16`` at the slow corner, at half the
 internal energy and half the input load on the stage above. The
 ``clk_cfg`` trees and the buffers in front of the clock gates keep
 ``sg13g2_buf_16``, because their wires are the longest and their latest
-registers set the insertion. Laid out with ``sg13g2_buf_8`` from the start,
-the ``clk_cfg`` trees got 16 levels where ``sg13g2_buf_16`` gives 9, and
-``sg13g2_buf_4`` leaves saved another 1.6 mW but put the latest register
-0.2 ns later. Both would break the margin to the 2.7 ns insertion limit.
+registers set the insertion. ``sg13g2_buf_4`` leaves would save another
+1.6 mW but put the latest register 0.2 ns later, over the margin to the
+2.7 ns insertion limit.
+
+The ``clk_cfg`` registers lie at both ends of the die. With the RTL's new
+gates the placement spread them further, and at a tree buffer distance of
+100 um their latest register came 2.82 ns after the pin. Tree buffers now
+stand up to 200 um apart, and a register that the tree builder leaves more
+than 400 um from its leaf's driver moves to the nearest leaf of its own
+tree, below the same gate or clock pin, that has room within the fanout
+limit. On that placement the latest registers then come at 2.51 ns
+(``clk_core``) and 2.43 ns (``clk_cfg``) before balancing, and on run 19's
+placement the wider spacing saves another 0.9 mW.
 
 These are left:
 

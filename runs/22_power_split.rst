@@ -66,16 +66,16 @@ half reaches the estimator's correlators or the pass engine's chip reader.
 In the symbol store a word holds two symbols and in the tap store a complex
 tap.
 
-=========  =======  =====  ======  ===========  ===================  =======
-SRAM       enabled  reads  writes  reads used   one half only        duty
-=========  =======  =====  ======  ===========  ===================  =======
-u_chip0    25,624   12,824 12,800  12,824       8                    0.1490
-u_chip1    25,088   12,288 12,800  12,288       0                    0.1459
-u_chip2    25,624   12,824 12,800  12,824       8                    0.1490
-u_chip3    25,088   12,288 12,800  12,288       0                    0.1459
-u_sym      6,080    3,008  3,072   3,008        0                    0.0354
-u_tap      800      624    176     624          0                    0.0047
-=========  =======  =====  ======  ===========  ===================  =======
+=========  =======  ======  ======  ==========  =============  ======
+SRAM       enabled  reads   writes  reads used  one half only  duty
+=========  =======  ======  ======  ==========  =============  ======
+u_chip0    25,624   12,824  12,800  12,824      8              0.1490
+u_chip1    25,088   12,288  12,800  12,288      0              0.1459
+u_chip2    25,624   12,824  12,800  12,824      8              0.1490
+u_chip3    25,088   12,288  12,800  12,288      0              0.1459
+u_sym      6,080    3,008   3,072   3,008       0              0.0354
+u_tap      800      624     176     624         0              0.0047
+=========  =======  ======  ======  ==========  =============  ======
 
 Every enabled cycle is a read or a write, and every read word is used. The
 eight reads with one half used are the last word of each channel estimate,

@@ -36,6 +36,8 @@ h      buf_8, buf_8, buf_8; clk_cfg trees  100       2.461     2.407     14.5   
 i      laid out with buf_16; core tree     100       2.468     2.422     14.5   42.5
        buffers swapped for buf_8 except
        gate drivers
+j      as i, with far registers moved      200       2.421     2.164     13.5   41.6
+       to a nearer leaf
 =====  ==================================  ========  ========  ========  =====  =====
 
 Trials a and b were stopped at the tree step once their insertion was
@@ -51,28 +53,36 @@ Findings
 - With ``-buf_list`` alone, the tree builder still used the root buffer
   for its branch points (trial d, 658 ``buf_16`` left). ``-tree_buf``
   sets them.
-- The ``clk_cfg`` trees reach registers at both ends of the die. Laid out
-  with ``sg13g2_buf_8`` as the characterized buffer they took 16 levels
-  where ``sg13g2_buf_16`` gives 9, and their latest register came 0.16 ns
-  later even after the buffers were swapped back.
-- A longer buffer distance helped one clock and hurt the other (trials e
-  and g), and was dropped.
-- Trial i is what the flow now does (``flow/clock.mk``, ``flow/cts.tcl``):
-  the same 7.7 mW saving as trial h, with both clocks within 15 ps of run
-  19 before balancing. After balancing, ``clk_core`` spans 2.036 to
-  2.466 ns and ``clk_cfg`` 1.973 to 2.363 ns, with 131 balancing buffers.
-  The flow's worst setup and hold after the tree step were +0.07 and
-  +0.08 ns, as in run 19.
+- Laid out with ``sg13g2_buf_8`` and swapped back to ``sg13g2_buf_16`` on
+  the ``clk_cfg`` trees and the gate drivers (trial h), or laid out with
+  ``sg13g2_buf_16`` and swapped down on the rest (trial i), the trees gave
+  the same insertion and power. The flow takes trial i, which keeps
+  release 1.2's tree layout and changes only the cells.
+- A longer buffer distance helped one clock and hurt the other while the
+  ``clk_cfg`` trees were built from ``sg13g2_buf_8`` (trials e and g).
+  With them at ``sg13g2_buf_16`` (trial j), 200 um brought both clocks
+  earlier than run 19 and saved another 0.9 mW. The flow's worst setup
+  after the tree step fell from +0.07 to 0.00 ns there, which routing and
+  the ECO have to recover.
 
 A second CTS call in the tree step's pre-hook, to build the ``clk_cfg``
 trees alone with ``sg13g2_buf_16``, stopped the flow's own CTS call with
 CTS-0065 (a look-up table out of range), so the swap after the tree is
 used instead.
 
-The RTL's new clock gates (commit 3b16324) change the placement. A trial
-from synthesis on four threads put ``u_cfg_sync``'s status handshake
-flops at the west end, 1.4 mm from the ``clk_cfg`` leaf that the tree
-builder gave them, and the latest ``clk_cfg`` register came at 2.819 ns
-through four repeaters, with the same tree buffers as trial i. Its power
+The RTL's new clock gates (commit 3b16324) change the placement. With
+trial i's settings, a trial from synthesis on four threads, and the first
+clean run of release 1.3 on eight (commit 40ed2cc, stopped at its tree
+step), both put ``u_cfg_sync``'s status handshake flops at the west end.
+The ``clk_cfg`` trees then grew to 16 levels, the tree builder left those
+two flops 1.4 mm from their leaf behind four repeaters, and the latest
+``clk_cfg`` register came at 2.819 ns (``clk_core`` 2.548 ns), over the
+2.7 ns limit. The two runs gave the same figures, so the placement does
+not depend on the thread count. Trial j's settings on that placement
+(three threads) moved the two flops and a chip buffer's read flag to
+leaves 64 to 203 um away, and the latest registers came at 2.512 ns
+(``clk_core``) and 2.432 ns (``clk_cfg``); after balancing, 2.081 to
+2.510 ns and 1.966 to 2.385 ns, with 171 balancing buffers. The flow's
+worst setup after the tree step was +0.01 ns there. This placement's power
 could not be estimated this way, because its anonymous cells do not match
 run 19's activity.
