@@ -10,3 +10,10 @@
 export SICEQ_PORT_DRIVE_SLEW = 0.30
 export SICEQ_PORT_DRIVE_SEGMENT = 800
 export SICEQ_PORT_DRIVE_CELL = sg13g2_buf_8
+
+# Hold slack that a setup path must keep for the ECO to remove a delay cell
+# from it, with the sign-off extraction. The hold repair that follows tops
+# the path up to its own 0.05 ns margin without breaking setup, so a removal
+# needs only to leave hold met.
+export SICEQ_GIVE_BACK_MARGIN = 0.0
+export SICEQ_GIVE_BACK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -198,6 +198,53 @@ foreach ramp [siceq_output_ramps] {
 }
 puts "eco: [llength $drive_buffers] buffers drive output buffers"
 
+# Give back hold delay that setup needs
+# The flow's hold repair gave a scan input into a far clk_cfg flop two delay
+# cells, 1.18 and 1.40 ns at the slow corner, and the path then missed setup
+# by 0.39 ns with 0.50 ns of hold slack left at the fast corner. Each delay
+# cell on a failing setup path takes the shortest of the smaller delay cells
+# that leaves the path's hold slack at or above SICEQ_GIVE_BACK_MARGIN. The
+# hold repair below then tops the path up to its own margin.
+proc siceq_hold_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min]
+  if {[llength $paths] == 0} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set given_back 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set delay_cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [set cell [get_cells -of_objects $pin]] eq ""} {
+      continue
+    }
+    if {[string match sg13g2_dlygate* [get_property $cell ref_name]] && [get_full_name $cell] ni $delay_cells} {
+      lappend delay_cells [get_full_name $cell]
+    }
+  }
+  foreach name [lreverse $delay_cells] {
+    set master [get_property [get_cells $name] ref_name]
+    foreach candidate $::env(SICEQ_GIVE_BACK_CELLS) {
+      if {$candidate eq $master} {
+        break
+      }
+      replace_cell [get_cells $name] $candidate
+      set hold [siceq_hold_slack $endpoint]
+      if {$hold >= $::env(SICEQ_GIVE_BACK_MARGIN)} {
+        incr given_back
+        puts [format "eco: %s from %s to %s ahead of %s, hold %.3f ns" $name $master $candidate \
+          [get_full_name $endpoint] $hold]
+        break
+      }
+      replace_cell [get_cells $name] $master
+    }
+  }
+}
+puts "eco: $given_back delay cells made shorter"
+
 # Keep the hold cells during setup repair
 # Setup repair once swapped the hold cell on scan_w_si[7] for a faster one.
 # The flow constraints then read +0.029 ns of hold there, and shift mode,
