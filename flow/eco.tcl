@@ -35,6 +35,10 @@ proc siceq_refresh_timing {} {
 }
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
+# Split clock nets over the fanout limit
+# The same step as in the tree step, for a database whose tree was built
+# before it existed.
+source [file join [file dirname [info script]] clock_split.tcl]
 set ::env(SICEQ_SKEW_TARGET) $::env(SICEQ_ECO_SKEW_TARGET)
 source [file join [file dirname [info script]] clock_balance.tcl]
 siceq_refresh_timing
