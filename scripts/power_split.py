@@ -43,11 +43,12 @@ KINDS = [
     ("clock trunk, tap and regs buffers", r"clk_core_trunk_(root|[we]{1,2})|clk_core_tap_\d+|clkbuf_regs_\d+_", BUFFER),
     ("clock balance buffers", r"clock_balance_\d+", BUFFER),
     ("clock repeaters", r"clock_repeater_\d+", BUFFER),
+    ("clock split buffers", r"clock_split_\d+", BUFFER),
     ("port buffers", r"input\d+|output\d+|scan_in_buf_\d+|scan_out_buf_\d+|scan_en_port_buffer", BUFFER),
     ("ramp buffers", r"eco_port_drive_\d+_\d+", BUFFER),
     ("macro-input buffers", r"macro_input_(place|route)_\d+|eco_macro_\d+", BUFFER),
-    ("hold cells", r"hold\d+", r"sg13g2_dlygate\w+|" + BUFFER),
-    ("repair buffers", r"(place|fanout|wire|rebuffer|split|load_slew)\d+", BUFFER),
+    ("hold cells", r"hold\d+|eco_hold_\d+", r"sg13g2_dlygate\w+|" + BUFFER),
+    ("repair buffers", r"(place|fanout|wire|rebuffer|split|load_slew|max_cap)\d+", BUFFER),
     ("ties", r".+\$_[A-Z0-9_]+__\d+|u_\w+\.u_mem_\d+|scan_lockup_\d+_(\d+|end)_tie", r"sg13g2_tie(hi|lo)"),
     ("antenna diodes", r"ANTENNA_\d+", r"sg13g2_antennanp"),
     ("fill cells", r"FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+"),
@@ -56,7 +57,8 @@ KINDS = [
 ]
 KINDS = [(kind, re.compile(name), re.compile(cell)) for kind, name, cell in KINDS]
 CLOCK_KINDS = ("clock gates", "tree-builder clock buffers", "tree-builder dummy loads",
-               "clock trunk, tap and regs buffers", "clock balance buffers", "clock repeaters")
+               "clock trunk, tap and regs buffers", "clock balance buffers", "clock repeaters",
+               "clock split buffers")
 
 # Units of named cells, most specific first
 WRAPPERS = [("u_chip0", "chip buffer 0"), ("u_chip1", "chip buffer 1"), ("u_chip2", "chip buffer 2"),
