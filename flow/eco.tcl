@@ -217,8 +217,9 @@ proc siceq_hold_slack {pin} {
   return [get_property [lindex $paths 0] slack]
 }
 set given_back 0
+# Name the paths first, since a change to the netlist frees the paths found
+set failing {}
 foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
   set delay_cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -229,21 +230,32 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count
       lappend delay_cells [get_full_name $cell]
     }
   }
+  if {[llength $delay_cells] > 0} {
+    lappend failing [list [get_full_name [get_property $path endpoint]] $delay_cells]
+  }
+}
+foreach entry $failing {
+  lassign $entry endpoint_name delay_cells
+  set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint_name]]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $endpoint_name]
+  }
   foreach name [lreverse $delay_cells] {
-    set master [get_property [get_cells $name] ref_name]
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set master [get_property $cell ref_name]
     foreach candidate $::env(SICEQ_GIVE_BACK_CELLS) {
       if {$candidate eq $master} {
         break
       }
-      replace_cell [get_cells $name] $candidate
+      replace_cell $cell $candidate
       set hold [siceq_hold_slack $endpoint]
       if {$hold >= $::env(SICEQ_GIVE_BACK_MARGIN)} {
         incr given_back
         puts [format "eco: %s from %s to %s ahead of %s, hold %.3f ns" $name $master $candidate \
-          [get_full_name $endpoint] $hold]
+          $endpoint_name $hold]
         break
       }
-      replace_cell [get_cells $name] $master
+      replace_cell $cell $master
     }
   }
 }
