@@ -40,6 +40,11 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 19 clean run, 1.2     sign-off   0.096     0.000     0.017      n/a        0    905,420
 20 release 1.2        sign-off   0.096     0.000     0.017      n/a        0    905,420
 21 extra DRC, 1.2     extra DRC  n/a       n/a       n/a        n/a        0    905,420
+22 power of 1.2       power      n/a       n/a       n/a        n/a        n/a  905,420
+23 tree buffers       CTS        0.000     0.000     0.080      n/a        n/a  n/a
+24 clean run, 1.3     final      -0.390    -0.390    n/a        0          0    866,496
+24 clean run, 1.3     sign-off   -0.646    -0.662    0.054      n/a        0    868,981
+25 fanout split       CTS        0.010     0.000     0.070      n/a        n/a  n/a
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -63,3 +68,11 @@ that GDS, and run 17 the extra DRC rules on it. Run 18 tried the ECO's cuts
 of slow output-buffer ramps on run 15's routed variant, on six threads.
 Run 19 is the ``make signoff`` of release 1.2 from a clean checkout, and
 run 20 the release run on its GDS, and run 21 the extra DRC rules on it.
+Run 22 splits run 19's sign-off power by kind, gate, unit, register group
+and SRAM. Run 23 tried clock tree buffers at the tree step on run 19's
+placement, and its row is trial j, the settings that the flow took. Run 24
+is the ``make signoff`` of the release 1.3 candidate from a clean checkout,
+which failed the sign-off on a scan input's setup and on nine clock roots
+over the fanout limit. Its final row's hold was not read. Run 25 tried the
+fanout split at the tree step on run 24's placement.
+

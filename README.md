@@ -46,6 +46,7 @@ Run 19 is the `make signoff` of release 1.2 (status below).
 | clock insertion | 2.7 ns | 2.50 ns `clk_core`, 2.44 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
 | clock skew at flops | 0.6 ns | 0.492 ns `clk_core`, 0.525 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
 | clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 93 ps at typical; 0.141 ns at the slow corner, worst of 10,753 pins | 19, `clock-tree` |
+| power on the workload, typical corner | release 1.3: at most 40.4 mW, 15% below release 1.2 | 47.52 mW in run 19 (release 1.2); 34.85 mW in run 24, the release 1.3 candidate, which is not signed off (status below) | 19, 24, `power-split` |
 | static IR drop | 3% per rail | 0.093%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 19, `ir-current` |
 | layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 19, `topmetal2` |
 | Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.0 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 19, `liberty-check` |
@@ -73,14 +74,37 @@ buffers.
 
 ## Status
 
-siceq is **signed off** by run 19, the `make signoff` of release 1.2 on 8
-threads. It ran once in a clean checkout of commit 3fb7112 with an empty
-`build/`, from synthesis to the own checks, and ended in `SIGNOFF PASS`
-(29 checks passed, `lock` among them, in both modes at every corner, with
-the kit's main DRC rules and LVS, setup +0.096 ns and hold +0.017 ns).
-Every own check passed on its database, two-copy and port-ramps among
-them. The run's figures are in [runs/signoff.csv](runs/signoff.csv) and
-its record in [runs/19_clean_run.rst](runs/19_clean_run.rst).
+siceq is **signed off at release 1.2** by run 19, the `make signoff` of
+release 1.2 on 8 threads. It ran once in a clean checkout of commit 3fb7112
+with an empty `build/`, from synthesis to the own checks, and ended in
+`SIGNOFF PASS` (29 checks passed, `lock` among them, in both modes at every
+corner, with the kit's main DRC rules and LVS, setup +0.096 ns and hold
++0.017 ns). Every own check passed on its database. Its record is in
+[runs/19_clean_run.rst](runs/19_clean_run.rst), and
+[runs/signoff.csv](runs/signoff.csv) holds its figures.
+
+**Release 1.3**, the power recovery, is **not signed off**. Its RTL gates
+the six SRAM capture registers and the symbol output's queue and
+word-buffer entries, and its flow swaps the core clock's tree buffers for
+`sg13g2_buf_8` (the plan's power section, runs 22 and 23). Run 24, one
+`make signoff` from a clean checkout of commit 1c961e1, drew 34.85 mW on
+the workload, 27% below release 1.2 and within the 40.4 mW budget, with
+setup and hold of the functional logic met, but ended in `SIGNOFF FAIL`
+on two items ([runs/24_clean_run.rst](runs/24_clean_run.rst)):
+
+- setup -0.646 ns on the scan input `scan_w_si[7]` into
+  `u_rst_status.stage[0]`, whose two delay cells from the flow's hold
+  repair the ECO could not touch;
+- nine root buffers of small gated trees over the fanout limit of 8 (16
+  and 32), which the 200 um buffer spacing brought, with 46 clock-path
+  pins over the 0.19 ns slew limit behind them in the own clock check.
+
+Commit ac74c86 lets the ECO shorten the delay cells on a failing setup
+path while hold stays met, and commit 61b6412 splits every clock net over
+the fanout limit after the tree is built. Run 25 tried the first on run
+24's routed design and run 26 the second on its placement (records
+below). The next step is a clean `make signoff` of the current commit,
+its release run and the extra DRC rules on its GDS.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
@@ -91,8 +115,6 @@ constraints and flow of run 19 and its sign-off record. Its release run
 input ramp is over 0.30 ns at the slow corner gets a chain of
 `sg13g2_buf_8` from its driver (run 18), so the slew into an abutted copy
 stays within the range at which the models are checked.
-[signoff/pending](signoff/pending) lists the markers of the kit's extra DRC
-rules on the SRAM abstracts' cut edges, rule by rule (below).
 
 **Release 1.1** is commit 6e204b7, whose `make
 signoff` builds run 15's layout, with a buffer at every signal pin. Its
@@ -117,12 +139,14 @@ What was not run or stays weak:
 - The kit's extra DRC rules are left out of the sign-off, as at a release
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
-  1.1's, run 21 on release 1.2's, about 55 minutes each on six cores). Every marker lies on the cut edge
-  of an SRAM abstract, 30 um inside its outline, and the bare abstract
-  shows the same marker. None comes from the standard cells or the
-  routing. They are listed by rule in `signoff/pending`. Below Metal4 the
-  SRAMs are checked only within 30 um of their outlines, since their
-  inside is the kit's own layout.
+  1.1's, run 21 on release 1.2's, about 55 minutes each on six cores).
+  Every marker of those runs lies on the cut edge of an SRAM abstract, 30
+  um inside its outline, where the bare abstract draws the same marker.
+  The check now counts such markers as its own and fails on any other, and
+  re-reading run 21 found 19,984 of them and no other, so
+  [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
+  checked only within 30 um of their outlines, since their inside is the
+  kit's own layout.
 - The kit's density rules are not run, because the chip fills the metal and
   active layers (design plan, section Fill).
 - The Liberty models leave out the constraints' derates (integration
@@ -133,15 +157,23 @@ What was not run or stays weak:
   `port-ramps` then fails.
 - Run 19's worst setup path, inside the pass engine, lost 17 ps against
   run 15 in the ECO, though it has no ramp buffer. The cause was not
-  traced.
-- The worst hold slack, +0.017 ns, is the scan link `scan_w_si[7]` into
-  `u_rst_status.stage[0]` in shift mode at the fast corner. The flow's
-  constraints read that path from another clock arrival than shift mode
-  does, so the ECO's hold repair does not see it exactly.
-- `clk_cfg` skew is 0.525 ns at the slow corner against the 0.6 ns limit,
-  since the ECO leaves a tree that meets its 0.50 ns target with the
-  sign-off extraction as routed; run 12's balancing had brought it to
-  0.408 ns with 21 buffers.
+  traced. In run 24 the worst setup path is the scan input `scan_w_si[7]`,
+  set by the flow's hold repair at global route, and the ECO did not move
+  it (-0.68 ns at its start, -0.64 ns after its repair, both with the
+  sign-off's extraction).
+- The worst hold slack of release 1.2, +0.017 ns, is the scan link
+  `scan_w_si[7]` into `u_rst_status.stage[0]` in shift mode at the fast
+  corner. The ECO now repairs hold in shift mode as well (commit 2927a3f),
+  and run 24's worst hold is +0.054 ns.
+- `clk_cfg` skew is 0.525 ns in run 19 and 0.495 ns in run 24 at the slow
+  corner, against the 0.6 ns limit.
+- The sign-off's mutation check leaves one mutant of release 1.3's RTL
+  alive: the capture gate of `sram_tap` also opened by writes. The macro
+  holds its output on a write, so no port shows it. The own unit bench
+  `tests/unit/run_gates.sh` counts the gated clock's edges and fails on it.
+- The tree step's fanout split (commit 61b6412) was tried only at the tree
+  step. Whether it also brings the clock-path slews behind those roots
+  under 0.19 ns is known only after routing and the sign-off's extraction.
 - The sign-off's record of its inputs lists the bench files of
   `design.json` but not the include files that they share. Its `inc` key
   is a list of include folders and its `data` key a list of read files,
@@ -185,6 +217,10 @@ been seen to fail on a bad input.
 | `port-caps` | `scripts/views/port_caps.py` | a signal pin of a Liberty model is over 10 fF (20 fF on `desc_*` and `sym_*`) |
 | `liberty-check` | `scripts/views/liberty_check.py` | an arc of a Liberty model differs from full timing of the routed design by more than 50 ps, at 0.012 or 0.10 ns of input slew |
 | `two-copy` | `scripts/views/two_copy.py` | a link between two abutted copies misses setup or hold with 0.5 ns between their clock pins, with the models or flat, or in flat timing a link pin's slew is over a Liberty or constraint limit or over 0.10 ns into the receiving copy, or a link's load is over its driver's limit or over 10 fF beyond the sending pin |
+| `power-split` | `scripts/power_split.py` | the sign-off's power is over the budget of 40.4 mW, the split recomputed from the instances differs from the report, an instance has no kind, or an input line cannot be read |
+| `power-split-break` | `tests/power/power_split_break.sh` | the split passes a table with an unknown instance, a cut line, or a budget of 1 mW |
+| `sram-use` | `tests/power/sram_use.sh` | the workload fails on the RTL, an SRAM does not report its enabled, read, write and used cycles, or the counts do not add up |
+| `sram-use-break` | `tests/power/sram_use_break.sh` | the count passes a missing SRAM, a trace shifted by one edge or a broken log |
 | `views-tests` | `tests/views/*_break.sh` | `pin-match`, `port-caps`, `liberty-check` or `two-copy` passes a doctored input |
 | `xcheck` (in CI) | `tests/xcheck/run.sh` | a control output is unknown after reset in a four-state simulation |
 
