@@ -60,8 +60,10 @@ gave it two ``sg13g2_dlygate4sd3_1``, 1.18 and 1.40 ns at the slow corner,
 and left it at +0.495 ns of hold at the fast corner, where release 1.2 had
 one cell and +0.204 ns. The path is timed in functional mode, since the
 port's budget holds in both modes. The ECO kept the delay cells through
-its setup repair, so it did not move the path. The functional logic
-itself met setup. Commit ac74c86 lets the ECO shorten delay cells on a
+its setup repair, so it did not move the path. Two more endpoints missed,
+the worst of them the equalizer path from
+``u_pass_engine.u_equalizer.weight_i[3]`` to ``iq_low[23]`` at -0.013 ns
+(``path-groups``), so the functional logic also missed setup by 13 ps. Commit ac74c86 lets the ECO shorten delay cells on a
 failing setup path while hold stays met (run 26).
 
 With tree buffers 200 um apart, the tree builder drove 16 or 32 branches
@@ -174,9 +176,13 @@ The own checks ran after the sign-off, as ``make signoff`` does.
   0.19 ns. Insertion and skew met their limits at every corner.
 - ``held-words``, ``scan-flush`` (8 chains, 6,236 flops) and its break
   test passed.
+- ``path-groups`` failed in ``func`` mode at the slow corner: -0.646 ns
+  on the scan input (``in2reg``, all paths) and -0.013 ns on the equalizer
+  path (``reg2reg clk_core``, functional paths too).
 
-The rest of the own checks had not finished when this record was written.
-They are not judged here. ``power-split`` as committed in 1c961e1 stops
+The own checks were stopped after ``path-groups`` to free the cores for
+run 26, so ``port-ramps``, the views' checks, ``power-split`` and
+``sram-use`` were not run on run 24's database. ``power-split`` as committed in 1c961e1 stops
 on the repair buffer name ``max_cap20252``, which release 1.2 did not
 have. Run with commit 5e55f43's script, it gives the tables above and
 passes its 40.4 mW budget.

@@ -89,12 +89,13 @@ word-buffer entries, and its flow swaps the core clock's tree buffers for
 `sg13g2_buf_8` (the plan's power section, runs 22 and 23). Run 24, one
 `make signoff` from a clean checkout of commit 1c961e1, drew 34.85 mW on
 the workload, 27% below release 1.2 and within the 40.4 mW budget, with
-setup and hold of the functional logic met, but ended in `SIGNOFF FAIL`
-on two items ([runs/24_clean_run.rst](runs/24_clean_run.rst)):
+hold met, but ended in `SIGNOFF FAIL` on two items
+([runs/24_clean_run.rst](runs/24_clean_run.rst)):
 
 - setup -0.646 ns on the scan input `scan_w_si[7]` into
   `u_rst_status.stage[0]`, whose two delay cells from the flow's hold
-  repair the ECO could not touch;
+  repair the ECO could not touch, and -0.013 ns on an equalizer path
+  (`u_pass_engine.u_equalizer.weight_i[3]` to `iq_low[23]`);
 - nine root buffers of small gated trees over the fanout limit of 8 (16
   and 32), which the 200 um buffer spacing brought, with 46 clock-path
   pins over the 0.19 ns slew limit behind them in the own clock check.
