@@ -182,7 +182,7 @@ The own checks ran after the sign-off, as ``make signoff`` does.
 
 The own checks were stopped after ``path-groups`` to free the cores for
 run 26, so ``port-ramps``, the views' checks, ``power-split`` and
-``sram-use`` were not run on run 24's database. ``power-split`` as committed in 1c961e1 stops
-on the repair buffer name ``max_cap20252``, which release 1.2 did not
-have. Run with commit 5e55f43's script, it gives the tables above and
-passes its 40.4 mW budget.
+``sram-use`` were not run on run 24's database. Run by hand on run 24's sign-off folder,
+``power-split`` as committed in 1c961e1 stopped on the repair buffer name
+``max_cap20252``, which release 1.2 did not have. With commit 5e55f43's
+script it gives the tables above and passes its 40.4 mW budget.
