@@ -45,6 +45,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 24 clean run, 1.3     final      -0.390    -0.390    n/a        0          0    866,496
 24 clean run, 1.3     sign-off   -0.646    -0.662    0.054      n/a        0    868,981
 25 fanout split       CTS        0.010     0.000     0.070      n/a        n/a  n/a
+26 ECO restart        sign-off   -0.173    -0.283    0.011      n/a        0    870,335
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -74,5 +75,7 @@ placement, and its row is trial j, the settings that the flow took. Run 24
 is the ``make signoff`` of the release 1.3 candidate from a clean checkout,
 which failed the sign-off on a scan input's setup and on nine clock roots
 over the fanout limit. Its final row's hold was not read. Run 25 tried the
-fanout split at the tree step on run 24's placement.
+fanout split at the tree step on run 24's placement, and run 26 repeated
+run 24's ECO with the delay-cell shortening and the split, on run 24's
+routed design.
 

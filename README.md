@@ -46,7 +46,7 @@ Run 19 is the `make signoff` of release 1.2 (status below).
 | clock insertion | 2.7 ns | 2.50 ns `clk_core`, 2.44 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
 | clock skew at flops | 0.6 ns | 0.492 ns `clk_core`, 0.525 ns `clk_cfg` at the slow corner | 19, `clock-tree` |
 | clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 93 ps at typical; 0.141 ns at the slow corner, worst of 10,753 pins | 19, `clock-tree` |
-| power on the workload, typical corner | release 1.3: at most 40.4 mW, 15% below release 1.2 | 47.52 mW in run 19 (release 1.2); 34.85 mW in run 24, the release 1.3 candidate, which is not signed off (status below) | 19, 24, `power-split` |
+| power on the workload, typical corner | release 1.3: at most 40.4 mW, 15% below release 1.2 | 47.52 mW in run 19 (release 1.2); 34.85 mW in run 24 and 34.92 mW in run 26, the release 1.3 candidate, which is not signed off (status below) | 19, 24, 26, `power-split` |
 | static IR drop | 3% per rail | 0.093%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 19, `ir-current` |
 | layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 19, `topmetal2` |
 | Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.0 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 19, `liberty-check` |
@@ -102,10 +102,16 @@ hold met, but ended in `SIGNOFF FAIL` on two items
 
 Commit ac74c86 lets the ECO shorten the delay cells on a failing setup
 path while hold stays met, and commit 61b6412 splits every clock net over
-the fanout limit after the tree is built. Run 25 tried the first on run
-24's routed design and run 26 the second on its placement (records
-below). The next step is a clean `make signoff` of the current commit,
-its release run and the extra DRC rules on its GDS.
+the fanout limit after the tree is built (run 25, on run 24's placement).
+Run 26 repeated run 24's ECO with both on run 24's routed design
+([runs/26_eco_restart.rst](runs/26_eco_restart.rst)). The fanout limit
+then held and the power was 34.92 mW, but setup still missed on five
+endpoints: -0.173 ns on the scan input, whose second delay cell the ECO
+could not shorten, and up to -0.064 ns on estimator and equalizer paths,
+against the +0.05 ns bar. What is left for release 1.3 is the scan chain's
+start far from its pin, the functional paths' setup margin, and then a
+clean `make signoff` of the current commit, its release run and the extra
+DRC rules on its GDS.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
