@@ -532,8 +532,11 @@ Scan
 ----
 
 Eight chains run from ``scan_w_si[k]`` on the west edge to ``scan_e_so[k]`` on
-the east edge, stitched by location and balanced in length. Flops are swapped
-to scan flops before the power grid is built. A chain that passes from one
+the east edge, stitched by location and balanced in length. Each chain runs
+west to east through one clock's flops and then the other's, in the order
+that gives the shorter path from pin to pin, so that its first flop lies near
+its input pin. Flops are swapped to scan flops before the power grid is
+built. A chain that passes from one
 clock domain to the other does so through a lockup latch, and no chain ends on
 a synchronizer's first stage. Every chain ends in a lockup latch ahead of
 ``scan_e_so``, clocked by the last flop's clock and open while that clock is
@@ -549,6 +552,12 @@ clock arrivals, and need no repair of their own. Shift mode differs: both
 pins and the resets are held high, and the scan inputs' budgets count from
 the shift tree's mean arrival. The routed-database ECO therefore repairs
 hold a second time with the shift constraints, at the same 0.05 ns margin.
+
+Setup repair at placement, after the tree and after global routing aims at
+0.10 ns of slack, the ECO's margin. With no margin, the clean run of release
+1.3's candidate (run 24) left the tree step at +0.01 ns, and the sign-off's
+extraction then read -0.013 ns on an equalizer path. The sign-off's bar for
+the functional logic is +0.05 ns.
 
 Two abutted copies
 ------------------

@@ -98,9 +98,12 @@ include $(FLOW_DIR)/clock.mk
 
 # Repair
 # A hold margin of 0.03 ns left misses at sign-off, whose parasitics come
-# from its own extraction. The slew margin keeps the SRAM data pins, whose
-# Liberty limit binds at the slow corner, clear of that limit.
-export SETUP_SLACK_MARGIN = 0.0
+# from its own extraction. With no setup margin, run 24 left the tree step
+# at +0.01 ns and sign-off read -0.013 ns, against a bar of +0.05 ns, so
+# setup repair aims at the ECO's 0.10 ns. The slew margin keeps the SRAM
+# data pins, whose Liberty limit binds at the slow corner, clear of that
+# limit.
+export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN = 0.08
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10

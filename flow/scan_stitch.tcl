@@ -161,30 +161,75 @@ for {set step 0} {$step < $total} {incr step} {
 }
 
 # Order each chain west to east, one clock after the other, so that a chain
-# changes clock at most once.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set ordered {}
-  foreach clock $clocks {
-    set group [lmap inst $band($chain) {expr {$domain($inst) eq $clock ? $inst : [continue]}}]
-    if {[llength $group] == 0} {
-      continue
-    }
-    set group [lsort -integer -index 1 [lmap inst $group {list $inst [location $inst x]}]]
-    set group [lmap pair $group {lindex $pair 0}]
+# changes clock at most once. Of the orders of the clocks, a chain takes the
+# one with the shortest path from its input pin through its flops to its
+# output pin. Run 24 took the clocks in one order for every chain, and chain
+# 7 then began on a clk_cfg flop 2.4 mm east of its input pin, whose hold
+# repair cost the scan input over 0.6 ns of setup.
+proc clock_run {members clock} {
+  set group [lmap inst $members {expr {$::domain($inst) eq $clock ? $inst : [continue]}}]
+  set group [lsort -integer -index 1 [lmap inst $group {list $inst [location $inst x]}]]
+  set group [lmap pair $group {lindex $pair 0}]
 
-    # Never end a clock's run of a chain on a synchronizer's first stage.
-    # The run's last flop feeds a lockup latch, which is no scan flop, so a
-    # first stage there would feed more than its second stage. Move the
-    # easternmost other flop to the end.
-    set end [expr {[llength $group] - 1}]
-    for {set index $end} {$index > 0 && $synchronizer([lindex $group $index])} {incr index -1} {}
-    if {$index != $end} {
-      set keep [lindex $group $index]
-      set group [linsert [lreplace $group $index $index] end $keep]
-    }
-    lappend ordered {*}$group
+  # Never end a clock's run of a chain on a synchronizer's first stage.
+  # The run's last flop feeds a lockup latch, which is no scan flop, so a
+  # first stage there would feed more than its second stage. Move the
+  # easternmost other flop to the end.
+  set end [expr {[llength $group] - 1}]
+  for {set index $end} {$index > 0 && $::synchronizer([lindex $group $index])} {incr index -1} {}
+  if {$index != $end} {
+    set keep [lindex $group $index]
+    set group [linsert [lreplace $group $index $index] end $keep]
   }
-  set chains($chain) $ordered
+  return $group
+}
+
+proc orders {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [orders [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [list $item {*}$rest]
+    }
+  }
+  return $result
+}
+
+proc pin_point {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc chain_length {start flops finish} {
+  set length 0
+  set previous $start
+  foreach flop $flops {
+    set point [$flop getLocation]
+    set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    set previous $point
+  }
+  return [expr {$length + abs([lindex $finish 0] - [lindex $previous 0]) + abs([lindex $finish 1] - [lindex $previous 1])}]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set present [lmap clock $clocks {expr {[lsearch -exact [lmap inst $band($chain) {set domain($inst)}] $clock] >= 0 ? $clock : [continue]}}]
+  set start [pin_point "scan_w_si\[$chain\]"]
+  set finish [pin_point "scan_e_so\[$chain\]"]
+  set best {}
+  foreach order [orders $present] {
+    set ordered {}
+    foreach clock $order {
+      lappend ordered {*}[clock_run $band($chain) $clock]
+    }
+    set length [chain_length $start $ordered $finish]
+    if {$best eq {} || $length < [lindex $best 0]} {
+      set best [list $length $ordered $order]
+    }
+  }
+  set chains($chain) [lindex $best 1]
+  puts "siceq scan: chain $chain takes [join [lindex $best 2] {, }], [format %.0f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um from pin to pin"
 }
 
 # Tie cell for the lockup latches' reset
