@@ -44,9 +44,11 @@ signoff: eco
 # Project checks of the routed design
 own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 path-groups path-groups-break port-ramps port-ramps-break pin-match port-caps liberty-check two-copy views-tests power-split power-split-break sram-use sram-use-break
 
+# Keep the output for the guide's tables
 clock-tree: $(FINAL_DB)
+	@mkdir -p build
 	SICEQ_DB=$(FINAL_DB) SICEQ_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl 2>&1 | tee build/clock_tree.txt
 
 ir-current: $(FINAL_DB)
 	SICEQ_DB=$(FINAL_DB) SICEQ_IR_DIR=$(SIGNOFF_OUT)/ir \

@@ -40,7 +40,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_STA := sta -no_init -exit -threads $(VIEWS_THREADS)
 
 .PHONY: views pin-match port-caps liberty-check two-copy views-tests pin-match-break port-caps-break \
-  liberty-check-break two-copy-break two-copy-load-break FORCE
+  liberty-check-break two-copy-break two-copy-load-break guide-tables guide-tables-break FORCE
 
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)"
@@ -177,3 +177,19 @@ two-copy-load-break: $(VIEWS_CHECK)/siceq_pair.v $(VIEWS_OUT)/siceq_func.sdc $(V
 	tests/views/two_copy_load_break.sh $(VIEWS_OUT) func fast_1p32V_m40C $(VIEWS_INPUT_SLEW_MAX)
 
 views-tests: pin-match-break port-caps-break liberty-check-break two-copy-break two-copy-load-break
+
+# Tables of the integration guide from one run's checks
+# The run and the release are named in every table, so both must be given,
+# for example make guide-tables GUIDE_RUN=28 GUIDE_RELEASE=1.3.
+GUIDE_OUT := doc/guide
+
+guide-tables:
+	$(if $(GUIDE_RUN),,$(error GUIDE_RUN must name the run whose figures the guide shows))
+	$(if $(GUIDE_RELEASE),,$(error GUIDE_RELEASE must name the release, for example 1.3))
+	scripts/views/guide_tables.py --run $(GUIDE_RUN) --release $(GUIDE_RELEASE) --views $(VIEWS_OUT) \
+	  --clock-tree build/clock_tree.txt --report $(SIGNOFF_OUT)/report.json --port-ramps build/port_ramps.txt \
+	  --out $(GUIDE_OUT)
+
+# The generator must stop on doctored copies of a run's outputs
+guide-tables-break:
+	tests/views/guide_tables_break.sh

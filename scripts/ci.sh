@@ -24,6 +24,7 @@ step() {
 
 step model make model
 step unit make unit
+step guide-tables make guide-tables-break
 step xcheck make xcheck
 step signoff-function make signoff-function
 step flow make ci-flow NUM_CORES=8
