@@ -80,4 +80,3 @@ foreach net [$block getNets] {
   puts "cts: [$net getName] had $count loads, $direct stay and [expr {$count - $direct}] go behind new buffers"
 }
 puts "cts: $splits buffers split clock nets over the fanout limit"
-estimate_parasitics -placement

@@ -81,6 +81,7 @@ export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SICEQ_SCAN_CHAINS = 8
+export SICEQ_SCAN_CLOCK = clk_core
 
 # Port buffers
 # Every signal port meets one buffer placed at its pin after global

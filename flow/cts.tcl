@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # buffers in groups of up to 8 by location, so that the insertion delay
 # does not grow and the balancing below absorbs the extra stage.
 source [file join [file dirname [info script]] clock_split.tcl]
+estimate_parasitics -placement
 
 # Hang far registers on a nearer leaf
 # With sparse sinks the tree builder can leave a register on a leaf over a

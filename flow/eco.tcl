@@ -37,7 +37,10 @@ source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 # Split clock nets over the fanout limit
 # The same step as in the tree step, for a database whose tree was built
-# before it existed.
+# before it existed. It must leave the extracted parasitics in place. When it
+# estimated them from placement (runs 26 and 27), the ECO repaired setup and
+# hold against those estimates, and sign-off then read -0.029 ns of setup
+# on a path that the ECO had seen at +0.34 ns.
 source [file join [file dirname [info script]] clock_split.tcl]
 set ::env(SICEQ_SKEW_TARGET) $::env(SICEQ_ECO_SKEW_TARGET)
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -160,12 +160,16 @@ for {set step 0} {$step < $total} {incr step} {
   lappend band($smallest) $moved
 }
 
-# Order each chain west to east, one clock after the other, so that a chain
-# changes clock at most once. Of the orders of the clocks, a chain takes the
-# one with the shortest path from its input pin through its flops to its
-# output pin. Run 24 took the clocks in one order for every chain, and chain
-# 7 then began on a clk_cfg flop 2.4 mm east of its input pin, whose hold
-# repair cost the scan input over 0.6 ns of setup.
+# Order each chain west to east, one clock's run after another, ending on
+# the clock that times the scan outputs, since a chain that ends on the other
+# clock makes its output an unlisted crossing. Of the orders that do, a chain
+# takes the one with the shortest path from its input pin through its flops
+# to its output pin. One order splits the output clock's flops around the
+# other clock's run, so that a chain whose other-clock flops lie far east
+# still starts near its pin. Run 24 took the clocks in one order for every
+# chain, and chain 7 then began on a clk_cfg flop 2.4 mm east of its input
+# pin, whose hold repair cost the scan input over 0.6 ns of setup.
+set scan_clock $::env(SICEQ_SCAN_CLOCK)
 proc clock_run {members clock} {
   set group [lmap inst $members {expr {$::domain($inst) eq $clock ? $inst : [continue]}}]
   set group [lsort -integer -index 1 [lmap inst $group {list $inst [location $inst x]}]]
@@ -213,19 +217,45 @@ proc chain_length {start flops finish} {
   return [expr {$length + abs([lindex $finish 0] - [lindex $previous 0]) + abs([lindex $finish 1] - [lindex $previous 1])}]
 }
 
+proc run_list {runs} {
+  set ordered {}
+  foreach run $runs {
+    lappend ordered {*}[clock_run [lindex $run 1] [lindex $run 0]]
+  }
+  return $ordered
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set present [lmap clock $clocks {expr {[lsearch -exact [lmap inst $band($chain) {set domain($inst)}] $clock] >= 0 ? $clock : [continue]}}]
+  set members $band($chain)
+  set present [lmap clock $clocks {expr {[lsearch -exact [lmap inst $members {set domain($inst)}] $clock] >= 0 ? $clock : [continue]}}]
+  if {$scan_clock ni $present} {
+    utl::error FLW 934 "scan chain $chain has no flop on $scan_clock to end on"
+  }
+  set others [lsearch -all -inline -not -exact $present $scan_clock]
+
+  # Candidate orders, each a list of runs of one clock
+  set candidates {}
+  foreach order [orders $others] {
+    lappend candidates [lmap clock [list {*}$order $scan_clock] {list $clock $members}]
+  }
+  if {[llength $others] == 1} {
+    set other [lindex $others 0]
+    set edge [tcl::mathfunc::min {*}[lmap inst $members {expr {$domain($inst) eq $other ? [location $inst x] : [continue]}}]]
+    set west [lmap inst $members {expr {$domain($inst) eq $scan_clock && [location $inst x] < $edge ? $inst : [continue]}}]
+    set east [lmap inst $members {expr {$domain($inst) eq $scan_clock && [location $inst x] >= $edge ? $inst : [continue]}}]
+    if {[run_end_count $west $scan_clock] > 0 && [llength $east] > 0} {
+      lappend candidates [list [list $scan_clock $west] [list $other $members] [list $scan_clock $east]]
+    }
+  }
+
   set start [pin_point "scan_w_si\[$chain\]"]
   set finish [pin_point "scan_e_so\[$chain\]"]
   set best {}
-  foreach order [orders $present] {
-    set ordered {}
-    foreach clock $order {
-      lappend ordered {*}[clock_run $band($chain) $clock]
-    }
+  foreach runs $candidates {
+    set ordered [run_list $runs]
     set length [chain_length $start $ordered $finish]
     if {$best eq {} || $length < [lindex $best 0]} {
-      set best [list $length $ordered $order]
+      set best [list $length $ordered [lmap run $runs {lindex $run 0}]]
     }
   }
   set chains($chain) [lindex $best 1]
