@@ -27,6 +27,12 @@ export SICEQ_TREE_BUFFER = sg13g2_buf_8
 # leaf of its own tree. With sparse clk_cfg registers the tree builder left
 # two handshake flops 1.4 mm from their leaf, behind four repeaters.
 export SICEQ_CLOCK_REHANG = 400
+
+# Gated-tree roots
+# A root buffer more than this far from its clock gate moves beside it, so
+# that the gate drives a short stub. At the slow corner a gate drove 140 um
+# at 0.169 ns in run 26 and 155 um at 0.193 ns in run 27.
+export SICEQ_GATE_ROOT_DISTANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 

@@ -19,6 +19,43 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_split.tcl]
 estimate_parasitics -placement
 
+# Move gated-tree roots beside their gates
+# A clock gate (sg13g2_slgcp_1) is the weakest driver in the tree, and the
+# tree builder puts the root buffer at the middle of its sinks. In run 27 one
+# gate drove 155 um of wire to its root at 0.193 ns of slew at the slow
+# corner, over the flow's 0.19 ns. The root buffer, an sg13g2_buf_8, takes
+# the long wire instead.
+set dbu [$block getDbUnitsPerMicron]
+set root_limit [expr {double($::env(SICEQ_GATE_ROOT_DISTANCE)) * $dbu}]
+set moved_roots 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*gcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$root getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  if {abs($gate_x - $root_x) + abs($gate_y - $root_y) > $root_limit} {
+    $root setLocation $gate_x $gate_y
+    $root setPlacementStatus PLACED
+    incr moved_roots
+  }
+}
+puts "cts: $moved_roots gated-tree roots moved beside their gates"
+detailed_placement
+estimate_parasitics -placement
+
 # Hang far registers on a nearer leaf
 # With sparse sinks the tree builder can leave a register on a leaf over a
 # millimetre away, behind a chain of repeaters. Such a register moves to
@@ -42,7 +79,6 @@ proc tree_root {net} {
     set net $input
   }
 }
-set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {double($::env(SICEQ_CLOCK_REHANG)) * $dbu}]
 set leaves [dict create]
 foreach net [$block getNets] {
