@@ -57,6 +57,12 @@ are new misses: they met in run 24, and the split and the ECO's new cells
 moved their clocks. The functional logic thus still misses setup, by up to
 64 ps, against a bar of +0.05 ns.
 
+Run 27 found a larger cause of the gap. The fanout split that this run
+added to the ECO ended with ``estimate_parasitics -placement``, which
+replaced the sign-off's extraction with placement estimates before the
+ECO's repair, so this ECO repaired setup and hold against those estimates.
+Commit d592363 keeps the estimate in the tree step alone.
+
 The other 28 checks passed, ``electrical``, ``power``, ``ir``,
 ``clocks``, ``drc`` and ``lvs`` among them.
 

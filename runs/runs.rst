@@ -46,6 +46,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 24 clean run, 1.3     sign-off   -0.646    -0.662    0.054      n/a        0    868,981
 25 fanout split       CTS        0.010     0.000     0.070      n/a        n/a  n/a
 26 ECO restart        sign-off   -0.173    -0.283    0.011      n/a        0    870,335
+27 clean run, 1.3     sign-off   -0.028    -0.028    -0.012     n/a        0    868,287
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -77,5 +78,8 @@ which failed the sign-off on a scan input's setup and on nine clock roots
 over the fanout limit. Its final row's hold was not read. Run 25 tried the
 fanout split at the tree step on run 24's placement, and run 26 repeated
 run 24's ECO with the delay-cell shortening and the split, on run 24's
-routed design.
+routed design. Run 27 is the ``make signoff`` of commit 19bc7ad from a clean
+checkout, with the scan chains begun near their pins, which failed the
+sign-off on a chain ending on ``clk_cfg``, a hold buffer's load and one
+setup and one shift hold path.
 
