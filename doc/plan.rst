@@ -508,7 +508,9 @@ routed tree within 0.05 ns of their extracted arrivals, so 0.2 ns of the
 with the sign-off's extraction, but only a clock whose registers spread over
 0.50 ns, since no routing is left to come. The flow constraints limit clock-path
 slew to 0.19 ns at every corner, and the own clock check reads it at every
-pin of both trees in both modes.
+pin of both trees in both modes. A clock gate (``sg13g2_slgcp_1``) is the
+weakest driver in the trees, so a gated tree's root buffer that the tree
+builder places more than 40 um from its gate is moved beside it.
 
 The grid uses Metal1 rails, Metal5 horizontal straps that also cross the
 SRAMs' Metal4 supply pins, and TopMetal1 vertical straps that are the block's
@@ -533,9 +535,12 @@ Scan
 
 Eight chains run from ``scan_w_si[k]`` on the west edge to ``scan_e_so[k]`` on
 the east edge, stitched by location and balanced in length. Each chain runs
-west to east through one clock's flops and then the other's, in the order
-that gives the shorter path from pin to pin, so that its first flop lies near
-its input pin. Flops are swapped to scan flops before the power grid is
+west to east through one clock's flops and then the other's and ends on
+``clk_core``, which times the scan outputs. A chain whose ``clk_cfg`` flops
+lie far east takes the ``clk_core`` flops west of them first, then the
+``clk_cfg`` flops, then the rest. Of these orders each chain takes the one
+with the shorter path from pin to pin, so that its first flop lies near its
+input pin. Flops are swapped to scan flops before the power grid is
 built. A chain that passes from one
 clock domain to the other does so through a lockup latch, and no chain ends on
 a synchronizer's first stage. Every chain ends in a lockup latch ahead of
