@@ -47,6 +47,9 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 25 fanout split       CTS        0.010     0.000     0.070      n/a        n/a  n/a
 26 ECO restart        sign-off   -0.173    -0.283    0.011      n/a        0    870,335
 27 clean run, 1.3     sign-off   -0.028    -0.028    -0.012     n/a        0    868,287
+28 clean run, 1.3     sign-off   0.142     0.000     0.052      n/a        0    866,643
+29 release 1.3        sign-off   0.142     0.000     0.052      n/a        0    866,643
+30 extra DRC, 1.3     extra DRC  n/a       n/a       n/a        n/a        0    866,643
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -81,5 +84,8 @@ run 24's ECO with the delay-cell shortening and the split, on run 24's
 routed design. Run 27 is the ``make signoff`` of commit 19bc7ad from a clean
 checkout, with the scan chains begun near their pins, which failed the
 sign-off on a chain ending on ``clk_cfg``, a hold buffer's load and one
-setup and one shift hold path.
+setup and one shift hold path. Run 28 is the ``make signoff`` of commit
+c254dc8 from a clean checkout on 14 threads, which passed the sign-off and
+failed the own ``port-ramps`` check by 1 ps. Run 29 is the release run on
+its GDS, and run 30 the extra DRC rules on it.
 
