@@ -193,13 +193,14 @@ ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, the guide tables' break test, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, into `build/flow/` |
 | `make eco` | the routed-database ECO on a copy of the routed variant, timed with the sign-off command's extraction |
 | `make signoff` | the whole flow to GDS, the ECO, the full `signoff run` on the ECO's GDS with `--record` (it rewrites `runs/signoff.csv`), then the own checks (below); `NUM_CORES` (8) sets the flow's and the sign-off's threads |
 | `make own-checks` | every own check below on the routed design and the sign-off's parasitics and current files |
 | `make views` | the hand-off views in `build/views` (below) |
 | `make cell-counts` | cells by kind at every stage of the flow and after the ECO |
+| `make guide-tables GUIDE_RUN=N GUIDE_RELEASE=X.Y` | the integration guide's figure tables from one run's checks, into `doc/guide`; it stops on a missing or failed summary, and `make guide-tables-break` shows ten bad inputs stopped |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS in windows, six at a time, with the SRAMs as black boxes (`EXTRA_DRC_GDS`, `EXTRA_DRC_CPUS`), about an hour; `make extra-drc-test` shows it failing on a drawn bad layout |
 
 The own checks cover what the sign-off command does not measure. Each has
