@@ -46,57 +46,6 @@ set ::env(SICEQ_SKEW_TARGET) $::env(SICEQ_ECO_SKEW_TARGET)
 source [file join [file dirname [info script]] clock_balance.tcl]
 siceq_refresh_timing
 
-# Repair slew, load, setup and hold
-# The new nets carry no extracted load until the ECO route, so the repair
-# sees only their pins. Antenna diodes take a few long nets over the fanout
-# limit, and the split that repair makes leaves the whole wire on one new
-# driver (an sg13g2_buf_1 drove 335 fF at sign-off, and with it barred a
-# delay cell drove 647 fF). Drivers under sg13g2_buf_8, the strength of the
-# routed nets' own, are barred for this step.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_design -cap_margin 20 -slew_margin 20 -verbose
-unset_dont_use {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-# Buffer every macro input still over the slew limit
-# repair_design left two SRAM control pins over their 0.595 ns limit at the
-# slow corner. A buffer beside each such pin drives it alone.
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin ""
-    foreach candidate [get_pins -of_objects [sta::find_net [$net getName]]] {
-      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
-        set pin $candidate
-      }
-    }
-    if {$pin eq ""} {
-      utl::error FLW 960 "macro pin [$inst getName]/[[$iterm getMTerm] getName] is not found by timing"
-    }
-    set slew 0.0
-    foreach edge {rise fall} {
-      set value [get_property $pin slew_max_$edge]
-      if {[string is double -strict $value] && $value < 1e3 && $value > $slew} {
-        set slew $value
-      }
-    }
-    if {$slew <= $::env(SICEQ_MACRO_SLEW_LIMIT)} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    incr macro_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name eco_macro_$macro_buffers -net_name eco_macro_net_$macro_buffers
-    puts [format "eco: buffer beside %s, slew %.3f ns" [get_full_name $pin] $slew]
-  }
-}
-
 # Output buffers' input ramps
 # Each output port's buffer, its timing pin, the pin's worst slew, and the
 # driver of its input net.
@@ -161,15 +110,20 @@ proc siceq_output_ramps {} {
 # Cut each slow input ramp of an output buffer
 # A weak driver over a long wire gave one output buffer 1.48 ns of input slew
 # at the slow corner, and its abutted link 0.102 ns against the models'
-# 0.100 ns. Each ramp over SICEQ_PORT_DRIVE_SLEW gets a chain of buffers on
+# 0.100 ns. Each ramp over SICEQ_PORT_DRIVE_TARGET gets a chain of buffers on
 # the line from its driver to the output buffer, one a segment of at most
 # SICEQ_PORT_DRIVE_SEGMENT, the first beside the driver. They are kept
 # through setup repair, which would otherwise remove them.
+# The ramps are read here, before any repair, while every output net still
+# carries its extracted load. In run 28 they were read after repair_design,
+# which had given the 1.65 ns ramp of cfg_e_addr[6] one sg13g2_buf_8 halfway
+# along; its new net had no extracted load, so this step read the ramp as
+# met and left it, and sign-off read 0.301 ns.
 set dbu [$block getDbUnitsPerMicron]
 set drive_buffers {}
 foreach ramp [siceq_output_ramps] {
   lassign $ramp port input pin slew feeder
-  if {$slew <= $::env(SICEQ_PORT_DRIVE_SLEW)} {
+  if {$slew <= $::env(SICEQ_PORT_DRIVE_TARGET)} {
     continue
   }
   lassign [$feeder getAvgXY] found x0 y0
@@ -204,6 +158,57 @@ foreach ramp [siceq_output_ramps] {
     $segments $port $length $slew]
 }
 puts "eco: [llength $drive_buffers] buffers drive output buffers"
+
+# Repair slew, load, setup and hold
+# The new nets carry no extracted load until the ECO route, so the repair
+# sees only their pins. Antenna diodes take a few long nets over the fanout
+# limit, and the split that repair makes leaves the whole wire on one new
+# driver (an sg13g2_buf_1 drove 335 fF at sign-off, and with it barred a
+# delay cell drove 647 fF). Drivers under sg13g2_buf_8, the strength of the
+# routed nets' own, are barred for this step.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_design -cap_margin 20 -slew_margin 20 -verbose
+unset_dont_use {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Buffer every macro input still over the slew limit
+# repair_design left two SRAM control pins over their 0.595 ns limit at the
+# slow corner. A buffer beside each such pin drives it alone.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin ""
+    foreach candidate [get_pins -of_objects [sta::find_net [$net getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 960 "macro pin [$inst getName]/[[$iterm getMTerm] getName] is not found by timing"
+    }
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value] && $value < 1e3 && $value > $slew} {
+        set slew $value
+      }
+    }
+    if {$slew <= $::env(SICEQ_MACRO_SLEW_LIMIT)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr macro_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_macro_$macro_buffers -net_name eco_macro_net_$macro_buffers
+    puts [format "eco: buffer beside %s, slew %.3f ns" [get_full_name $pin] $slew]
+  }
+}
 
 # Give back hold delay that setup needs
 # The flow's hold repair gave a scan input into a far clk_cfg flop two delay
