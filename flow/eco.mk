@@ -8,12 +8,15 @@
 # the kit's slow Liberty). The ECO cuts every ramp over
 # SICEQ_PORT_DRIVE_TARGET, read with the sign-off extraction before the ECO,
 # into segments of at most 800 um, each driven by an sg13g2_buf_8, which
-# drives 0.17 pF of wire in about 0.16 ns. The 0.05 ns between target and
-# limit covers the ECO's own rerouting: in run 28 the ramps that it left
-# uncut moved by up to +0.028 ns (cfg_e_wdata[4]) between the extractions
-# before and after the ECO.
+# drives 0.17 pF of wire in about 0.16 ns. The target is half the limit,
+# since a ramp that the ECO leaves can double: a new net that the ECO routes
+# beside an old one adds its coupling. In run 31, with a target of 0.25 ns,
+# the new net of cfg_e_wdata[27]'s buffer ran beside cfg_e_wdata[28]'s,
+# whose flop drives 320 um, and added 32.7 fF to its 27.4 fF; that ramp rose
+# from 0.248 to 0.440 ns. Other ramps that the ECO left moved by up to
+# +0.028 ns (run 28).
 export SICEQ_PORT_DRIVE_SLEW = 0.30
-export SICEQ_PORT_DRIVE_TARGET = 0.25
+export SICEQ_PORT_DRIVE_TARGET = 0.15
 export SICEQ_PORT_DRIVE_SEGMENT = 800
 export SICEQ_PORT_DRIVE_CELL = sg13g2_buf_8
 
