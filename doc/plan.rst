@@ -648,11 +648,17 @@ the pin with a link's 10 fF and 0.097 ns with the heaviest load that the
 targets allow, 40 fF. Repair alone leaves long weak nets to the east and
 west buffers, up to 1.48 ns behind an ``sg13g2_buf_2`` over 2 mm of wire.
 The routed-database ECO therefore times every output buffer's input at the
-slow corner with sign-off's extraction, and cuts each ramp over 0.30 ns
-into segments of at most 800 um, each driven by an ``sg13g2_buf_8`` on the
-line from the driver to the buffer, the first beside the driver. An
-``sg13g2_buf_8`` drives the 0.17 pF of such a segment in about 0.16 ns.
-The settings are in ``flow/eco.mk``.
+slow corner with sign-off's extraction, before any repair, and cuts each
+ramp over 0.15 ns into segments of at most 800 um, each driven by an
+``sg13g2_buf_8`` on the line from the driver to the buffer, the first
+beside the driver. An ``sg13g2_buf_8`` drives the 0.17 pF of such a
+segment in about 0.16 ns. The cut lies at half the limit because a ramp
+that the ECO leaves can double: a new net routed beside an old one adds
+its coupling, and in run 31, with the cut at 0.25 ns, one ramp rose from
+0.248 to 0.440 ns that way. The ramps are read before repair because a
+repair buffer's new net carries no extracted load until the ECO's route,
+so a ramp that repair had split read as met and reached sign-off at
+0.301 ns (run 28). The settings are in ``flow/eco.mk``.
 
 Power
 -----

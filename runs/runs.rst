@@ -50,6 +50,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 28 clean run, 1.3     sign-off   0.142     0.000     0.052      n/a        0    866,643
 29 release 1.3        sign-off   0.142     0.000     0.052      n/a        0    866,643
 30 extra DRC, 1.3     extra DRC  n/a       n/a       n/a        n/a        0    866,643
+31 ramp cut trial     sign-off   0.142     0.000     0.052      n/a        n/a  n/a
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -87,5 +88,9 @@ sign-off on a chain ending on ``clk_cfg``, a hold buffer's load and one
 setup and one shift hold path. Run 28 is the ``make signoff`` of commit
 c254dc8 from a clean checkout on 14 threads, which passed the sign-off and
 failed the own ``port-ramps`` check by 1 ps. Run 29 is the release run on
-its GDS, and run 30 the extra DRC rules on it.
+its GDS, and run 30 the extra DRC rules on it. Run 31 repeated run 28's
+ECO with the output ramps read before repair and cut over 0.25 ns, and ran
+only the sign-off's parasitics, slack and electrical items and the own
+``port-ramps`` check, which failed on a ramp that a new neighbour's
+coupling had raised.
 
