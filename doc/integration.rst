@@ -97,9 +97,11 @@ routed run on the command line (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_PG_NETLIST`` and ``VIEWS_SPEF_DIR``). The views are
 generated files and are not kept in the repository.
 
-The figures in this guide are those of release 1.2 (commit cf43684), taken
-from run 19's database, and every table names the run that gave it. The
-figures of earlier releases are given under Release history.
+The figures in this guide are those of release 1.3 (commit XXXXXXX),
+taken from run NN's database. Its figure tables are generated into
+``doc/guide`` by ``make guide-tables`` from that run's checks, and each
+names the run in its caption. The figures of earlier releases are given
+under Release history.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1
@@ -162,35 +164,17 @@ database and fails on any west pin whose east partner differs in layer or
 offset, on a pin that is not on the edge that the interface guide gives
 it, or on a shape on TopMetal2.
 
-.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 19)
-
-   ==========  ===================  ==============================  ======
-   view        west and east pairs  worst offset difference (um)    result
-   ==========  ===================  ==============================  ======
-   database    117                  0.000                           pass
-   LEF         117                  0.000                           pass
-   ==========  ===================  ==============================  ======
+.. include:: guide/pin_match.rst
 
 ``make liberty-check`` times the routed design with its parasitics at each
 corner and mode, without derates, and compares every setup, hold,
 clock-to-output and clock latency arc of each model with it. It fails when
 an arc differs by more than 50 ps, or when an arc exists on one side only.
 
-Run 19's record gives the largest difference over both modes and every
-corner, with the data inputs at the two slews derived under Slews at the
-data inputs. It gives no figure for the clock latency arcs alone, so that
-row is still run 12's.
+Every data input is timed at the two slews derived under Slews at the data
+inputs.
 
-.. table:: Difference between model and routed design, over both modes and every corner (Liberty check, ``build/views/liberty_check.txt``, run 19)
-
-   ===================================  ============
-   arcs                                 within (ps)
-   ===================================  ============
-   setup and hold, 0.012 ns input slew  21.0
-   setup and hold, 0.10 ns input slew   39.5
-   clock to output                      0.4
-   clock latency                        0.1 (run 12)
-   ===================================  ============
+.. include:: guide/liberty_check.rst
 
 ``make two-copy`` times the links between two abutted copies and is
 described under the links below. ``make views-tests`` shows each of the three
@@ -205,21 +189,7 @@ Metal2 at the north edge, ``clk_core`` at 1,594.56 um and ``clk_cfg`` at
 2,418.24 um from the west edge. The models and the integration SDCs give the
 clock pins no driver, because the chip's tree drives them.
 
-Run 19's record gives the trees at the slow corner only, so the typical
-and fast rows are still run 12's.
-
-.. table:: Clock trees behind the pins, limits 2.7 ns insertion and 0.6 ns skew (clock-tree check, run 19)
-
-   ============  ===========  ===============  ===================  ===
-   clock         corner       insertion (ns)   skew at flops (ns)   run
-   ============  ===========  ===============  ===================  ===
-   ``clk_core``  slow         2.497            0.492                19
-   ``clk_core``  typical      1.587            0.284                12
-   ``clk_core``  fast         1.074            0.202                12
-   ``clk_cfg``   slow         2.438            0.525                19
-   ``clk_cfg``   typical      1.493            0.255                12
-   ``clk_cfg``   fast         1.019            0.173                12
-   ============  ===========  ===============  ===================  ===
+.. include:: guide/clock_trees.rst
 
 The Liberty models carry each clock pin's earliest and latest arrival at the
 block's registers at their corner, as ``min_clock_tree_path`` and
@@ -251,32 +221,11 @@ derates on both trees and moves copy 1's clock pins 0.5 ns later, then
 models and once flat, with both netlists, each copy's parasitics and the
 stitched parasitics of the link nets.
 
-Run 19's record gives the worst link slack over every corner and both
-modes. For setup it states only that every link was met, so the setup
-figures are still run 12's.
+.. include:: guide/link_slack.rst
 
-.. table:: Worst link slack in ns over both skew directions, both modes and every corner (two-copy check, ``build/views/two_copy.txt``, run 19)
+The hold of each link is given below.
 
-   =====  ===============  ===============  ==========================
-   check  with the models  flat             where
-   =====  ===============  ===============  ==========================
-   setup  +0.465 (run 12)  +0.256 (run 12)  slow corner, func (run 12)
-   hold   +0.510           +0.428           fast corner
-   =====  ===============  ===============  ==========================
-
-Run 19's record does not give the hold of each link, so the table below
-is still run 12's.
-
-.. table:: Hold in ns at the fast corner with the receiving copy's clock pins 0.5 ns late (two-copy check, ``build/views/two_copy.txt``, run 12)
-
-   =====================  ===========  =========  ============  ==========
-   link                   func models  func flat  shift models  shift flat
-   =====================  ===========  =========  ============  ==========
-   sample chain           +0.471       +0.399     +0.471        +0.398
-   register requests      +0.453       +0.396     +0.453        +0.396
-   register acknowledges  +1.521       +1.475     +1.521        +1.475
-   scan chains            +4.657       +4.566     +20.419       +20.349
-   =====================  ===========  =========  ============  ==========
+.. include:: guide/link_hold.rst
 
 Port budgets
 ~~~~~~~~~~~~
@@ -366,30 +315,7 @@ check, which times the tree behind each clock pin with the constraints'
 ``sg13g2_buf_4`` driver and holds every clock network pin, the pin's own
 loads included, to 0.19 ns at every corner.
 
-Run 19 passes the check. Its record gives the slow and fast corners of
-the groups below. The typical column, the pins named and the rows that the
-record leaves out are still run 12's, from before the port buffers.
-
-.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, run 19)
-
-   =================================================  =========  ======  =============  ================  =============  ====================  =========
-   group                                              direction  target  slow           typical (run 12)  fast           largest at (run 12)   pins over
-   =================================================  =========  ======  =============  ================  =============  ====================  =========
-   ``cfg_e`` requests                                 out        10      1.1            207.1             0.8            ``cfg_e_addr[5]``     0 of 44
-   ``cfg_w`` acknowledges                             out        10      0.9            119.8             0.7            ``cfg_w_ack``         0 of 33
-   ``cfg_e`` acknowledges                             in         10      4.6            95.9              4.9            ``cfg_e_rdata[5]``    0 of 33
-   ``cfg_w`` requests                                 in         10      5.0            72.0              5.2            ``cfg_w_wdata[31]``   0 of 44
-   ``smp_w_*``                                        in         10      5.1            44.3              5.3            ``smp_w_carrier[1]``  0 of 32
-   ``smp_e_*``                                        out        10      1.1            3.3               0.9            ``smp_e_tag[2]``      0 of 32
-   ``scan_w_si``                                      in         10      5.0            3.3               5.2            ``scan_w_si[6]``      0 of 8
-   ``scan_e_so``                                      out        10      2.3 (run 12)   2.0               1.8 (run 12)   ``scan_e_so[1]``      0 of 8
-   ``desc_*``                                         in         20      4.9            14.0              5.1            ``desc_data[18]``     0 of 34
-   ``desc_ready``                                     out        20      1.6 (run 12)   1.4               1.2 (run 12)   ``desc_ready``        0 of 1
-   ``sym_ready``                                      in         20      12.9 (run 12)  11.9              10.9 (run 12)  ``sym_ready``         0 of 1
-   ``sym_*``                                          out        20      1.0            12.9              0.8            ``sym_data[17]``      0 of 29
-   resets, ``strap_pos``, ``scan_en``, ``test_mode``  in         10      4.9            4.3               5.1            ``rst_core_n``        0 of 6
-   ``clk_core``, ``clk_cfg``                          in         none    54.4 (run 12)  50.0              45.7 (run 12)  ``clk_cfg``           \-
-   =================================================  =========  ======  =============  ================  =============  ====================  =========
+.. include:: guide/pin_caps.rst
 
 Slews at the data inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,21 +387,13 @@ Each copy's part of a link's wire is taken from its own SPEF by
 ``scripts/views/stitch_links.py`` and must add up to the wire of the
 stitched net that the timer holds.
 
-Run 19 holds every output buffer's input ramp within 0.30 ns at the slow
-corner (worst 0.292 ns, ``make port-ramps``; design plan, section Port
-buffers) and meets every rule. Its record gives no slew at the typical
-corner, so that column is still run 12's, from before the port buffers.
+The input ramps of the output buffers, which ``make port-ramps`` checks
+(design plan, section Port buffers), are given below, followed by the slews
+and loads of the links.
 
-.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, run 19)
+.. include:: guide/port_ramps.rst
 
-   =====================  =====  ================  =====  ====================
-   link                   slow   typical (run 12)  fast   beyond the pin, slow
-   =====================  =====  ================  =====  ====================
-   sample chain           0.050  0.190             0.021  5.1
-   register requests      0.050  0.334             0.024  5.0
-   register acknowledges  0.043  0.693             0.019  4.6
-   scan chains            0.038  0.023             0.017  5.0
-   =====================  =====  ================  =====  ====================
+.. include:: guide/link_slews.rst
 
 ``make views-tests`` also runs ``tests/views/port_caps_break.sh``, which sets
 pins just over and under their targets in copies of the models, and
@@ -537,8 +455,7 @@ Scan
 Each copy has eight chains from ``scan_w_si[k]`` to ``scan_e_so[k]``. In the
 row, chain ``k`` passes through all four copies, from copy 0's
 ``scan_w_si[k]`` to copy 3's ``scan_e_so[k]``, so a chain of the row is four
-times as long as a copy's. The routed database has chains of 778 and 779
-flops in each copy (run 19). Drive ``scan_en`` and ``test_mode`` of every
+times as long as a copy's. Drive ``scan_en`` and ``test_mode`` of every
 copy from the chip's test control.
 
 Every chain ends in a lockup latch (``sg13g2_dllrq_1``) ahead of
@@ -573,23 +490,12 @@ included, because the block's drop was found with every TopMetal1 pin fed.
 The kit's deck leaves out the TopMetal2 wide-line spacing rule (TM2.bR), and
 ``scripts/topmetal2.py`` checks it on a GDS.
 
-Run 19 gives the drop of the worse rail alone, so the rows by rail are
-still run 12's.
+.. include:: guide/ir_drop.rst
 
-.. table:: Static IR drop of one copy fed at every TopMetal1 pin, limit 3% per rail (sign-off ir check, ``build/signoff/siceq/report.json``, run 19)
-
-   ==========  ========  ====  ==================  ===
-   rail        drop (%)  mV    share of the limit  run
-   ==========  ========  ====  ==================  ===
-   worse rail  0.093                               19
-   VDD         0.079     0.95  2.6%                12
-   VSS         0.091     1.09  3.0%                12
-   ==========  ========  ====  ==================  ===
-
-The block uses about 3% of the drop limit, and the rest is left to the
-chip's grid from the pads to the TopMetal1 pins. Every supply strap and via
-of the block carries less than its DC current limit (``ir_current``, run
-19).
+The table gives the block's share of each rail's limit, and the rest is
+left to the chip's grid from the pads to the TopMetal1 pins.
+``make ir-current`` checks that every supply strap and via
+of the block carries less than its DC current limit.
 
 Fill and keep-outs
 ------------------
@@ -632,7 +538,7 @@ stubs and one buffer input. Release 1.0 had no such buffers: its register
 port pins saw up to 232 fF of the block's wire, and ``sg13g2_buf_1`` output
 buffers drove the acknowledge links. Release 1.1's output buffers could
 see slow input ramps, which took two links to 0.102 ns of slew, over the
-range at which the models are checked. Use release 1.2's views.
+range at which the models are checked. Use release 1.3's views.
 
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view
@@ -641,14 +547,15 @@ covers scan capture.
 Release history
 ---------------
 
-The tables above give release 1.2, commit cf43684 (run 19). Release 1.1 is
-commit 6e204b7, with the views of run 15's database, and release 1.0 is
-commit aca2ab7, with the views of run 12's database.
+The tables above give release 1.3. Release 1.2 is commit cf43684, with the
+views of run 19's database, release 1.1 is commit 6e204b7 (run 15), and
+release 1.0 is commit aca2ab7 (run 12). Where run 19's record gave no
+figure, release 1.2's tables carry run 12's, and those cells are marked.
 
 Pin match
 ~~~~~~~~~
 
-.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12 of release 1.0 and run 15 of release 1.1)
+.. table:: West and east pins (pin match, ``build/views/pin_match.txt``, run 12 of release 1.0, run 15 of release 1.1 and run 19 of release 1.2)
 
    ==========  ===================  ==============================  ======
    view        west and east pairs  worst offset difference (um)    result
@@ -662,7 +569,7 @@ Liberty check
 
 The first table is the check as run in run 12's record, before it timed the
 data inputs at the two slews. The second is the check at both slews on the
-same views.
+same views, and the third is release 1.2 at both slews.
 
 .. table:: Worst difference in ps, model minus routed design (Liberty check, ``build/views/liberty_check.txt``, run 12 of release 1.0)
 
@@ -694,6 +601,17 @@ buffer's delay into the pin's own 107 fF of wire. A pin of a few fF (for
 example ``smp_w_valid``, 2.3 fF) stays within the limit, at -37 ps at the
 slow corner with 0.10 ns. Release 1.0 fails the check on 708 arcs.
 
+.. table:: Difference between model and routed design, over both modes and every corner (Liberty check, ``build/views/liberty_check.txt``, run 19 of release 1.2)
+
+   ===================================  ============
+   arcs                                 within (ps)
+   ===================================  ============
+   setup and hold, 0.012 ns input slew  21.0
+   setup and hold, 0.10 ns input slew   39.5
+   clock to output                      0.4
+   clock latency                        0.1 (run 12)
+   ===================================  ============
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -709,6 +627,19 @@ Clock trees
    ``clk_cfg``   typical      1.493            0.255
    ``clk_cfg``   fast         1.019            0.173
    ============  ===========  ===============  ===================
+
+.. table:: Clock trees behind the pins, limits 2.7 ns insertion and 0.6 ns skew (clock-tree check, run 19 of release 1.2)
+
+   ============  ===========  ===============  ===================  ===
+   clock         corner       insertion (ns)   skew at flops (ns)   run
+   ============  ===========  ===============  ===================  ===
+   ``clk_core``  slow         2.497            0.492                19
+   ``clk_core``  typical      1.587            0.284                12
+   ``clk_core``  fast         1.074            0.202                12
+   ``clk_cfg``   slow         2.438            0.525                19
+   ``clk_cfg``   typical      1.493            0.255                12
+   ``clk_cfg``   fast         1.019            0.173                12
+   ============  ===========  ===============  ===================  ===
 
 Two-copy slack
 ~~~~~~~~~~~~~~
@@ -726,8 +657,28 @@ Two-copy slack
    fast      shift  +17.597       +17.501     +0.453       +0.396
    ========  =====  ============  ==========  ===========  =========
 
-The hold of each link in run 12 is the table under Links between
-neighbours above.
+.. table:: Hold in ns at the fast corner with the receiving copy's clock pins 0.5 ns late (two-copy check, ``build/views/two_copy.txt``, run 12 of release 1.0)
+
+   =====================  ===========  =========  ============  ==========
+   link                   func models  func flat  shift models  shift flat
+   =====================  ===========  =========  ============  ==========
+   sample chain           +0.471       +0.399     +0.471        +0.398
+   register requests      +0.453       +0.396     +0.453        +0.396
+   register acknowledges  +1.521       +1.475     +1.521        +1.475
+   scan chains            +4.657       +4.566     +20.419       +20.349
+   =====================  ===========  =========  ============  ==========
+
+Run 19's record gives no hold for each link, so release 1.2 showed the
+table above as well.
+
+.. table:: Worst link slack in ns over both skew directions, both modes and every corner (two-copy check, ``build/views/two_copy.txt``, run 19 of release 1.2)
+
+   =====  ===============  ===============  ==========================
+   check  with the models  flat             where
+   =====  ===============  ===============  ==========================
+   setup  +0.465 (run 12)  +0.256 (run 12)  slow corner, func (run 12)
+   hold   +0.510           +0.428           fast corner
+   =====  ===============  ===============  ==========================
 
 Port-caps check
 ~~~~~~~~~~~~~~~
@@ -763,6 +714,29 @@ Release 1.1 (run 15) passes. With a buffer at every signal pin, an input
 pin is at most 5.3 fF (``smp_w_q[5]`` at the fast corner) and an output
 pin at most 1.1 fF, in every group and at every corner.
 
+Release 1.2 (run 19) passes as well.
+
+.. table:: Largest pin capacitance in fF of each group, over both modes (port-caps check, ``build/views/port_caps.txt``, run 19 of release 1.2)
+
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
+   group                                              direction  target  slow           typical (run 12)  fast           largest at (run 12)   pins over
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
+   ``cfg_e`` requests                                 out        10      1.1            207.1             0.8            ``cfg_e_addr[5]``     0 of 44
+   ``cfg_w`` acknowledges                             out        10      0.9            119.8             0.7            ``cfg_w_ack``         0 of 33
+   ``cfg_e`` acknowledges                             in         10      4.6            95.9              4.9            ``cfg_e_rdata[5]``    0 of 33
+   ``cfg_w`` requests                                 in         10      5.0            72.0              5.2            ``cfg_w_wdata[31]``   0 of 44
+   ``smp_w_*``                                        in         10      5.1            44.3              5.3            ``smp_w_carrier[1]``  0 of 32
+   ``smp_e_*``                                        out        10      1.1            3.3               0.9            ``smp_e_tag[2]``      0 of 32
+   ``scan_w_si``                                      in         10      5.0            3.3               5.2            ``scan_w_si[6]``      0 of 8
+   ``scan_e_so``                                      out        10      2.3 (run 12)   2.0               1.8 (run 12)   ``scan_e_so[1]``      0 of 8
+   ``desc_*``                                         in         20      4.9            14.0              5.1            ``desc_data[18]``     0 of 34
+   ``desc_ready``                                     out        20      1.6 (run 12)   1.4               1.2 (run 12)   ``desc_ready``        0 of 1
+   ``sym_ready``                                      in         20      12.9 (run 12)  11.9              10.9 (run 12)  ``sym_ready``         0 of 1
+   ``sym_*``                                          out        20      1.0            12.9              0.8            ``sym_data[17]``      0 of 29
+   resets, ``strap_pos``, ``scan_en``, ``test_mode``  in         10      4.9            4.3               5.1            ``rst_core_n``        0 of 6
+   ``clk_core``, ``clk_cfg``                          in         none    54.4 (run 12)  50.0              45.7 (run 12)  ``clk_cfg``           \-
+   =================================================  =========  ======  =============  ================  =============  ====================  =========
+
 Two-copy slews and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -791,6 +765,20 @@ and ``cfg_w_wdata[14]``. Its output buffers there saw up to 1.481 ns of
 input ramp from long wires inside the block, against the 0.3 ns assumed
 above.
 
+Release 1.2 (run 19) meets every rule, with every output buffer's input
+ramp within 0.30 ns at the slow corner (worst 0.292 ns).
+
+.. table:: Worst slew in ns into the receiving copy, and worst capacitance in fF beyond the sending pin at the slow corner (two-copy check, ``build/views/two_copy.txt``, run 19 of release 1.2)
+
+   =====================  =====  ================  =====  ====================
+   link                   slow   typical (run 12)  fast   beyond the pin, slow
+   =====================  =====  ================  =====  ====================
+   sample chain           0.050  0.190             0.021  5.1
+   register requests      0.050  0.334             0.024  5.0
+   register acknowledges  0.043  0.693             0.019  4.6
+   scan chains            0.038  0.023             0.017  5.0
+   =====================  =====  ================  =====  ====================
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -802,3 +790,13 @@ Static IR drop
    VDD     0.079            0.95  2.6%
    VSS     0.091            1.09  3.0%
    ======  ===============  ====  ===================
+
+.. table:: Static IR drop of one copy fed at every TopMetal1 pin, limit 3% per rail (sign-off ir check, ``build/signoff/siceq/report.json``, run 19 of release 1.2)
+
+   ==========  ========  ====  ==================  ===
+   rail        drop (%)  mV    share of the limit  run
+   ==========  ========  ====  ==================  ===
+   worse rail  0.093                               19
+   VDD         0.079     0.95  2.6%                12
+   VSS         0.091     1.09  3.0%                12
+   ==========  ========  ====  ==================  ===
