@@ -51,6 +51,9 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 29 release 1.3        sign-off   0.142     0.000     0.052      n/a        0    866,643
 30 extra DRC, 1.3     extra DRC  n/a       n/a       n/a        n/a        0    866,643
 31 ramp cut trial     sign-off   0.142     0.000     0.052      n/a        n/a  n/a
+32 clean run, 1.3     sign-off   0.142     0.000     0.052      n/a        0    868,112
+33 release 1.3        sign-off   0.142     0.000     0.052      n/a        0    868,112
+34 extra DRC, 1.3     extra DRC  n/a       n/a       n/a        n/a        0    868,112
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -92,5 +95,8 @@ its GDS, and run 30 the extra DRC rules on it. Run 31 repeated run 28's
 ECO with the output ramps read before repair and cut over 0.25 ns, and ran
 only the sign-off's parasitics, slack and electrical items and the own
 ``port-ramps`` check, which failed on a ramp that a new neighbour's
-coupling had raised.
+coupling had raised. Run 32 is the ``make signoff`` of commit f749c44 from
+a clean checkout on 14 threads, with the ramps cut over 0.15 ns, which
+passed the sign-off and every own check. Run 33 is the release run on its
+GDS, and run 34 the extra DRC rules on it.
 
