@@ -130,6 +130,10 @@ module pkt_ctrl #(
   logic [1:0]  match;
   logic [1:0]  packet_stale;
   logic [1:0]  descriptor_late;
+  logic [15:0] lost;
+  logic        held_lost;
+  logic [3:0]  restart_tag;
+  logic        restart_lost;
   logic        judge;
   logic        take;
   logic        take_slot;
@@ -194,10 +198,15 @@ module pkt_ctrl #(
   // Hold off judging while a start of packet changes the slots
   assign judge = ~fill_start & ~fill_overrun;
 
+  // A held descriptor whose packet was dropped goes before any full slot is
+  // judged stale against it, so that the packets behind keep their own
+  // descriptors.
+  assign held_lost = desc_held & lost[desc_tag];
+
   assign take = judge & (main_state == S_IDLE) & (match[0] | match[1]);
   assign take_slot = ~match[0];
-  assign drop_packet = {2{judge}} & packet_stale;
-  assign drop_descriptor = judge & ~match[0] & ~match[1] & (descriptor_late[0] | descriptor_late[1]);
+  assign drop_packet = {2{judge & ~held_lost}} & packet_stale;
+  assign drop_descriptor = judge & ~match[0] & ~match[1] & (held_lost | descriptor_late[0] | descriptor_late[1]);
   assign desc_consume = take | drop_descriptor;
 
   assign release_slot = (main_state == S_RUN) & pass_done & run_final;
@@ -235,6 +244,29 @@ module pkt_ctrl #(
   end
 
   assign proc_active = (state[0] == BUSY) | (state[1] == BUSY);
+
+  // Mark the tags of dropped packets
+  // A tag stays marked until a new start of packet carries it or a
+  // descriptor with it is consumed. Stale packets are not marked, because
+  // their descriptors have passed.
+  assign restart_tag = tag[fill_start_slot];
+  assign restart_lost = fill_start & (fill_short | fill_displaced);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      for (int t = 0; t < 16; t++) begin
+        if (fill_start && fill_start_tag == 4'(t)) begin
+          lost[t] <= 1'b0;
+        end else if ((restart_lost && restart_tag == 4'(t)) || (fill_overrun && fill_start_tag == 4'(t))) begin
+          lost[t] <= 1'b1;
+        end else if (desc_consume && desc_tag == 4'(t)) begin
+          lost[t] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Copy the descriptor when its packet is taken
   clk_gate u_active_gate (

@@ -77,9 +77,13 @@ package siceq_pkg;
     return total + carry;
   endfunction
 
-  // equalizer decision delay
+  // Equalizer decision delay
+  // The delay is capped at L - 1 so that y[n], where the channel's first tap
+  // puts the wanted chip, stays inside the window at L = 4 and 5.
   function automatic int decision_delay(input int taps);
-    return (taps + 5) / 2;
+    int centred;
+    centred = (taps + 5) / 2;
+    return (centred < taps - 1) ? centred : taps - 1;
   endfunction
 
   // Read-to-write latency of a pass. The pipeline takes 30 + d cycles and

@@ -42,8 +42,11 @@ package siceq_model;
     return x;
   endfunction
 
+  // Keep y[n] inside the window, so that the channel's first tap is seen
   function automatic int decision_delay(int eq_taps);
-    return (eq_taps + 5) / 2;
+    int centred;
+    centred = (eq_taps + 5) / 2;
+    return (centred < eq_taps - 1) ? centred : eq_taps - 1;
   endfunction
 
   // Count the significant bits of an unsigned value
