@@ -425,6 +425,17 @@ chain stages have no reset. You can therefore reset one copy alone later
 without cutting off its eastern neighbours. Hold ``test_mode`` low in system
 use, since it bypasses both synchronizers.
 
+Descriptors
+-----------
+
+Each copy takes the descriptors of its own carrier's packets on its north
+link, in packet order. Complete each packet's descriptor within 8,000
+``clk_core`` cycles of the packet's last sample, and preferably before it.
+A later descriptor delays the packet's processing, so that at full load the
+next start of packet can find no slot free and displace a packet that waits
+for its descriptor. The design plan derives
+the figure in its section Binding.
+
 Register port
 -------------
 

@@ -4,7 +4,7 @@ siceq interface guide
 This guide gives everything that can be seen at the ports of one siceq copy:
 each port, each register, the transfers on each link and their timing in
 cycles, and the outcome wherever two requests meet on one address or resource.
-The processing itself is specified in the design plan (``doc/plan.rst``).
+The processing itself is specified in the design plan.
 
 Ports
 -----
@@ -51,7 +51,14 @@ port                 dir    meaning
 
 A beat is transferred at a rising edge of ``clk_core`` at which both
 ``desc_valid`` and ``desc_ready`` are high. ``desc_ready`` is a register output
-and is low while the core is in reset and while a complete descriptor is held.
+and is low while the core is in reset, while a complete descriptor is held,
+and for one cycle after each beat with ``desc_last`` is taken.
+
+The held descriptor is released at the edge at which its packet is taken for
+processing or the descriptor is dropped, and ``desc_ready`` is high from that
+edge. After a core reset, no packet is taken before the core's first
+configuration fetch has completed, which waits while the configuration side
+is in reset.
 
 =========  ===========  ===============================================
 beat       bits         field
@@ -153,10 +160,19 @@ Each copy has one ``clk_cfg`` register stage in each direction.
    acknowledge and read data and those from the east. A copy drives zero read
    data unless it has claimed the request.
 
-A write is performed once per handshake. For copy ``k`` of the row (``k = 0``
-at the west end) the acknowledge reaches the master ``2k + 3`` cycles after
-the master raises the request, and falls ``2k + 3`` cycles after the request
-falls.
+A write is performed once per handshake, unless a configuration reset of the
+addressed copy interrupts it. For copy ``k`` of the row (``k = 0`` at the west
+end) the acknowledge reaches the master ``2k + 3`` cycles after the master
+raises the request, and falls ``2k + 3`` cycles after the request falls.
+
+A configuration reset of the addressed copy during a handshake ends it. The
+acknowledge falls with the request still high, and once the reset ends the
+copy serves a request that it still sees high again, so a write may be
+performed twice. Because the copy sees the request ``k + 1`` cycles late,
+the acknowledge of such a second service can reach the master up to
+``2k + 2`` cycles after the request falls. The master therefore starts its
+next request only after its request has been low for ``2k + 3`` cycles (9
+for copy 3) and the acknowledge is low.
 
 Registers
 ---------
@@ -164,19 +180,24 @@ Registers
 Addresses are ``cfg_w_addr[7:0]``. Writes to read-only or unused addresses
 are acknowledged and have no effect. Reads of unused addresses return zero.
 
-=======  =============  ====  =============  ==============================================
-addr     name           type  reset          contents
-=======  =============  ====  =============  ==============================================
-0x00     ``ID``         RO    see text       ``[31:16]`` 0x51CE, ``[15:8]`` 0x01, ``[3:0]`` ``EQ_TAPS``
-0x01     ``CTRL``       RW    0x00000003     ``[1:0]`` iteration count (0 and 1 both mean one)
-0x02     ``NOISE_VAR``  RW    0x00000100     ``[19:0]`` noise variance ``nv``, unsigned, sample LSB squared
-0x03     ``STATUS``     RO    0x00000000     ``[31:24]`` ``pkt_done``, ``[23:16]`` ``pkt_dropped``, ``[15:8]`` ``desc_dropped``, ``[7:0]`` ``fill_errors``
-=======  =============  ====  =============  ==============================================
+=======  =============  ====  ===========================================  ==============================================
+addr     name           type  reset                                        contents
+=======  =============  ====  ===========================================  ==============================================
+0x00     ``ID``         RO    see text                                     ``[31:16]`` 0x51CE, ``[15:8]`` 0x01, ``[3:0]`` ``EQ_TAPS``
+0x01     ``CTRL``       RW    0x00000003                                   ``[1:0]`` iteration count (0 and 1 both mean one)
+0x02     ``NOISE_VAR``  RW    0x00000100                                   ``[19:0]`` noise variance ``nv``, unsigned, sample LSB squared
+0x03     ``STATUS``     RO    0 after a core reset, kept through a         ``[31:24]`` ``pkt_done``, ``[23:16]`` ``pkt_dropped``, ``[15:8]`` ``desc_dropped``, ``[7:0]`` ``fill_errors``
+                              configuration reset
+=======  =============  ====  ===========================================  ==============================================
 
 Bits not listed read as zero and ignore writes. The four counters live in the
 core, count modulo 256 and are cleared by a core reset. ``STATUS`` returns the
-last copy that the status handshake brought across, so it lags the core by a
-few ``clk_cfg`` cycles, and keeps its value through a configuration reset.
+last copy that the status handshake brought across, so a read performed 15
+or more ``clk_cfg`` cycles after a counter changes returns the new value. The
+worst case is a change just after the core has loaded the word: one full
+round of the four-phase handshake, which the register side repeats without
+pause, and the half round that carries the new value, with each of the four
+synchronizers a cycle late, take up to 14 cycles.
 
 =================  ==============================================================
 counter            counts
@@ -196,8 +217,8 @@ Where requests meet
 
    * - requests
      - outcome
-   * - a register write and the configuration fetch in the same ``clk_cfg`` cycle
-     - the fetch takes the value from before the write
+   * - a register write and the register side's load of the held configuration word in the same ``clk_cfg`` cycle
+     - the load takes the value from before the write, so the write applies from the next packet
    * - a read and a write of one register
      - cannot meet, because the port serves one request at a time
    * - fill of one slot and a pass on the other
@@ -210,6 +231,8 @@ Where requests meet
      - both take effect, and the slot rules of the plan apply to the new state
    * - descriptor completion and packet completion in one cycle
      - both take effect, and binding is judged from the next cycle
+   * - a start of packet and a descriptor completion or binding in one cycle
+     - the start of packet takes effect first, with that descriptor not yet held, and binding is judged from the next cycle
    * - a held descriptor matching one full slot and stale against the other
      - the match wins, and the other slot's packet is judged by its own ``delta``
 

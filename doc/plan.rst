@@ -10,8 +10,7 @@ leave, registered, on the east edge, so the four copies form a chain.
 
 This document is the specification. It fixes every format, rounding step and
 state that can be seen at the ports, so that the reference model and the RTL
-agree bit for bit. The ports and registers are listed in the interface guide
-(``doc/interface.rst``).
+agree bit for bit. The ports and registers are listed in the interface guide.
 
 Signal model
 ------------
@@ -65,6 +64,15 @@ The register never reaches zero, because bit 16 is set at the start and the
 recurrence ``x^17 + x^3 + 1`` is primitive. Chip ``n`` of a user is always the
 state after ``n`` steps, whatever unit asks for it.
 
+Every code is a phase of one sequence, so a code whose starting state lies
+``D`` generator steps after another's gives the same chips shifted by ``D``.
+The channel estimate of one user then takes in the other's taps for ``|D|``
+up to 5, and the equalized and despread sum takes in the other's signal for
+``D`` from ``d - L - 4`` to ``d``, which reaches -6 and +6 at ``L = 8`` (see
+Weight solve for ``d``). The codes of one packet must therefore lie at least
+7 generator steps apart in either direction, or their users cannot be
+separated.
+
 Pilot
 -----
 
@@ -74,8 +82,9 @@ Every pilot symbol is ``P = (+1, +1)``. In soft-symbol units it is
 Packet tag and descriptors
 --------------------------
 
-The first sample of a packet carries a 4-bit packet tag, which names the
-packet's slot in the uplink frame. Tags count up by one per packet, modulo 16.
+The first sample of a packet carries a 4-bit packet tag. Tags count up by
+one per packet, modulo 16, and never skip, also where a slot of the uplink
+frame is empty.
 A descriptor carries the same tag, a user count from 1 to 8, and one beat per
 user with an 8-bit user tag and the code number. The descriptor order of the
 users is the order of their beats.
@@ -100,8 +109,10 @@ stored.
 Processing of a packet begins when the packet is complete, its descriptor is
 held, and the previous packet's last pass has ended. The core then fetches the
 configuration (iteration count and noise variance) from the register side and
-holds it until this packet's last pass has ended. A register write made while
-a packet is processed applies from the next packet. The core also fetches the
+holds it until this packet's last pass has ended. The register side loads
+the values 2.4 to 3.4 ``clk_cfg`` cycles after processing begins, or one cycle
+later if its synchronizer resolves late. A write performed before that load
+applies to this packet, a later one from the next. The core also fetches the
 configuration once after its own reset ends.
 
 3. Channel estimation
@@ -135,11 +146,13 @@ index.
 ~~~~~~~~~~~~~~~
 
 The equalizer has ``L = EQ_TAPS`` complex weights and the decision delay
-``d = floor((L + 5) / 2)``.
+``d = min(floor((L + 5) / 2), L - 1)``. The cap at ``L - 1`` keeps ``y[n]``,
+where the channel's first tap puts the wanted chip, inside the equalizer
+window at ``L`` = 4 and 5.
 
 =========  ===  ===  ===  ===  ===
 ``L``       4    5    6    7    8
-``d``       4    5    5    6    6
+``d``       3    4    5    6    6
 =========  ===  ===  ===  ===  ===
 
 The weights approximately solve the Toeplitz system ``R w = p`` with
@@ -231,6 +244,8 @@ symbol store.
 After a user's pass in the last iteration, its data symbols 8 to 127 leave
 south in index order, tagged with the user tag and symbol index. The users
 leave in processing order. ``sym_last`` marks symbol 127 of each user.
+Packets leave in the order in which they are processed, and the symbols of
+two packets never interleave.
 
 Timing of a pass
 ----------------
@@ -269,7 +284,7 @@ pair register, which saves one cycle, so the latency is ``30 + d`` made odd.
 
 =========  ===  ===  ===  ===  ===
 ``L``       4    5    6    7    8
-latency     35   35   35   37   37
+latency     33   35   35   37   37
 =========  ===  ===  ===  ===  ===
 
 The unit bench of the pass engine prints the latency at every ``EQ_TAPS``
@@ -306,31 +321,35 @@ Slots
 
 The chip buffers hold two packet slots, A (buffers 0 and 1) and B (buffers 2
 and 3). A slot is free, filling, full (complete and waiting) or busy (being
-processed). Fill writes go only to a filling slot, never to the busy one.
+processed). Fill writes go only to a filling slot, never to the busy one. A
+busy slot is free again when its packet's last pass ends, before its output
+has drained.
 
 A start of packet (``smp_w_sop`` with a matching carrier) takes a slot as
 follows.
 
-=====================================================  =================================================
-situation at the start of packet                        outcome
-=====================================================  =================================================
-a slot is filling                                        its partial packet is dropped (short packet, ``fill_errors``) and the slot restarts with the new tag
-a slot is free                                           it starts filling (slot A first if both are free)
-no slot free, the full slot's descriptor is held        the new packet is dropped (overrun, ``pkt_dropped``)
-no slot free, the full slot has no descriptor held      the full packet is dropped (``pkt_dropped``) and its slot starts filling
-=====================================================  =================================================
+=========================================================================  ====================================================================================================
+situation at the start of packet                                           outcome
+=========================================================================  ====================================================================================================
+a slot is filling                                                          its partial packet is dropped (short packet, ``fill_errors``) and the slot restarts with the new tag
+a slot is free                                                             it starts filling (slot A first if both are free)
+no slot free, the full slot's descriptor is held                           the new packet is dropped (overrun, ``pkt_dropped``)
+no slot free, a full slot whose descriptor is not held (the older of two)  the full packet is dropped (``pkt_dropped``) and its slot starts filling
+=========================================================================  ====================================================================================================
 
 Samples that arrive while no slot is filling are ignored. The first such
-sample after a packet completes counts once in ``fill_errors`` (over-long
-packet). Samples before the first start of packet after a reset are ignored
-and not counted.
+sample after a packet completes, with no start of packet between, counts once
+in ``fill_errors`` (over-long packet). Samples before the first start of
+packet after a reset are ignored and not counted.
 
 Descriptors
 ~~~~~~~~~~~
 
-The block holds one complete descriptor at a time, and ``desc_ready`` is low
-while it does. Beat bit 31 is 1 in a header beat and 0 in a user beat. After a
-reset, and after any fault, the parser discards beats until a header arrives.
+The block holds one complete descriptor at a time. ``desc_ready`` is low
+while it does, and for one cycle after each beat with ``desc_last`` is taken,
+because the beat is judged in the cycle after it is taken. Beat bit 31 is 1
+in a header beat and 0 in a user beat. After a reset, and after any fault,
+the parser discards beats until a header arrives.
 
 ==========================================================  =============================================
 beat                                                          outcome
@@ -346,19 +365,39 @@ header inside a descriptor                                    the partial descri
 Binding
 ~~~~~~~
 
-The held descriptor with tag ``t`` is compared each cycle with every full slot
-of tag ``f``, using ``delta = (f - t) mod 16``.
+The block marks the tag of every packet that it drops as short, displaced
+or overrun, and clears the mark when a new start of packet carries that tag.
+Each cycle the held descriptor with tag ``t`` is judged first against the
+marks and then against every full slot of tag ``f``, using
+``delta = (f - t) mod 16``.
 
-=================  ===================================================================
-``delta``          outcome
-=================  ===================================================================
-0                  the packet is processed with this descriptor once the engine is free
-1 to 7             the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
-8 to 15            the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
-=================  ===================================================================
+=========================  ======================================================================================================
+held descriptor            outcome
+=========================  ======================================================================================================
+tag ``t`` marked           the descriptor is dropped (``desc_dropped``) and the mark is cleared, and no slot is judged against it
+``delta`` = 0              the packet is processed with this descriptor once the engine is free
+``delta`` = 1 to 7         the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
+``delta`` = 8 to 15        the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
+=========================  ======================================================================================================
 
-An early descriptor (its packet still filling) waits. A late descriptor finds
-its packet already dropped, and is dropped when the next packet completes.
+An early descriptor, whose packet is filling or has not started, waits. A
+descriptor whose packet was dropped is dropped as soon as it is held, so a
+stall that drops packets leaves the packets after it their own descriptors.
+This holds while fewer than 16 further packets have started
+since the dropped one, which is as far as a 4-bit tag can tell packets
+apart. Beyond that the mark has been cleared by the newer packet with the
+same tag, and the descriptor binds that packet. A descriptor whose packet
+was lost to a core reset finds no mark and is dropped by the ``delta`` rule
+once a later packet is full. A mark that no descriptor clears, because the
+packet's descriptor was malformed, stays until the next start of packet with
+that tag, and a descriptor for that packet that is held before its start of
+packet is then dropped.
+
+Complete each packet's descriptor no later than 8,000 ``clk_core`` cycles
+after its last sample (60,000 minus ``packet_cycles`` at full load), and
+preferably before it. A later descriptor delays the packet's processing, so
+that the next start of packet can find no slot free and displace a packet
+that waits for its descriptor.
 
 Symbol store
 ------------
@@ -399,6 +438,9 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are active low. Each passes through a
 two-stage synchronizer in its own domain, which asserts and releases on clock
 edges, so a port stops accepting at the edge at which its logic enters reset.
+The logic enters reset just after the second clock edge that samples the
+reset input low, and leaves it just after the second edge that samples it
+high.
 ``test_mode`` bypasses both synchronizers. A reset must last at least 16
 cycles of both clocks, with both running. The four copies are reset together
 at power-up.
@@ -441,7 +483,7 @@ Error cases
 ======================================  ===========================================================
 case                                     outcome
 ======================================  ===========================================================
-register write during a packet           applies from the next packet's fetch
+register write during a packet           applies to this packet if performed before the register side loads the configuration, else from the next
 long stall on the south link             the sequencer waits between passes; filling goes on, and packets that find no slot are dropped and counted
 zero channel or zero noise variance      see the weight solve; no division by zero occurs
 ``CTRL.iterations`` = 0                  one iteration, as for 1
