@@ -46,8 +46,9 @@ Model self-check
 
 ``tests/model/run.sh`` builds ``tests/model/model_check_tb.sv`` with Verilator
 into ``build/tb/model`` and exits non-zero unless the last line is ``MODEL
-PASS``. It checks ``rnd``, ``sat``, the decision delay and the first chips of
-code 0 against values worked by hand, then two packet cases.
+PASS``. It checks ``rnd``, ``sat``, the decision delay at every ``EQ_TAPS``
+from 4 to 8 and the first chips of code 0 against values worked by hand, then
+four packet cases.
 
 Case a1 is one user on a clean single-path channel ``h = (2, 0)`` with
 ``nv = 0``. Every intermediate value can be worked by hand: the taps are
@@ -59,6 +60,13 @@ Case a2 uses ``h = (200, 0)`` and ``nv = 256``. Over the 128 pilot chips the
 code's own correlation at lags 1 to 5 leaks into the estimate, so the model
 gives small extra taps (up to about 25 LSB) and a 5% larger energy. Every
 soft symbol is then exactly 15 in magnitude with the right sign, not 16.
+
+Case a3 runs one user on a single path of 120 LSB at every ``EQ_TAPS`` from
+4 to 8, once on I (``h = (120, 0)``) and once on Q (``h = (0, -120)``), with
+0.5 LSB of noise, ``nv = 64`` and one iteration. The largest weight must be
+``w[d]``, which weights ``y[n]``, where the channel's first tap puts the
+wanted chip, and every data symbol must lie within 4 of +-16 with the sent
+sign.
 
 Case b runs six packets of eight users with main taps from 300 down to 160
 LSB, 10% multipath and a noise deviation of 4 LSB. The symbol error count must
@@ -75,6 +83,14 @@ figure                                      value
 ``b_weak_user_errors_iteration_1`` to 3     843, 691, 666
 ``b_symbols``                               5760
 ==========================================  =========
+
+The soft values of case a3, times the sent sign, lie in these ranges:
+
+=========  =========  =========  =========  =========  =========
+``L``      4          5          6          7          8
+on I       15 to 15   15 to 16   15 to 16   15 to 16   15 to 17
+on Q       14 to 15   15 to 16   15 to 16   14 to 15   13 to 15
+=========  =========  =========  =========  =========  =========
 
 The error rate of case b is high because eight users at spreading factor 16
 load the channel estimate with the other users' pilots. The figures show the
@@ -157,14 +173,15 @@ Runs
    * - ``+test=r1``
      - An early descriptor, a core reset in mid-fill with the descriptor held,
        a stale descriptor, a packet dropped because a later descriptor
-       arrives, and a late descriptor dropped when the next packet completes.
-       Then every ``delta`` of the binding rule in both slots: stale
+       arrives, and a late descriptor, dropped once held because its packet
+       was. Then every ``delta`` of the binding rule in both slots: stale
        descriptors with ``delta`` 1 to 7 and stale packets with ``delta`` 9,
        11, 13 and 15, each case once with the descriptor first and once with
        the packet first. Slot B is reached by keeping slot A busy with an
        eight-user packet, and the run fails if that packet's last pass could
        have ended before the cases were judged. Every later packet and
-       ``STATUS`` are checked.
+       ``STATUS`` are checked. After a core reset, the stall section below
+       ends the run.
    * - ``+test=r2``
      - A core reset after one write and after two writes. A configuration
        reset that covers the start of a fetch. Configuration resets at eight
@@ -180,12 +197,14 @@ Runs
      - A short packet, an over-long packet, a full packet displaced, an
        overrun, a count of 0, a count of 9, a ninth user beat, an early
        ``desc_last`` (two forms), a header inside a descriptor and user beats
-       ahead of any header after a reset.
+       ahead of any header after a reset. After a core reset, the cut-short
+       section below ends the run.
    * - ``+test=corner``
      - A user with ``R0 = 0``, a zero channel with a noise variance,
        ``nv = 0`` with a zero-channel user among others, pilot-only packets
        with ``CTRL`` 0, clipped samples with saturated soft symbols, and a
-       6,000-cycle stall of the south link with a following packet.
+       6,000-cycle stall of the south link with a following packet. The
+       single-path section below ends the run.
    * - ``+test=registers``
      - Reset values, writable fields, read-only writes, 24 unused addresses
        with no aliasing, requests for copies 2 and 3 answered through this
@@ -211,6 +230,51 @@ Runs
        ``desc_ready`` and ``sym_valid`` low from the first ``clk_core`` edge
        after the pin falls and must clear the counters. A last packet runs
        after ``test_mode`` is lowered again.
+
+Three sections close the ``corner``, ``r1`` and ``errors`` runs, because the
+sign-off takes at most twelve runs. Each also runs alone, from a fresh start,
+under its own plusargs, which are not in the run list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - plusargs
+     - checks
+   * - ``+test=single_path``
+     - One user on a single path of 120 LSB, on I (``h = (120, 0)``) and then
+       on Q (``h = (0, -120)``), with 0.5 LSB of noise, ``CTRL`` 1 and
+       ``NOISE_VAR`` 64, each descriptor held before its first sample. Besides
+       matching the model, every data symbol must lie within 4 of +-16 with
+       the sent sign, which needs ``y[n]`` inside the equalizer window at the
+       bench's ``EQ_TAPS`` of 4.
+   * - ``+test=stall``
+     - Twenty one-user packets with tags ``t`` to ``t + 19`` modulo 16, each
+       with its own user tag and code, at one chip a cycle with 100 to 400
+       idle cycles between them. All twenty descriptors are offered from the
+       start, and ``sym_ready`` stays low until the start of packet
+       ``t + 13``. The last four packets reuse the tags of the first four, so
+       that a held descriptor of a dropped packet would bind a later one. The
+       bench takes each packet that leaves by the user tag of its first beat,
+       in packet order, and checks it against the model with its own
+       descriptor. The first two packets
+       must leave, and so must at least one after ``t + 13``. ``pkt_dropped``
+       and ``desc_dropped`` must each equal the number of packets that did
+       not leave, and ``fill_errors`` must stay 0.
+   * - ``+test=cut_short``
+     - The descriptor of a one-user packet with tag ``t`` is held before any
+       sample. Eight starts of packet with tags ``t`` to ``t + 7`` follow,
+       each cut after 300 chips by the next, none of them described. Nine
+       complete packets ``t + 8`` to ``t + 16`` then arrive 3,000 idle cycles
+       apart, with their descriptors queued behind the held one. ``STATUS``
+       is read after the eighth cut and must show the held descriptor
+       dropped and eight short packets. All nine complete packets, the last
+       with tag ``t`` again, must leave with their own descriptors.
+
+In the ``stall`` section, which packets the stall drops depends on the
+pipeline's timing, which the design plan gives only as a budget. A packet
+that has not left when a later one leaves, or when the south link has been
+quiet for 8,000 cycles after the last sample, counts as dropped.
 
 The ``weak`` run builds each tie from the model. It takes the weights of the
 user and the scrambling chips, works out how a change of one sample moves the
@@ -561,15 +625,15 @@ Results
 =======================================  ==================  ==========
 figure or run                            result              limit
 =======================================  ==================  ==========
-``packet_cycles`` (workload)             51,732              60,000
+``packet_cycles`` (workload)             51,684              60,000
 ``chain_cycles`` (every run)             2                   3
 twelve top-level runs                    all pass
-simulation time of the twelve runs       10.6 s              40 s
+simulation time of the twelve runs       6.3 s               40 s
 three row runs                           all pass
-line coverage, all runs                  99.37%              90%
-branch coverage, all runs                97.85%              90%
+line coverage, all runs                  99.38%              90%
+branch coverage, all runs                97.86%              90%
 mutants caught, all modules              28 of 30            26
-mutants caught, control logic            19 of 20            14
+mutants caught, control logic            20 of 20            14
 four-state reset check                   passes
 =======================================  ==================  ==========
 

@@ -14,6 +14,13 @@ module siceq_tb;
   localparam int PORT_STOP_CYCLES = 4;
   localparam int READY_AFTER_RESET = 8;
   localparam int CLAIM_AFTER_RESET = 8;
+  localparam int STALL_PACKETS = 20;
+  localparam int STALL_RELEASE = 13;
+  localparam int STALL_QUIET_CYCLES = 8000;
+  localparam int CUT_PACKETS = 8;
+  localparam int CUT_CHIPS = 300;
+  localparam int CUT_FULL_PACKETS = 9;
+  localparam int CUT_GAP_CYCLES = 3000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -133,6 +140,12 @@ module siceq_tb;
   int packet_beats_total[MAX_PACKETS];
   int packet_sent_chip[MAX_PACKETS];
   bit packet_killed[MAX_PACKETS];
+
+  // Packets that may leave or be dropped, expected once a beat carries their user tag
+  int claim_queue[$];
+  int claim_left[$];
+  int claim_ctrl = 1;
+  int claim_noise = 0;
 
   // Expected status counters
   int expect_done = 0;
@@ -322,12 +335,46 @@ module siceq_tb;
                      signed_field(beat[5:0], 6), signed_field(beat[11:6], 6));
   endfunction
 
+  // Expect the next listed packet whose user tag the beat carries
+  // The listed packets ahead of it can no longer leave, so they are taken
+  // as dropped. A beat that names no listed packet is left to fail.
+  function automatic void claim_packet(bit [7:0] user_tag);
+    int index;
+    int p;
+    index = -1;
+    foreach (claim_queue[k]) begin
+      if (index < 0 && source_of[claim_queue[k]].user_tag[0] == user_tag) begin
+        index = k;
+      end
+    end
+    if (index < 0) begin
+      for (int q = 0; q < packet_count; q++) begin
+        if (source_of[q].user_tag[0] == user_tag) begin
+          $display("MISMATCH user tag 0x%02h belongs to packet %0d (tag %0d), which can no longer leave", user_tag,
+                   q, packet_tag[q]);
+        end
+      end
+      return;
+    end
+    repeat (index) begin
+      p = claim_queue.pop_front();
+      $display("packet %0d (tag %0d): passed over, taken as dropped", p, packet_tag[p]);
+    end
+    p = claim_queue.pop_front();
+    claim_left.push_back(p);
+    expect_packet(p, claim_ctrl, claim_noise);
+    $display("packet %0d (tag %0d): first beat at cycle %0d", p, packet_tag[p], core_cycle);
+  endfunction
+
   // Compare a taken soft symbol with the model
   function automatic void check_symbol();
     sym_expect_t expected;
     int p;
     bit any;
     bit expected_last;
+    if (sym_expected.size() == 0 && claim_queue.size() > 0) begin
+      claim_packet(sym_data[26:19]);
+    end
     if (sym_expected.size() == 0) begin
       fail($sformatf("soft symbol taken with no packet expected: %s last %0b", soft_text(sym_data), sym_last));
     end
@@ -1244,8 +1291,13 @@ module siceq_tb;
              decision_delay(eq_taps));
   endtask
 
+  // Print the pass line only if no check failed, since $finish ends the run
+  // only after the caller's time step
   task automatic finish_run();
     wait_output_done();
+    if (failed) begin
+      return;
+    end
     $display("run %s: %0d packets, %0d soft symbols checked, desc_ready after core reset within %0d cycles",
              test_name, packet_count, symbols_checked, worst_ready_rise);
     $display("FIGURE chain_cycles %0d", chain_latency);
@@ -1509,6 +1561,11 @@ module siceq_tb;
     still_busy(p[14], "stale packets against slot B");
     wait_output_done();
     check_status("after stale packets in slot B");
+
+    // Descriptors of packets lost to a long stall
+    pulse_core_reset();
+    check_ready_after_reset();
+    stall_packets();
     finish_run();
   endtask
 
@@ -1831,6 +1888,11 @@ module siceq_tb;
     expect_packet(p[9], 1, 150);
     wait_output_done();
     check_status("after user beats ahead of a header");
+
+    // Held descriptor of a packet cut short
+    pulse_core_reset();
+    check_ready_after_reset();
+    cut_short_packets();
     finish_run();
   endtask
 
@@ -1910,6 +1972,9 @@ module siceq_tb;
     $display("corner: south link held for 6000 cycles");
     sym_ready_mode = READY_ALWAYS;
     wait_output_done();
+
+    // Single path at the first tap
+    single_path_packets();
     check_status("at the end");
     finish_run();
   endtask
@@ -2233,6 +2298,229 @@ module siceq_tb;
     finish_run();
   endtask
 
+  // Add Gaussian noise of half an LSB, rounded to whole LSBs
+  function automatic void add_half_lsb_noise(int p);
+    longint sum;
+    for (int n = 0; n < CHIPS; n++) begin
+      for (int part = 0; part < 2; part++) begin
+        sum = 0;
+        for (int i = 0; i < 12; i++) begin
+          sum += longint'($urandom_range(0, 65535));
+        end
+        if (part == 0) begin
+          source_of[p].x_i[n] = sat(source_of[p].x_i[n] + rnd(sum - 12 * 32768, 17), 12);
+        end else begin
+          source_of[p].x_q[n] = sat(source_of[p].x_q[n] + rnd(sum - 12 * 32768, 17), 12);
+        end
+      end
+    end
+  endfunction
+
+  // Hold the model's soft values of a single user to +-16 with the sent signs
+  function automatic void check_near_sixteen(int p, string what);
+    int low;
+    int high;
+    int value;
+    int errors;
+    low = 1000;
+    high = -1000;
+    for (int k = PILOT_SYMBOLS; k < SYMBOLS; k++) begin
+      value = int'(model_of[p].soft_i[0][k]) * source_of[p].symbol_i[0][k];
+      low = (value < low) ? value : low;
+      high = (value > high) ? value : high;
+      value = int'(model_of[p].soft_q[0][k]) * source_of[p].symbol_q[0][k];
+      low = (value < low) ? value : low;
+      high = (value > high) ? value : high;
+    end
+    errors = source_of[p].symbol_errors(model_of[p], 1, 0);
+    $display("%s: d %0d, soft value times sent sign lies in %0d..%0d, %0d hard errors", what,
+             model_of[p].delay, low, high, errors);
+    if (errors != 0 || low < 12 || high > 20) begin
+      model_of[p].report();
+      fail($sformatf("%s: the soft symbols stray more than 4 from +-16", what));
+    end
+  endfunction
+
+  // One user on a single path, on I and then on Q
+  task automatic single_path_packets();
+    int p[2];
+    int id;
+    watchdog_ns = $realtime + 0.5e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 64);
+    for (int k = 0; k < 2; k++) begin
+      p[k] = new_packet(1, 6 + k, 0, 0, 0, 0);
+      zero_channel(p[k], 0);
+      if (k == 0) begin
+        source_of[p[k]].channel_i[0][0] = 120;
+      end else begin
+        source_of[p[k]].channel_q[0][0] = -120;
+      end
+      source_of[p[k]].transmit();
+      add_half_lsb_noise(p[k]);
+      id = queue_descriptor(p[k]);
+      wait_descriptor(id);
+      queue_samples(p[k], 0, CHIPS);
+      expect_packet(p[k], 1, 64);
+      wait_output_done();
+      check_near_sixteen(p[k], $sformatf("single path: packet %0d, h[0] = (%0d, %0d)", p[k],
+                                         source_of[p[k]].channel_i[0][0], source_of[p[k]].channel_q[0][0]));
+    end
+  endtask
+
+  // Twenty one-user packets against a south link held low until the fourteenth arrives
+  task automatic stall_packets();
+    int p[STALL_PACKETS];
+    int after_stall;
+    int quiet;
+    bit duplicate;
+    watchdog_ns = $realtime + 1.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_LOW;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+
+    // Draw the packets with their own user tags and codes, and offer every descriptor
+    for (int k = 0; k < STALL_PACKETS; k++) begin
+      p[k] = random_packet(1, 5 + k);
+      source_of[p[k]].user_tag[0] = 8'(11 * k + $urandom_range(0, 10));
+      do begin
+        duplicate = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          if (source_of[p[j]].code_number[0] == source_of[p[k]].code_number[0]) begin
+            duplicate = 1'b1;
+          end
+        end
+        if (duplicate) begin
+          source_of[p[k]].code_number[0] = 16'($urandom);
+        end
+      end while (duplicate);
+      void'(queue_descriptor(p[k]));
+      claim_queue.push_back(p[k]);
+    end
+    $display("stall: %0d packets, tags %0d to %0d, descriptors offered from the start", STALL_PACKETS,
+             packet_tag[p[0]], packet_tag[p[STALL_PACKETS - 1]]);
+
+    // Send the packets at one chip a cycle, and raise sym_ready at the start of the fourteenth
+    for (int k = 0; k < STALL_PACKETS; k++) begin
+      queue_samples(p[k], 0, CHIPS);
+      if (k == STALL_RELEASE) begin
+        wait_chip(p[k], 0);
+        sym_ready_mode = READY_ALWAYS;
+        $display("stall: sym_ready raised at the start of packet %0d (tag %0d), cycle %0d", p[k], packet_tag[p[k]],
+                 core_cycle);
+      end
+      wait_samples_sent();
+      core_wait($urandom_range(100, 400));
+    end
+
+    // Wait for the last packet, or for the output to stay quiet
+    quiet = 0;
+    while (claim_queue.size() > 0 && quiet < STALL_QUIET_CYCLES) begin
+      @(core_tick);
+      quiet = (sym_expected.size() == 0 && sym_valid !== 1'b1) ? quiet + 1 : 0;
+    end
+    wait_output_done();
+    while (claim_queue.size() > 0) begin
+      $display("packet %0d (tag %0d): never left, taken as dropped", claim_queue[0], packet_tag[claim_queue[0]]);
+      void'(claim_queue.pop_front());
+    end
+
+    // Judge which packets left
+    after_stall = 0;
+    foreach (claim_left[k]) begin
+      after_stall += (claim_left[k] > p[STALL_RELEASE]) ? 1 : 0;
+    end
+    $display("stall: %0d of %0d packets left, %0d of them after packet %0d", claim_left.size(), STALL_PACKETS,
+             after_stall, p[STALL_RELEASE]);
+    if (claim_left.size() < 2 || claim_left[0] != p[0] || claim_left[1] != p[1]) begin
+      fail("the first two packets, each bound before the stall, did not both leave");
+    end
+    if (after_stall == 0) begin
+      fail("no packet after the stall left");
+    end
+
+    // Every dropped packet takes its descriptor with it
+    expect_pkt_dropped += STALL_PACKETS - claim_left.size();
+    expect_desc_dropped += STALL_PACKETS - claim_left.size();
+    claim_left.delete();
+    check_status("after the stall");
+  endtask
+
+  // Eight packets cut short under a held descriptor, then nine complete packets
+  task automatic cut_short_packets();
+    int cut[CUT_PACKETS];
+    int p[CUT_FULL_PACKETS];
+    int id;
+    watchdog_ns = $realtime + 1.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 200);
+
+    // Hold the descriptor of the first short packet before any sample
+    for (int k = 0; k < CUT_PACKETS; k++) begin
+      cut[k] = random_packet(1, 9 + k);
+    end
+    for (int k = 0; k < CUT_FULL_PACKETS; k++) begin
+      p[k] = random_packet(1, 9 + CUT_PACKETS + k);
+    end
+    id = queue_descriptor(cut[0]);
+    wait_descriptor(id);
+    $display("cut short: descriptor of tag %0d held at cycle %0d", packet_tag[cut[0]], desc_last_cycle[id]);
+    for (int k = 0; k < CUT_FULL_PACKETS; k++) begin
+      void'(queue_descriptor(p[k]));
+      expect_packet(p[k], 1, 200);
+    end
+
+    // Cut each short packet after 300 chips with the next start of packet
+    for (int k = 0; k < CUT_PACKETS; k++) begin
+      queue_samples(cut[k], 0, CUT_CHIPS);
+      expect_fill_errors++;
+    end
+    expect_desc_dropped++;
+    queue_samples(p[0], 0, CHIPS);
+    wait_chip(p[0], 1);
+    $display("cut short: %0d packets of tags %0d to %0d cut after %0d chips", CUT_PACKETS, packet_tag[cut[0]],
+             packet_tag[cut[CUT_PACKETS - 1]], CUT_CHIPS);
+    check_status("after the short packets");
+
+    // Send the complete packets 3,000 idle cycles apart
+    for (int k = 0; k < CUT_FULL_PACKETS; k++) begin
+      if (k > 0) begin
+        queue_samples(p[k], 0, CHIPS);
+      end
+      wait_samples_sent();
+      core_wait(CUT_GAP_CYCLES);
+    end
+    wait_output_done();
+    check_status("after the packets cut short");
+  endtask
+
+  // Each of the three sections alone
+  task automatic run_single_path();
+    start_run(1);
+    single_path_packets();
+    check_status("at the end");
+    finish_run();
+  endtask
+
+  task automatic run_stall();
+    start_run(2);
+    stall_packets();
+    finish_run();
+  endtask
+
+  task automatic run_cut_short();
+    start_run(3);
+    cut_short_packets();
+    finish_run();
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -2249,6 +2537,9 @@ module siceq_tb;
       "registers": run_registers();
       "weak": run_weak();
       "test_mode": run_test_mode();
+      "single_path": run_single_path();
+      "stall": run_stall();
+      "cut_short": run_cut_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -7,6 +7,9 @@ module model_check_tb;
   localparam int SMALL_AMPLITUDE = 2;
   localparam int LARGE_AMPLITUDE = 200;
   localparam int MULTI_USER_PACKETS = 6;
+  localparam int PATH_AMPLITUDE = 120;
+  localparam int PATH_NOISE_VAR = 64;
+  localparam string PATH_AXIS[2] = '{"I", "Q"};
 
   packet_model model;
   packet_source source;
@@ -16,6 +19,9 @@ module model_check_tb;
   int soft_low;
   int soft_high;
   int hard_errors;
+  int delay_expected[MAX_EQ_TAPS + 1];
+  int strongest;
+  string what;
 
   function automatic void expect_value(string what, longint got, longint expected);
     if (got != expected) begin
@@ -51,6 +57,50 @@ module model_check_tb;
     model.run();
   endfunction
 
+  // Draw Gaussian noise of half an LSB, rounded to whole LSBs
+  function automatic longint half_lsb_noise();
+    longint sum;
+    sum = 0;
+    for (int i = 0; i < 12; i++) begin
+      sum += longint'($urandom_range(0, 65535));
+    end
+    return rnd(sum - 12 * 32768, 17);
+  endfunction
+
+  // Set up one user on a single path at a given EQ_TAPS, one iteration
+  function automatic void single_path_at(int taps, longint path_i, longint path_q);
+    source = new();
+    source.randomize_users(1);
+    source.channel_i[0][0] = path_i;
+    source.channel_q[0][0] = path_q;
+    source.transmit();
+    for (int n = 0; n < CHIPS; n++) begin
+      source.x_i[n] = sat(source.x_i[n] + half_lsb_noise(), 12);
+      source.x_q[n] = sat(source.x_q[n] + half_lsb_noise(), 12);
+    end
+    model = new();
+    source.load(model);
+    model.eq_taps = taps;
+    model.noise_var = PATH_NOISE_VAR;
+    model.ctrl_iterations = 1;
+    model.run();
+  endfunction
+
+  // Find the soft values of one user times the sent signs
+  function automatic void soft_range(packet_model m, packet_source s, output int low, output int high);
+    int value;
+    low = 1000;
+    high = -1000;
+    for (int k = PILOT_SYMBOLS; k < SYMBOLS; k++) begin
+      value = int'(m.soft_i[0][k] * s.symbol_i[0][k]);
+      low = (value < low) ? value : low;
+      high = (value > high) ? value : high;
+      value = int'(m.soft_q[0][k] * s.symbol_q[0][k]);
+      low = (value < low) ? value : low;
+      high = (value > high) ? value : high;
+    end
+  endfunction
+
   initial begin
     failures = 0;
     void'($urandom(7));
@@ -71,9 +121,10 @@ module model_check_tb;
     expect_value("sat(-600, 10)", sat(-600, 10), -512);
     expect_value("sat(-32, 6)", sat(-32, 6), -32);
     expect_value("sat(32, 6)", sat(32, 6), 31);
-    expect_value("d at L 4", decision_delay(4), 4);
-    expect_value("d at L 6", decision_delay(6), 5);
-    expect_value("d at L 8", decision_delay(8), 6);
+    delay_expected = '{0, 0, 0, 0, 3, 4, 5, 6, 6};
+    for (int taps = 4; taps <= MAX_EQ_TAPS; taps++) begin
+      expect_value($sformatf("d at L %0d", taps), decision_delay(taps), delay_expected[taps]);
+    end
 
     // Follow code 0 through the first feedback
     model = new();
@@ -175,6 +226,41 @@ module model_check_tb;
     if (!(errors[1] < errors[0] && errors[2] < errors[1])) begin
       $display("MISMATCH b: cancellation does not lower the error count over the iterations");
       failures++;
+    end
+
+    // Run a single path at every EQ_TAPS, on I and on Q
+    for (int taps = 4; taps <= MAX_EQ_TAPS; taps++) begin
+      foreach (PATH_AXIS[a]) begin
+        if (a == 0) begin
+          single_path_at(taps, PATH_AMPLITUDE, 0);
+        end else begin
+          single_path_at(taps, 0, -PATH_AMPLITUDE);
+        end
+        soft_range(model, source, soft_low, soft_high);
+        hard_errors = source.symbol_errors(model, 1, 0);
+        strongest = 0;
+        for (int i = 1; i < taps; i++) begin
+          if (model.weight_i[0][i] ** 2 + model.weight_q[0][i] ** 2 >
+              model.weight_i[0][strongest] ** 2 + model.weight_q[0][strongest] ** 2) begin
+            strongest = i;
+          end
+        end
+        $display("case a3: EQ_TAPS %0d, d %0d, path on %s, h[0] = (%0d, %0d), largest weight w[%0d] = (%0d, %0d)",
+                 taps, model.delay, PATH_AXIS[a], model.tap_i[0][0], model.tap_q[0][0], strongest,
+                 model.weight_i[0][strongest], model.weight_q[0][strongest]);
+        $display("case a3: soft value times sent sign lies in %0d..%0d, %0d hard errors", soft_low, soft_high,
+                 hard_errors);
+        what = $sformatf("a3 EQ_TAPS %0d on %s", taps, PATH_AXIS[a]);
+        expect_value({what, " largest weight"}, strongest, model.delay);
+        expect_value({what, " hard errors"}, hard_errors, 0);
+        if (soft_low < 12 || soft_high > 20) begin
+          $display("MISMATCH %s: soft values stray more than 4 from 16", what);
+          model.report();
+          failures++;
+        end
+        $display("FIGURE a3_soft_min_%0d_%s %0d", taps, PATH_AXIS[a], soft_low);
+        $display("FIGURE a3_soft_max_%0d_%s %0d", taps, PATH_AXIS[a], soft_high);
+      end
     end
 
     // Finish

@@ -4,7 +4,9 @@ module pass_engine_tb;
 
   parameter int EQ_TAPS = 6;
 
-  localparam int DELAY = (EQ_TAPS + 5) / 2;
+  localparam int CENTRED_DELAY = (EQ_TAPS + 5) / 2;
+  localparam int DELAY = (CENTRED_DELAY < EQ_TAPS - 1) ? CENTRED_DELAY : EQ_TAPS - 1;
+  localparam int LATENCY = (30 + DELAY) | 1;
   localparam int CHIPS = 2048;
 
   logic clk = 1'b0;
@@ -373,8 +375,8 @@ module pass_engine_tb;
     // check the schedule
     latency = first_write_cycle - first_read_cycle;
     $display("latency EQ_TAPS=%0d cycles=%0d", EQ_TAPS, latency);
-    if (latency % 2 == 0 || latency > 40) begin
-      $display("FAIL latency %0d is even or over 40", latency);
+    if (latency != LATENCY) begin
+      $display("FAIL latency %0d, expected %0d (30 + d made odd, d = %0d)", latency, LATENCY, DELAY);
       errors++;
     end
     if (reads_seen != 1024 || writes_seen != 1024) begin

@@ -4,7 +4,8 @@ module weight_solve_tb;
 
   parameter int EQ_TAPS = 6;
 
-  localparam int DELAY = (EQ_TAPS + 5) / 2;
+  localparam int CENTRED_DELAY = (EQ_TAPS + 5) / 2;
+  localparam int DELAY = (CENTRED_DELAY < EQ_TAPS - 1) ? CENTRED_DELAY : EQ_TAPS - 1;
   localparam int CASES = 400;
 
   logic clk = 1'b0;
