@@ -796,4 +796,6 @@ These are left:
 Release 1.3 draws 34.81 mW on the workload (run 32), 12.71 mW or 26.8%
 below release 1.2 and within the 40.4 mW budget. The clock network fell
 from 22.15 to 11.78 mW and the flops from 17.78 to 15.48 mW; the tables by
-kind, unit and SRAM are in run 32's record.
+kind, unit and SRAM are in run 32's record. Release 1.4 draws 34.29 mW (run
+35), because the shorter decision delay at ``L = 4`` takes two stages out
+of the canceller's delay line.

@@ -56,6 +56,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 34 extra DRC, 1.3     extra DRC  n/a       n/a       n/a        n/a        0    868,112
 35 clean run, 1.4     sign-off   0.122     0.000     0.050      n/a        0    867,240
 36 extra DRC, 1.4     extra DRC  n/a       n/a       n/a        n/a        0    867,240
+37 release 1.4        sign-off   0.122     0.000     0.050      n/a        0    867,240
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -105,5 +106,5 @@ Run 35 is release 1.4, the flow of commit 1fb4023 from a clean checkout
 on 10 threads to the ECO, then the sign-off and own checks at commit
 2e09bca, with the decision delay capped at ``L - 1`` and the tags of
 dropped packets marked; it passed the sign-off and every own check. Run 36
-is the extra DRC rules on its GDS.
+is the extra DRC rules on its GDS, and run 37 the release run on it.
 

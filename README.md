@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/32_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/35_clean_run.png)
 
-The picture is the routed layout of run 32 (release 1.3), 3,188.64 x
+The picture is the routed layout of run 35 (release 1.4), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,86 +25,102 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 32 is the `make signoff` of release 1.3, which passes the sign-off
+Run 35 is the `make signoff` of release 1.4, which passes the sign-off
 and every own check (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.142 ns over both modes and all corners; the functional logic's own margin, scan paths left out, is also +0.142 ns | 32, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.052 ns over both modes and all corners, on the `clk_cfg` to `clk_core` path `u_cfg_sync.config_word[11]` to `core_noise_var[11]` in shift mode at the fast corner; +0.065 ns in functional mode | 32 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,080 logic cells and flops, 52,113 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 32 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.122 ns over both modes and all corners; the functional logic's own margin, scan paths left out, is also +0.122 ns | 35, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.050 ns over both modes and all corners, on `u_tap_store.mem_wdata[0]` into the tap SRAM's `A_DIN[0]` at the fast corner, in both modes | 35 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,653 logic cells and flops, 52,564 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 35 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
-| eight users, three iterations | 60,000 cycles | `packet_cycles` 51,732 | bench `test=workload` |
+| eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
-| cancellation loop, read to write-back | 40 cycles, odd | 35 cycles | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 32 |
-| starting utilization | 52% | 52.1% at the floorplan, 56.2% after the ECO with the macros | 32 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 32, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.4 fF (232 fF in release 1.0); output buffer input ramps up to 0.234 ns (`cfg_e_wdata[0]`; 0.292 ns in run 19, 1.481 ns in release 1.1) | 32, `port-caps`, `port-ramps` |
-| scan | eight chains, balanced | 8 chains of 779 and 780 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 32, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.4% and 97.9% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.472 ns `clk_core`, 2.370 ns `clk_cfg` at the slow corner | 32, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.460 ns `clk_core`, 0.476 ns `clk_cfg` at the slow corner | 32, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 82 ps at typical (sign-off); 0.137 ns at the slow corner, worst of 10,752 pins | 32, `clock-tree` |
-| power on the workload, typical corner | release 1.3: at most 40.4 mW, 15% below release 1.2 | 34.81 mW, 26.8% below release 1.2's 47.52 mW (run 19); clock network 11.78 mW against 22.15 mW | 32, `power-split` |
-| static IR drop | 3% per rail | 0.060% (`VSS`), fed over every TopMetal1 pin; every strap and via within its DC current limit | 32, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 32, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.6 ps: setup and hold within 21.2 ps at 0.012 ns and 39.6 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 32, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.325 ns with the models, +0.252 ns flat, on the sample chain at the fast corner); load beyond the sending pin at most 5.2 fF at the slow corner; link slew at most 0.047 ns at the slow corner (0.102 ns in release 1.1) | 32, `two-copy` |
+| cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 35 |
+| starting utilization | 52% | 52.1% at the floorplan, 56.2% after the ECO with the macros | 35 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 35, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.203 ns (`cfg_e_wdata[12]`; 1.481 ns in release 1.1) | 35, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 773 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 35, `scan-flush` |
+| RTL line and branch coverage | 90% | 99.4% and 97.9% | 35, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 35, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.464 ns `clk_core`, 2.506 ns `clk_cfg` at the slow corner | 35, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.498 ns `clk_core`, 0.478 ns `clk_cfg` at the slow corner | 35, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 85 ps at typical (sign-off); 0.143 ns at the slow corner, worst of 10,514 pins | 35, `clock-tree` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.29 mW, 27.8% below release 1.2's 47.52 mW (run 19); clock network 11.50 mW against 22.15 mW | 35, `power-split` |
+| static IR drop | 3% per rail | 0.123% (`VDD`), fed over every TopMetal1 pin; every strap and via within its DC current limit | 35, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 35, `topmetal2` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 40.1 ps: setup and hold within 21.1 ps at 0.012 ns and 40.1 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 35, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.374 ns with the models, +0.296 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.045 ns at the slow corner (0.102 ns in release 1.1) | 35, `two-copy` |
 
-Cells by stage and kind in run 32 (from `make cell-counts`; repair
+Cells by stage and kind in run 35 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| synthesis | 35,844 | 6,236 | 46 | 2 | 0 | 44,417 | 22 | 0 | 0 | 86,567 | 1,136,573 |
-| floorplan | 35,844 | 6,236 | 46 | 6,872 | 0 | 0 | 0 | 0 | 0 | 48,998 | 797,233 |
-| placement | 35,844 | 6,236 | 46 | 1,580 | 0 | 5,011 | 0 | 16 | 0 | 48,733 | 801,261 |
-| clock tree | 35,844 | 6,236 | 91 | 1,580 | 2,479 | 5,021 | 317 | 16 | 0 | 51,584 | 859,841 |
-| routed | 35,844 | 6,236 | 91 | 1,580 | 2,479 | 5,120 | 440 | 16 | 110 | 51,916 | 863,930 |
-| ECO | 35,844 | 6,236 | 91 | 1,580 | 2,479 | 5,283 | 454 | 16 | 130 | 52,113 | 868,112 |
+| synthesis | 36,469 | 6,184 | 46 | 2 | 0 | 44,997 | 22 | 0 | 0 | 87,720 | 1,152,763 |
+| floorplan | 36,469 | 6,184 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,503 | 797,191 |
+| placement | 36,469 | 6,184 | 46 | 1,581 | 0 | 4,883 | 0 | 16 | 0 | 49,179 | 800,375 |
+| clock tree | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 4,890 | 490 | 16 | 0 | 52,101 | 859,548 |
+| routed | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 4,958 | 608 | 16 | 91 | 52,378 | 863,019 |
+| ECO | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 5,132 | 611 | 16 | 100 | 52,564 | 867,240 |
 
-The plan's estimate of about 34,000 cells compares with the 42,080 logic
-cells and flops. The sign-off's `synth_cells` (86,567) counts the
-synthesized netlist with ABC's buffers. Against run 19 (release 1.2), run
-32 has 728 fewer logic cells, 18 more clock gates (the SRAM capture and
-symbol output gates, 46 in the RTL and 91 after the tree step's clones),
-67 fewer hold cells and 22 fewer clock buffers, and 37,308 um2 less area.
+The plan's estimate of about 34,000 cells compares with the 42,653 logic
+cells and flops. The sign-off's `synth_cells` (87,720) counts the
+synthesized netlist with ABC's buffers. Against run 32 (release 1.3), run
+35 has 625 more logic cells and 52 fewer flops, and 872 um2 less area.
 
 ## Status
 
-**Release 1.3 is the release to use.** Run 32, its `make signoff` on 14
-threads, ran once in a clean checkout of commit f749c44 with an empty
-`build/`, from synthesis to the own checks, and ended in `SIGNOFF PASS`
-(29 checks passed, `lock` among them, in both modes at every corner, with
-the kit's main DRC rules and LVS, setup +0.142 ns and hold +0.052 ns).
-Every own check passed on its database. Its record is in
-[runs/32_clean_run.rst](runs/32_clean_run.rst), and
-[runs/signoff.csv](runs/signoff.csv) holds its figures.
+**Release 1.4 is the release to use.** It is commit 78e058f: the RTL,
+constraints and flow of run 35 and its sign-off record (runs/signoff.csv).
+Run 35 built the flow of commit 1fb4023 in a clean checkout with an empty
+`build/`, on 10 threads, to the ECO's GDS, and then ran the sign-off and
+every own check at commit 2e09bca, whose changes after 1fb4023 lie in
+`doc/`, `tb/` and `tests/` only, so no flow stage was redone. It ended in
+`SIGNOFF PASS` (29 checks passed, in both modes at every corner, with the
+kit's main DRC rules and LVS, setup +0.122 ns and hold +0.050 ns), and
+every own check passed on its database. Its record is in
+[runs/35_clean_run.rst](runs/35_clean_run.rst). Its release run (run 37,
+[runs/37_release.rst](runs/37_release.rst)), `signoff run --release` on
+run 35's GDS from commit 78e058f, ended in `SIGNOFF PASS` with 30 checks
+passed, `lock` and `record` among them. The kit's extra DRC rules on its
+GDS (run 36, [runs/36_extra_drc.rst](runs/36_extra_drc.rst)) found only
+the 19,984 markers on the SRAM cuts and none elsewhere.
+
+Release 1.4 mends two faults of release 1.3's function. The equalizer's
+decision delay is `min(floor((L + 5) / 2), L - 1)`, so that `y[n]`, where
+the channel's first tap puts the wanted chip, lies in the equalizer window
+at `EQ_TAPS` 4 and 5 (at 4, release 1.3 gave a clean single path soft
+symbols near zero). And packet control marks the tag of every packet that
+it drops, so that a held descriptor whose packet was dropped is dropped
+too, and the packets after a stall keep their own descriptors (design
+plan, section Binding). The reference model of the locked bench has the
+same delay. The bench's `single_path`, `stall` and `cut_short` sections
+fail on release 1.3's RTL and pass on release 1.4's. Release 1.4 draws
+34.29 mW on the workload, at the same outline, pins and limits.
 
 **Release 1.3** is commit 8e9270e: the RTL, constraints and flow of run 32
-and its sign-off record (the commits between change only `runs/` and
-`doc/`). Its release run (run 33,
-[runs/33_release.rst](runs/33_release.rst)),
-`signoff run --release` on run 32's GDS from that commit, ended in
-`SIGNOFF PASS` with 30 checks passed, `lock` and `record` among them. The
-kit's extra DRC rules on its GDS (run 34,
-[runs/34_extra_drc.rst](runs/34_extra_drc.rst)) found only the 19,984
-markers on the SRAM cuts and none elsewhere. Release
-1.3 draws 34.81 mW on the workload, 26.8% below release 1.2 and within the
-40.4 mW budget, at the same function, throughput, limits, outline and pins.
-Its RTL gates the six SRAM capture registers and the symbol output's queue
-and word-buffer entries, and its flow swaps the core clock's tree buffers
-for `sg13g2_buf_8`, spaces them up to 200 um apart, splits clock nets over
-the fanout limit and moves a gated tree's root beside its gate (the plan's
-power section, runs 22 to 28). Its ECO reads the output buffers' input
-ramps with the sign-off's extraction before any repair and cuts each over
-0.15 ns (runs 31 and 32). Runs 24, 26 and 27 were earlier candidates that
-failed the sign-off ([runs/27_clean_run.rst](runs/27_clean_run.rst)), and
-run 28 passed it but failed `port-ramps` by 1 ps
+and its sign-off record. Its release run (run 33,
+[runs/33_release.rst](runs/33_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 34 ran the extra DRC rules on its GDS. Its
+function has the two faults above, so it is superseded. It draws 34.81 mW,
+26.8% below release 1.2: its RTL gates the six SRAM capture registers and
+the symbol output's queue and word-buffer entries, and its flow swaps the
+core clock's tree buffers for `sg13g2_buf_8`, spaces them up to 200 um
+apart, splits clock nets over the fanout limit and moves a gated tree's
+root beside its gate (the plan's power section, runs 22 to 28). Its ECO
+reads the output buffers' input ramps with the sign-off's extraction
+before any repair and cuts each over 0.15 ns (runs 31 and 32), as release
+1.4's does. Runs 24, 26 and 27 were earlier candidates that failed the
+sign-off ([runs/27_clean_run.rst](runs/27_clean_run.rst)), and run 28
+passed it but failed `port-ramps` by 1 ps
 ([runs/28_clean_run.rst](runs/28_clean_run.rst)).
+
+The flow has no ECO script or patch that belongs to one layout only. The
+routed-database ECO (`flow/eco.tcl`) is a stage of every build, and it ran
+unchanged on release 1.4's layout.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
@@ -140,12 +156,12 @@ What was not run or stays weak:
 - The kit's extra DRC rules are left out of the sign-off, as at a release
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
-  1.1's, run 21 on release 1.2's, run 34 on release 1.3's, about 55
-  minutes each on six cores).
+  1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
+  release 1.4's, 35 to 55 minutes each on six cores).
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
-  runs 21, 30 and 34 found 19,984 of them and no other, so
+  runs 21, 30, 34 and 36 found 19,984 of them and no other, so
   [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
   checked only within 30 um of their outlines, since their inside is the
   kit's own layout.
@@ -154,37 +170,56 @@ What was not run or stays weak:
 - The Liberty models leave out the constraints' derates (integration
   guide).
 - The ECO cannot time the nets that it adds: they carry no extracted load
-  until its route, and its estimate after the route read 0.202 ns of
-  worst output ramp in run 32 where the sign-off's extraction reads
-  0.234 ns. It therefore cuts the output ramps with the extraction before
-  any repair, at half the limit, since a new net routed beside an old one
+  until its route, and its estimate after the route read 0.199 ns of
+  worst output ramp in run 35 where the sign-off's extraction reads
+  0.203 ns (0.202 and 0.234 ns in run 32). It therefore cuts the output
+  ramps with the extraction before any repair, at half the limit, since a new net routed beside an old one
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Release 1.2's worst setup path (run 19), inside the pass engine, lost
-  17 ps against run 15 in the ECO, though it has no ramp buffer. The cause
-  was not traced. Release 1.3's worst setup path is the estimator path
-  `u_chan_est.acc_q[0][19]` to `u_tap_store.mem_wdata[20]` at +0.142 ns,
-  which the ECO did not move, since it read +0.15 ns of worst setup with
-  the sign-off's extraction and repaired no setup path. A weak
-  `sg13g2_a221oi_1` driving 70 fF at the end of 22 levels of logic, and
-  0.355 ns of clock skew against the path, set it (run 32's record).
-- Release 1.3's worst hold is +0.052 ns, a `clk_cfg` to `clk_core` path in
-  shift mode at the fast corner, which the ECO's shift-mode repair brought
-  to its 0.05 ns margin. Hold margin is thus thin in shift mode.
-- `clk_cfg` skew is 0.476 ns in run 32 at the slow corner (0.525 ns in run
-  19), against the 0.6 ns limit.
+- Release 1.4's worst setup path is the solver's normalisation shift,
+  `u_weight_solve.coarse_shift[4]` to `u_weight_solve.rho[2][17]`, at
+  +0.122 ns. Two `sg13g2_buf_1` fanout buffers with 0.5 ns ramps and
+  0.155 ns of clock skew against the path set it, and the ECO, which read
+  -0.02 ns there with the sign-off's extraction, mended it by resizing two
+  cells (run 35's record). Release 1.3's worst path, in the estimator, was
+  +0.142 ns in run 32.
+- Release 1.4's worst hold is +0.050 ns (0.0496), the tap store's write
+  data into the tap SRAM at the fast corner in both modes, on the ECO's
+  0.05 ns hold margin. Hold margin is thus thin there.
+- `clk_core` skew is 0.498 ns and `clk_cfg` skew 0.478 ns in run 35 at the
+  slow corner (0.460 and 0.476 ns in run 32), against the 0.6 ns limit.
+- Run 35 has 625 more logic cells than run 32. The tag marks account for
+  some tens of them. The rest was not traced cell by cell.
+- A tag mark that no descriptor clears, because the dropped packet's own
+  descriptor was malformed, stays until the next start of packet with that
+  tag. A descriptor for that later packet that is held before its first
+  sample is then dropped (design plan, section Binding). No test covers
+  this case.
+- The sign-off takes at most twelve bench runs, so the `single_path`,
+  `stall` and `cut_short` tests are sections at the end of the `corner`,
+  `r1` and `errors` runs, and also run alone under their own plusargs.
+  In `stall`, one-user packets arrive every 2,148 to 2,448 cycles against
+  about 2,430 cycles of processing each, so after the stall one packet
+  can still be dropped as an overrun. The test checks that every packet
+  that leaves carries its own descriptor and that each dropped packet's
+  descriptor is dropped, not which packets are dropped.
 - Runs 26 and 27 repaired in the ECO against placement estimates, because
   the fanout split that the ECO shares with the tree step re-estimated the
   parasitics. Commit d592363 keeps the ECO on the sign-off's extraction.
-- The sign-off's mutation check leaves one mutant of release 1.3's RTL
-  alive: the capture gate of `sram_tap` also opened by writes. The macro
-  holds its output on a write, so no port shows it. The own unit bench
+- The sign-off's mutation check leaves two mutants of release 1.4's RTL
+  alive, both of which it proves equivalent at the ports. One opens the
+  capture gate of `sram_tap` on writes too, and the macro holds its output
+  on a write, so no port shows it; the own unit bench
   `tests/unit/run_gates.sh` counts the gated clock's edges and fails on it.
+  The other inverts the clock of the energy register's gate of user 0,
+  which loads half a cycle early from a source that is then steady; no
+  own bench catches it, and static timing would (verification guide,
+  Mutation check).
 - The tree step's clock slew estimate (Metal4 RC) cannot judge the
   0.19 ns clock-path limit. Run 27 missed it by 3 ps on one clock gate's
-  output, which the root move of commit c254dc8 mends, and run 32's worst
-  clock-path slew is 0.137 ns at the slow corner.
+  output, which the root move of commit c254dc8 mends, and run 35's worst
+  clock-path slew is 0.143 ns at the slow corner.
 - The sign-off's record of its inputs lists the bench files of
   `design.json` but not the include files that they share. Its `inc` key
   is a list of include folders and its `data` key a list of read files,
