@@ -87,7 +87,9 @@ every own check passed on its database. Its record is in
 run 35's GDS from commit 78e058f, ended in `SIGNOFF PASS` with 30 checks
 passed, `lock` and `record` among them. The kit's extra DRC rules on its
 GDS (run 36, [runs/36_extra_drc.rst](runs/36_extra_drc.rst)) found only
-the 19,984 markers on the SRAM cuts and none elsewhere.
+the 19,984 markers on the SRAM cuts and none elsewhere. `make signoff
+NUM_CORES=10` in a checkout of commit 78e058f rebuilds its layout, since a
+run repeats exactly at a fixed thread count.
 
 Release 1.4 mends two faults of release 1.3's function. The equalizer's
 decision delay is `min(floor((L + 5) / 2), L - 1)`, so that `y[n]`, where
