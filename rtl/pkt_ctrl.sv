@@ -131,6 +131,7 @@ module pkt_ctrl #(
   logic [1:0]  packet_stale;
   logic [1:0]  descriptor_late;
   logic [15:0] lost;
+  logic [15:0] passed;
   logic        held_lost;
   logic [3:0]  restart_tag;
   logic        restart_lost;
@@ -237,8 +238,8 @@ module pkt_ctrl #(
           state[s] <= FREE;
         end
       end
-      if (fill_complete && state[~filling_slot] != FULL) begin
-        older_slot <= filling_slot;
+      if (fill_complete) begin
+        older_slot <= (state[~filling_slot] == FULL) ? ~filling_slot : filling_slot;
       end
     end
   end
@@ -246,11 +247,19 @@ module pkt_ctrl #(
   assign proc_active = (state[0] == BUSY) | (state[1] == BUSY);
 
   // Mark the tags of dropped packets
-  // A tag stays marked until a new start of packet carries it or a
-  // descriptor with it is consumed. Stale packets are not marked, because
+  // Descriptors arrive in packet order, so a held descriptor clears the marks
+  // of the eight tags before its own. A dropped packet's descriptor can no
+  // longer come, and a mark left by a lost descriptor must not drop the early
+  // descriptor of the packet 16 tags on. Stale packets are not marked, because
   // their descriptors have passed.
   assign restart_tag = tag[fill_start_slot];
   assign restart_lost = fill_start & (fill_short | fill_displaced);
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      passed[t] = desc_held & (desc_tag - 4'(t) - 4'd1 < 4'd8);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +270,7 @@ module pkt_ctrl #(
           lost[t] <= 1'b0;
         end else if ((restart_lost && restart_tag == 4'(t)) || (fill_overrun && fill_start_tag == 4'(t))) begin
           lost[t] <= 1'b1;
-        end else if (desc_consume && desc_tag == 4'(t)) begin
+        end else if ((desc_consume && desc_tag == 4'(t)) || passed[t]) begin
           lost[t] <= 1'b0;
         end
       end
