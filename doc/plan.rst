@@ -337,6 +337,8 @@ no slot free, the full slot's descriptor is held                           the n
 no slot free, a full slot whose descriptor is not held (the older of two)  the full packet is dropped (``pkt_dropped``) and its slot starts filling
 =========================================================================  ====================================================================================================
 
+Of two full slots, the older is the one whose packet completed first.
+
 Samples that arrive while no slot is filling are ignored. The first such
 sample after a packet completes, with no start of packet between, counts once
 in ``fill_errors`` (over-long packet). Samples before the first start of
@@ -366,10 +368,13 @@ Binding
 ~~~~~~~
 
 The block marks the tag of every packet that it drops as short, displaced
-or overrun, and clears the mark when a new start of packet carries that tag.
-Each cycle the held descriptor with tag ``t`` is judged first against the
-marks and then against every full slot of tag ``f``, using
-``delta = (f - t) mod 16``.
+or overrun. A mark on tag ``m`` is cleared when a new start of packet carries
+``m``, when a descriptor with tag ``m`` is consumed, or when a descriptor is
+held whose tag ``t`` lies 1 to 8 after it (``(t - m) mod 16`` from 1 to 8).
+Descriptors arrive in packet order, so by then the dropped packet's own
+descriptor can no longer come. Each cycle the held descriptor with tag ``t``
+is judged first against the marks and then against every full slot of tag
+``f``, using ``delta = (f - t) mod 16``.
 
 =========================  ======================================================================================================
 held descriptor            outcome
@@ -388,10 +393,12 @@ since the dropped one, which is as far as a 4-bit tag can tell packets
 apart. Beyond that the mark has been cleared by the newer packet with the
 same tag, and the descriptor binds that packet. A descriptor whose packet
 was lost to a core reset finds no mark and is dropped by the ``delta`` rule
-once a later packet is full. A mark that no descriptor clears, because the
-packet's descriptor was malformed, stays until the next start of packet with
-that tag, and a descriptor for that packet that is held before its start of
-packet is then dropped.
+once a later packet is full. When the dropped packet's own descriptor never
+arrives whole, because it was malformed or a core reset cut it, the next
+descriptor that is held clears the mark. The early descriptor of the packet
+16 tags on then waits for its packet like any other. A mark outlives this
+only when the descriptors of all eight packets after the dropped one are
+lost too.
 
 Complete each packet's descriptor no later than 8,000 ``clk_core`` cycles
 after its last sample (60,000 minus ``packet_cycles`` at full load), and
