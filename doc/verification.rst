@@ -192,19 +192,22 @@ Runs
        descriptor held and the following header offered. A configuration
        reset with a write and a read raised inside it. A core reset with
        filler beats offered. ``desc_valid`` and ``sym_ready`` stay high and
-       samples keep flowing.
+       samples keep flowing. The lost-mark section with a core reset below
+       ends the run.
    * - ``+test=errors``
      - A short packet, an over-long packet, a full packet displaced, an
        overrun, a count of 0, a count of 9, a ninth user beat, an early
        ``desc_last`` (two forms), a header inside a descriptor and user beats
        ahead of any header after a reset. After a core reset, the cut-short
-       section below ends the run.
+       section below follows, and after another core reset the lost-mark
+       section with a malformed descriptor ends the run.
    * - ``+test=corner``
      - A user with ``R0 = 0``, a zero channel with a noise variance,
        ``nv = 0`` with a zero-channel user among others, pilot-only packets
        with ``CTRL`` 0, clipped samples with saturated soft symbols, and a
        6,000-cycle stall of the south link with a following packet. The
-       single-path section below ends the run.
+       single-path section below follows, and after a core reset the
+       second-displacement section ends the run.
    * - ``+test=registers``
      - Reset values, writable fields, read-only writes, 24 unused addresses
        with no aliasing, requests for copies 2 and 3 answered through this
@@ -231,9 +234,9 @@ Runs
        after the pin falls and must clear the counters. A last packet runs
        after ``test_mode`` is lowered again.
 
-Three sections close the ``corner``, ``r1`` and ``errors`` runs, because the
-sign-off takes at most twelve runs. Each also runs alone, from a fresh start,
-under its own plusargs, which are not in the run list.
+Six sections close the ``corner``, ``r1``, ``r4`` and ``errors`` runs,
+because the sign-off takes at most twelve runs. Each also runs alone, from a
+fresh start, under its own plusargs, which are not in the run list.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +273,53 @@ under its own plusargs, which are not in the run list.
        is read after the eighth cut and must show the held descriptor
        dropped and eight short packets. All nine complete packets, the last
        with tag ``t`` again, must leave with their own descriptors.
+   * - ``+test=lost_mark_reset``
+     - Eighteen one-user packets with tags ``t`` to ``t + 17`` modulo 16,
+       each with its own user tag and code, at one chip a cycle, with
+       ``CTRL`` 1 and ``NOISE_VAR`` 300. The header of the descriptor of
+       ``t`` is taken, the core is reset for the minimum length, and the
+       user beat with ``desc_last`` is then taken and discarded. Packets
+       ``t``, ``t + 1`` and ``t + 2`` follow 100 idle cycles apart with no
+       descriptor held, so that ``t + 2`` displaces ``t``. The descriptors
+       of ``t + 1`` and ``t + 2`` are offered 400 cycles after the start of
+       ``t + 2``. Each later packet is sent once the one before it has
+       left, and its descriptor is offered 300 cycles before its first
+       sample, so that the descriptor of ``t + 16`` is held while the slot
+       still waits for that packet. The bench takes each packet that leaves
+       by the user tag of its first beat and checks it against the model
+       with its own descriptor. Packets ``t + 1`` to ``t + 17`` must all
+       leave and ``t`` must not. ``STATUS``, counted from the core reset,
+       must show one dropped packet and no dropped descriptor after
+       ``t + 2`` and again at the end.
+   * - ``+test=lost_mark_malformed``
+     - As ``lost_mark_reset``, without the core reset. The descriptor of
+       ``t`` is a header with a count of 2 and a single user beat with
+       ``desc_last``, which is dropped. ``STATUS`` must show one dropped
+       packet and one dropped descriptor.
+   * - ``+test=second_displacement``
+     - Four one-user packets ``t`` to ``t + 3``, with tags 13, 14, 15 and 0,
+       at one chip a cycle with 20 to 200 idle cycles between them, and no
+       descriptor held. ``t + 2`` displaces ``t`` from slot A, and ``t + 3``
+       must then displace ``t + 1``, the older of the two full packets.
+       ``STATUS`` is read while ``t + 3`` fills and must show both
+       displacements. The four descriptors are offered in packet order 50
+       cycles after the last sample. ``t + 2`` and ``t + 3`` must leave with
+       their own descriptors, taken by user tag as in ``stall``. ``STATUS``
+       must show two dropped packets and two dropped descriptors.
 
 In the ``stall`` section, which packets the stall drops depends on the
 pipeline's timing, which the design plan gives only as a budget. A packet
 that has not left when a later one leaves, or when the south link has been
 quiet for 8,000 cycles after the last sample, counts as dropped.
+
+In the lost-mark and second-displacement sections the bench waits for each
+packet for at most 60,000 cycles, one packet budget, and then goes on with
+the next. At the end of the section it fails if an expected packet did not
+leave or another one left, and prints ``STATUS`` first. With the packet
+sequencer of release 1.4 in place, both lost-mark sections fail because
+packet ``t + 16`` does not leave (``STATUS`` shows its descriptor and then
+the packet dropped), and the second-displacement section fails because
+``t + 1`` leaves in place of ``t + 2`` with the same counts.
 
 The ``weak`` run builds each tie from the model. It takes the weights of the
 user and the scrambling chips, works out how a change of one sample moves the
@@ -628,10 +673,10 @@ figure or run                            result              limit
 ``packet_cycles`` (workload)             51,684              60,000
 ``chain_cycles`` (every run)             2                   3
 twelve top-level runs                    all pass
-simulation time of the twelve runs       6.3 s               40 s
+simulation time of the twelve runs       7.8 s               40 s
 three row runs                           all pass
-line coverage, all runs                  99.38%              90%
-branch coverage, all runs                97.86%              90%
+line coverage, all runs                  99.69%              90%
+branch coverage, all runs                98.09%              90%
 mutants caught, all modules              28 of 30            26
 mutants caught, control logic            20 of 20            14
 four-state reset check                   passes

@@ -21,6 +21,15 @@ module siceq_tb;
   localparam int CUT_CHIPS = 300;
   localparam int CUT_FULL_PACKETS = 9;
   localparam int CUT_GAP_CYCLES = 3000;
+  localparam int MARK_PACKETS = 18;
+  localparam int MARK_FIRST_TAG = 6;
+  localparam int MARK_GAP_CYCLES = 100;
+  localparam int MARK_DESC_DELAY = 400;
+  localparam int MARK_DESC_LEAD = 300;
+  localparam int DISPLACE_PACKETS = 4;
+  localparam int DISPLACE_FIRST_TAG = 13;
+  localparam int DISPLACE_DESC_DELAY = 50;
+  localparam int LEAVE_LIMIT = 60000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -714,14 +723,18 @@ module siceq_tb;
   endtask
 
   // Read STATUS once the status copy has settled
+  task automatic read_status(input string when, output bit [31:0] value);
+    cfg_wait(STATUS_SETTLE);
+    reg_read(ADDR_STATUS, value);
+    $display("status %s: pkt_done %0d pkt_dropped %0d desc_dropped %0d fill_errors %0d", when,
+             value[31:24], value[23:16], value[15:8], value[7:0]);
+  endtask
+
   task automatic check_status(string when);
     bit [31:0] value;
     bit [31:0] expected;
-    cfg_wait(STATUS_SETTLE);
-    reg_read(ADDR_STATUS, value);
+    read_status(when, value);
     expected = {8'(expect_done), 8'(expect_pkt_dropped), 8'(expect_desc_dropped), 8'(expect_fill_errors)};
-    $display("status %s: pkt_done %0d pkt_dropped %0d desc_dropped %0d fill_errors %0d", when,
-             value[31:24], value[23:16], value[15:8], value[7:0]);
     if (value !== expected) begin
       fail($sformatf("STATUS %s reads done %0d dropped %0d desc_dropped %0d fill_errors %0d, expected %0d %0d %0d %0d",
                      when, value[31:24], value[23:16], value[15:8], value[7:0], expect_done,
@@ -1759,6 +1772,9 @@ module siceq_tb;
     wait_output_done();
     desc_filler = 1'b0;
     check_status("at the end");
+
+    // Descriptor cut by a core reset, then its packet displaced
+    lost_mark_packets(1'b0);
     finish_run();
   endtask
 
@@ -1893,6 +1909,11 @@ module siceq_tb;
     pulse_core_reset();
     check_ready_after_reset();
     cut_short_packets();
+
+    // Malformed descriptor, then its packet displaced
+    pulse_core_reset();
+    check_ready_after_reset();
+    lost_mark_packets(1'b1);
     finish_run();
   endtask
 
@@ -1976,6 +1997,11 @@ module siceq_tb;
     // Single path at the first tap
     single_path_packets();
     check_status("at the end");
+
+    // Two displacements in a row
+    pulse_core_reset();
+    check_ready_after_reset();
+    second_displacement_packets();
     finish_run();
   endtask
 
@@ -2501,7 +2527,217 @@ module siceq_tb;
     check_status("after the packets cut short");
   endtask
 
-  // Each of the three sections alone
+  // Draw a one-user packet whose user tag and code no listed packet has, and list it
+  function automatic int claimable_packet(int tag);
+    int p;
+    bit clash;
+    bit redrawn;
+    p = random_packet(1, tag);
+    redrawn = 1'b0;
+    do begin
+      clash = 1'b0;
+      foreach (claim_queue[k]) begin
+        if (source_of[claim_queue[k]].user_tag[0] == source_of[p].user_tag[0] ||
+            source_of[claim_queue[k]].code_number[0] == source_of[p].code_number[0]) begin
+          clash = 1'b1;
+        end
+      end
+      if (clash) begin
+        source_of[p].user_tag[0] = 8'($urandom);
+        source_of[p].code_number[0] = 16'($urandom);
+        redrawn = 1'b1;
+      end
+    end while (clash);
+    if (redrawn) begin
+      source_of[p].transmit();
+    end
+    claim_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic bit in_list(int p, int list[$]);
+    foreach (list[k]) begin
+      if (list[k] == p) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string packet_list(int list[$]);
+    string text;
+    text = "";
+    foreach (list[k]) begin
+      text = {text, (k > 0) ? ", " : "", $sformatf("%0d (tag %0d)", list[k], packet_tag[list[k]])};
+    end
+    return (list.size() == 0) ? "none" : text;
+  endfunction
+
+  // Wait until a listed packet has left or been passed over, for one packet budget at most
+  task automatic wait_left(int p, string section);
+    int waited;
+    waited = 0;
+    while (in_list(p, claim_queue) || (in_list(p, claim_left) && packet_done_cycle[p] < 0)) begin
+      if (waited == LEAVE_LIMIT) begin
+        $display("%s: packet %0d (tag %0d) has not left %0d cycles after cycle %0d, going on", section, p,
+                 packet_tag[p], LEAVE_LIMIT, core_cycle - LEAVE_LIMIT);
+        return;
+      end
+      @(core_tick);
+      waited++;
+    end
+  endtask
+
+  // Fail unless exactly the expected packets left
+  task automatic judge_left(string section, int expected[$]);
+    int missing[$];
+    int extra[$];
+    bit [31:0] value;
+    while (claim_queue.size() > 0) begin
+      $display("packet %0d (tag %0d): never left, taken as dropped", claim_queue[0], packet_tag[claim_queue[0]]);
+      void'(claim_queue.pop_front());
+    end
+    foreach (expected[k]) begin
+      if (!in_list(expected[k], claim_left)) begin
+        missing.push_back(expected[k]);
+      end
+    end
+    foreach (claim_left[k]) begin
+      if (!in_list(claim_left[k], expected)) begin
+        extra.push_back(claim_left[k]);
+      end
+    end
+    $display("%s: %0d of %0d expected packets left, with %0d unexpected", section, expected.size() - missing.size(),
+             expected.size(), extra.size());
+    if (missing.size() > 0 || extra.size() > 0) begin
+      read_status("at the end of the section", value);
+      fail($sformatf("%s: did not leave: %s; left in their place: %s", section, packet_list(missing),
+                     packet_list(extra)));
+    end
+    claim_left.delete();
+  endtask
+
+  // Packet t loses its descriptor and is displaced, then t + 1 to t + 17 arrive with their own
+  task automatic lost_mark_packets(bit malformed);
+    int p[MARK_PACKETS];
+    int expected[$];
+    int id;
+    string section;
+    section = malformed ? "lost mark after a malformed descriptor" : "lost mark after a core reset";
+    watchdog_ns = $realtime + 2.5e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+
+    // Draw the packets, each with its own user tag and code
+    for (int k = 0; k < MARK_PACKETS; k++) begin
+      p[k] = claimable_packet(MARK_FIRST_TAG + k);
+      if (k > 0) begin
+        expected.push_back(p[k]);
+      end
+    end
+    $display("%s: %0d one-user packets from tag %0d, tag %0d again at packet %0d", section, MARK_PACKETS,
+             packet_tag[p[0]], packet_tag[p[16]], p[16]);
+
+    // Lose the descriptor of packet t
+    id = next_descriptor();
+    if (malformed) begin
+      push_beat(header_beat(packet_tag[p[0]], 2), 1'b0, id);
+      push_beat(user_beat(source_of[p[0]].user_tag[0], source_of[p[0]].code_number[0]), 1'b1, id);
+      wait_descriptor(id);
+      expect_desc_dropped++;
+      $display("%s: descriptor of tag %0d ended after one of its two user beats", section, packet_tag[p[0]]);
+    end else begin
+      push_beat(header_beat(packet_tag[p[0]], 1), 1'b0, id);
+      wait_desc_queue_empty();
+      pulse_core_reset();
+      check_ready_after_reset();
+      push_beat(user_beat(source_of[p[0]].user_tag[0], source_of[p[0]].code_number[0]), 1'b1, id);
+      wait_descriptor(id);
+      $display("%s: header of tag %0d taken before the reset, its user beat at cycle %0d", section,
+               packet_tag[p[0]], desc_last_cycle[id]);
+    end
+
+    // Send t, t + 1 and t + 2 back to back, so that t + 2 displaces t
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) begin
+        wait_chip(p[k - 1], CHIPS - 1);
+        core_wait(MARK_GAP_CYCLES);
+      end
+      queue_samples(p[k], 0, CHIPS);
+    end
+    expect_pkt_dropped++;
+
+    // Describe t + 1 and t + 2 while t + 2 fills
+    wait_chip(p[2], 0);
+    core_wait(MARK_DESC_DELAY);
+    void'(queue_descriptor(p[1]));
+    void'(queue_descriptor(p[2]));
+    wait_left(p[1], section);
+    wait_left(p[2], section);
+    check_status($sformatf("after packet %0d was displaced", p[0]));
+
+    // Send t + 3 to t + 17 one at a time, each described before its first sample
+    for (int k = 3; k < MARK_PACKETS; k++) begin
+      void'(queue_descriptor(p[k]));
+      core_wait(MARK_DESC_LEAD);
+      queue_samples(p[k], 0, CHIPS);
+      wait_left(p[k], section);
+    end
+    wait_output_done();
+    judge_left(section, expected);
+    check_status($sformatf("after packet %0d, the one with tag %0d again", p[16], packet_tag[p[0]]));
+  endtask
+
+  // Four one-user packets with no descriptor held, so that t and then t + 1 are displaced
+  task automatic second_displacement_packets();
+    int p[DISPLACE_PACKETS];
+    int expected[$];
+    string section;
+    section = "second displacement";
+    watchdog_ns = $realtime + 1.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+    for (int k = 0; k < DISPLACE_PACKETS; k++) begin
+      p[k] = claimable_packet(DISPLACE_FIRST_TAG + k);
+    end
+    expected = '{p[2], p[3]};
+
+    // Send the packets with 20 to 200 idle cycles between them
+    for (int k = 0; k < DISPLACE_PACKETS; k++) begin
+      if (k > 0) begin
+        wait_chip(p[k - 1], CHIPS - 1);
+        core_wait($urandom_range(20, 200));
+      end
+      queue_samples(p[k], 0, CHIPS);
+      $display("%s: packet %0d (tag %0d) starts at cycle %0d", section, p[k], packet_tag[p[k]], core_cycle + 1);
+    end
+    wait_chip(p[3], 1);
+    expect_pkt_dropped += 2;
+    check_status($sformatf("in mid-fill of packet %0d", p[3]));
+
+    // Offer the four descriptors in packet order after the last sample
+    wait_chip(p[3], CHIPS - 1);
+    core_wait(DISPLACE_DESC_DELAY);
+    for (int k = 0; k < DISPLACE_PACKETS; k++) begin
+      void'(queue_descriptor(p[k]));
+    end
+    expect_desc_dropped += 2;
+    wait_left(p[2], section);
+    wait_left(p[3], section);
+    wait_output_done();
+    judge_left(section, expected);
+    check_status("after the second displacement");
+  endtask
+
+  // Each section alone
   task automatic run_single_path();
     start_run(1);
     single_path_packets();
@@ -2518,6 +2754,24 @@ module siceq_tb;
   task automatic run_cut_short();
     start_run(3);
     cut_short_packets();
+    finish_run();
+  endtask
+
+  task automatic run_lost_mark_reset();
+    start_run(0);
+    lost_mark_packets(1'b0);
+    finish_run();
+  endtask
+
+  task automatic run_lost_mark_malformed();
+    start_run(1);
+    lost_mark_packets(1'b1);
+    finish_run();
+  endtask
+
+  task automatic run_second_displacement();
+    start_run(2);
+    second_displacement_packets();
     finish_run();
   endtask
 
@@ -2540,6 +2794,9 @@ module siceq_tb;
       "single_path": run_single_path();
       "stall": run_stall();
       "cut_short": run_cut_short();
+      "lost_mark_reset": run_lost_mark_reset();
+      "lost_mark_malformed": run_lost_mark_malformed();
+      "second_displacement": run_second_displacement();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
