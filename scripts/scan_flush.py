@@ -490,6 +490,21 @@ def break_chain(netlist, order, number, how, out):
         (a_start, a_end), (b_start, b_end) = span(first, "SCD"), span(second, "SCD")
         edits = [(a_start, a_end, text[b_start:b_end]), (b_start, b_end, text[a_start:a_end])]
     else:
+        # Skip flops whose data input is their scan input, as along a delay
+        # line stitched in its own order, since shift mode there survives a
+        # scan enable tied low.
+        position = middle
+        while True:
+            first = netlist.instances[order[position][0]]
+            data, scan = span(first, "D"), span(first, "SCD")
+            if text[data[0]:data[1]].strip() != text[scan[0]:scan[1]].strip():
+                break
+            position += 1
+            if position == len(order):
+                raise Failure(f"chain {number} has no flop past its middle whose data input differs from its scan input")
+        if position > middle:
+            skipped = position - middle
+            say(f"breaking chain {number}: passing over {skipped} flop{'s' if skipped > 1 else ''} whose data input is their scan input")
         say(f"breaking chain {number}: tying the scan enable of {first['name']} low")
         start, end = span(first, "SCE")
         edits = [(start, end, "1'b0")]
