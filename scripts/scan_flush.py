@@ -504,7 +504,7 @@ def break_chain(netlist, order, number, how, out):
                 raise Failure(f"chain {number} has no flop past its middle whose data input differs from its scan input")
         if position > middle:
             skipped = position - middle
-            say(f"breaking chain {number}: passing over {skipped} flop{'s' if skipped > 1 else ''} whose data input is their scan input")
+            say(f"breaking chain {number}: passing over {skipped} flop{'s' if skipped > 1 else ''} with D and SCD on one net")
         say(f"breaking chain {number}: tying the scan enable of {first['name']} low")
         start, end = span(first, "SCE")
         edits = [(start, end, "1'b0")]
