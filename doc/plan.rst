@@ -805,4 +805,4 @@ below release 1.2 and within the 40.4 mW budget. The clock network fell
 from 22.15 to 11.78 mW and the flops from 17.78 to 15.48 mW; the tables by
 kind, unit and SRAM are in run 32's record. Release 1.4 draws 34.29 mW (run
 35), because the shorter decision delay at ``L = 4`` takes two stages out
-of the canceller's delay line.
+of the canceller's delay line, and release 1.5 draws 34.28 mW (run 38).

@@ -682,5 +682,6 @@ mutants caught, control logic            20 of 20            14
 four-state reset check                   passes
 =======================================  ==================  ==========
 
-The coverage, mutant and time figures come from the signoff tool with the run
-list above and the row bench as an extra bench.
+The figures come from the sign-off of run 38, with the run list above and
+the row bench as an extra bench. The simulation time is the sum of the
+twelve runs' times, measured apart from any layout run at commit fd69774.

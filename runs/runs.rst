@@ -57,6 +57,8 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 35 clean run, 1.4     sign-off   0.122     0.000     0.050      n/a        0    867,240
 36 extra DRC, 1.4     extra DRC  n/a       n/a       n/a        n/a        0    867,240
 37 release 1.4        sign-off   0.122     0.000     0.050      n/a        0    867,240
+38 clean run, 1.5     sign-off   0.038     0.000     0.054      n/a        0    870,438
+39 extra DRC, 1.5     extra DRC  n/a       n/a       n/a        n/a        0    870,438
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -107,4 +109,11 @@ on 10 threads to the ECO, then the sign-off and own checks at commit
 2e09bca, with the decision delay capped at ``L - 1`` and the tags of
 dropped packets marked; it passed the sign-off and every own check. Run 36
 is the extra DRC rules on its GDS, and run 37 the release run on it.
+Run 38 is release 1.5, the flow of commit 1510319 from a clean checkout
+on 10 threads to the ECO, then the sign-off and own checks at commit
+fd69774, with a held descriptor clearing the marks of the eight tags before
+its own and the older slot named again at each completion. It passed the
+sign-off and every own check, and the scan flush break test, which had
+broken a flop whose ``D`` and ``SCD`` share a net, passed at commit
+987654a. Run 39 is the extra DRC rules on its GDS.
 

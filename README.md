@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/35_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/38_clean_run.png)
 
-The picture is the routed layout of run 35 (release 1.4), 3,188.64 x
+The picture is the routed layout of run 38 (release 1.5), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,51 +25,51 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 35 is the `make signoff` of release 1.4, which passes the sign-off
+Run 38 is the `make signoff` of release 1.5, which passes the sign-off
 and every own check (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.122 ns over both modes and all corners; the functional logic's own margin, scan paths left out, is also +0.122 ns | 35, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.050 ns over both modes and all corners, on `u_tap_store.mem_wdata[0]` into the tap SRAM's `A_DIN[0]` at the fast corner, in both modes | 35 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,653 logic cells and flops, 52,564 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 35 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.038 ns over both modes and all corners, on `u_pass_engine.old_symbol[7]` to `u_pass_engine.u_old_replica.scaled_q[4][10]`; the functional logic's own margin, scan paths left out, is also +0.038 ns | 38, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.054 ns over both modes and all corners, on the scan path from `u_smp_chain.e_carrier[0]` into a canceller flop's `SCD` at the fast corner, in both modes | 38 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,717 logic cells and flops, 52,804 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 38 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 35 |
-| starting utilization | 52% | 52.1% at the floorplan, 56.2% after the ECO with the macros | 35 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 35, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.203 ns (`cfg_e_wdata[12]`; 1.481 ns in release 1.1) | 35, `port-caps`, `port-ramps` |
-| scan | eight chains, balanced | 8 chains of 773 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 35, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.4% and 97.9% | 35, sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 35, sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.464 ns `clk_core`, 2.506 ns `clk_cfg` at the slow corner | 35, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.498 ns `clk_core`, 0.478 ns `clk_cfg` at the slow corner | 35, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 85 ps at typical (sign-off); 0.143 ns at the slow corner, worst of 10,514 pins | 35, `clock-tree` |
-| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.29 mW, 27.8% below release 1.2's 47.52 mW (run 19); clock network 11.50 mW against 22.15 mW | 35, `power-split` |
-| static IR drop | 3% per rail | 0.123% (`VDD`), fed over every TopMetal1 pin; every strap and via within its DC current limit | 35, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 35, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 40.1 ps: setup and hold within 21.1 ps at 0.012 ns and 40.1 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 35, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.374 ns with the models, +0.296 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.045 ns at the slow corner (0.102 ns in release 1.1) | 35, `two-copy` |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 38 |
+| starting utilization | 52% | 52.1% at the floorplan, 56.3% after the ECO with the macros | 38 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 38, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.4 fF (232 fF in release 1.0); output buffer input ramps up to 0.221 ns (`cfg_e_wdata[9]`; 1.481 ns in release 1.1) | 38, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 773 flops with 14 lockup latches, each ending on `clk_core`, flushed in simulation | 38, `scan-flush` |
+| RTL line and branch coverage | 90% | 99.7% and 98.1% | 38, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 38, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.482 ns `clk_core`, 2.646 ns `clk_cfg` at the slow corner | 38, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.497 ns `clk_core`, 0.418 ns `clk_cfg` at the slow corner | 38, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 75 ps at typical (sign-off); 0.148 ns at the slow corner, worst of 10,641 pins | 38, `clock-tree` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.28 mW, 27.9% below release 1.2's 47.52 mW (run 19); clock network 11.56 mW against 22.15 mW | 38, `power-split` |
+| static IR drop | 3% per rail | 0.072% (`VDD`), fed over every TopMetal1 pin; every strap and via within its DC current limit | 38, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 38, `topmetal2` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.6 ps: setup and hold within 21.3 ps at 0.012 ns and 39.6 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 38, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.327 ns with the models, +0.249 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.046 ns at the slow corner (0.102 ns in release 1.1) | 38, `two-copy` |
 
-Cells by stage and kind in run 35 (from `make cell-counts`; repair
+Cells by stage and kind in run 38 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| synthesis | 36,469 | 6,184 | 46 | 2 | 0 | 44,997 | 22 | 0 | 0 | 87,720 | 1,152,763 |
-| floorplan | 36,469 | 6,184 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,503 | 797,191 |
-| placement | 36,469 | 6,184 | 46 | 1,581 | 0 | 4,883 | 0 | 16 | 0 | 49,179 | 800,375 |
-| clock tree | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 4,890 | 490 | 16 | 0 | 52,101 | 859,548 |
-| routed | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 4,958 | 608 | 16 | 91 | 52,378 | 863,019 |
-| ECO | 36,469 | 6,184 | 81 | 1,581 | 2,390 | 5,132 | 611 | 16 | 100 | 52,564 | 867,240 |
+| synthesis | 36,533 | 6,184 | 46 | 2 | 0 | 45,073 | 14 | 0 | 0 | 87,852 | 1,162,940 |
+| floorplan | 36,533 | 6,184 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,567 | 798,095 |
+| placement | 36,533 | 6,184 | 46 | 1,567 | 0 | 5,032 | 0 | 14 | 0 | 49,376 | 802,368 |
+| clock tree | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,042 | 436 | 14 | 0 | 52,315 | 862,274 |
+| routed | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,115 | 585 | 14 | 77 | 52,614 | 866,176 |
+| ECO | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,288 | 590 | 14 | 89 | 52,804 | 870,438 |
 
-The plan's estimate of about 34,000 cells compares with the 42,653 logic
-cells and flops. The sign-off's `synth_cells` (87,720) counts the
-synthesized netlist with ABC's buffers. Against run 32 (release 1.3), run
-35 has 625 more logic cells and 52 fewer flops, and 872 um2 less area.
+The plan's estimate of about 34,000 cells compares with the 42,717 logic
+cells and flops. The sign-off's `synth_cells` (87,852) counts the
+synthesized netlist with ABC's buffers. Against run 35 (release 1.4), run
+38 has 64 more logic cells and the same flops, and 3,198 um2 more area.
 
 ## Status
 
@@ -122,7 +122,7 @@ passed it but failed `port-ramps` by 1 ps
 
 The flow has no ECO script or patch that belongs to one layout only. The
 routed-database ECO (`flow/eco.tcl`) is a stage of every build, and it ran
-unchanged on release 1.4's layout.
+unchanged on release 1.5's layout.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
@@ -159,11 +159,12 @@ What was not run or stays weak:
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
   1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
-  release 1.4's, 35 to 55 minutes each on six cores).
+  release 1.4's, run 39 on release 1.5's, 35 to 55 minutes each on six
+  cores).
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
-  runs 21, 30, 34 and 36 found 19,984 of them and no other, so
+  runs 21, 30, 34, 36 and 39 found 19,984 of them and no other, so
   [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
   checked only within 30 um of their outlines, since their inside is the
   kit's own layout.
@@ -172,35 +173,47 @@ What was not run or stays weak:
 - The Liberty models leave out the constraints' derates (integration
   guide).
 - The ECO cannot time the nets that it adds: they carry no extracted load
-  until its route, and its estimate after the route read 0.199 ns of
-  worst output ramp in run 35 where the sign-off's extraction reads
-  0.203 ns (0.202 and 0.234 ns in run 32). It therefore cuts the output
+  until its route, and its estimate after the route read 0.214 ns of
+  worst output ramp in run 38 where the sign-off's extraction reads
+  0.221 ns (0.199 and 0.203 ns in run 35). It therefore cuts the output
   ramps with the extraction before any repair, at half the limit, since a new net routed beside an old one
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Release 1.4's worst setup path is the solver's normalisation shift,
-  `u_weight_solve.coarse_shift[4]` to `u_weight_solve.rho[2][17]`, at
-  +0.122 ns. Two `sg13g2_buf_1` fanout buffers with 0.5 ns ramps and
-  0.155 ns of clock skew against the path set it, and the ECO, which read
-  -0.02 ns there with the sign-off's extraction, mended it by resizing two
-  cells (run 35's record). Release 1.3's worst path, in the estimator, was
-  +0.142 ns in run 32.
-- Release 1.4's worst hold is +0.050 ns (0.0496), the tap store's write
-  data into the tap SRAM at the fast corner in both modes, on the ECO's
-  0.05 ns hold margin. Hold margin is thus thin there.
-- `clk_core` skew is 0.498 ns and `clk_cfg` skew 0.478 ns in run 35 at the
-  slow corner (0.460 and 0.476 ns in run 32), against the 0.6 ns limit.
-- Run 35 has 625 more logic cells than run 32. The tag marks account for
-  some tens of them. The rest was not traced cell by cell.
-- A tag mark that no descriptor clears, because the dropped packet's own
-  descriptor was malformed, stays until the next start of packet with that
-  tag. A descriptor for that later packet that is held before its first
-  sample is then dropped (design plan, section Binding). No test covers
-  this case.
+- Setup margin is thin. Release 1.5's worst setup path is the
+  regenerator's scaling of the old symbol's replica,
+  `u_pass_engine.old_symbol[7]` to
+  `u_pass_engine.u_old_replica.scaled_q[4][10]`, at +0.038 ns. An
+  `sg13g2_nand3b_1`, the kit's only `nand3b`, drives 109 fF there at a
+  1.53 ns ramp, and the ECO could not buffer it. The ECO read +0.089 ns on
+  this endpoint with the sign-off's extraction of the route before it, and
+  the sign-off reads 51 ps less after the ECO's route, which repaired 522
+  conflicts around the ECO's nets. Which nets of the path moved was not
+  traced (run 38's record). Release 1.4's worst path, in the solver, was
+  +0.122 ns in run 35.
+- Release 1.5's worst hold is +0.054 ns, a scan path into a canceller
+  flop's `SCD` at the fast corner in both modes, and the tap store's write
+  data into the tap SRAM is at +0.055 ns. Both lie near the ECO's 0.05 ns
+  hold margin, so hold margin is thin there too.
+- `clk_core` skew is 0.497 ns and `clk_cfg` skew 0.418 ns in run 38 at the
+  slow corner (0.498 and 0.478 ns in run 35), against the 0.6 ns limit.
+  `clk_cfg` insertion is 2.646 ns at the slow corner, 54 ps under its
+  2.7 ns limit (2.506 ns in run 35).
+- Run 35 had 625 more logic cells than run 32. The tag marks account for
+  some tens of them. The rest was not traced cell by cell. Run 38 has 64
+  more than run 35, 60 of them in packet control.
+- A tag mark stays after the clearing of release 1.5 only when the
+  descriptors of all eight packets after the dropped one are lost too.
+  The early descriptor of the packet 16 tags on is then dropped (design
+  plan, section Binding). No test covers this case. Descriptors out of
+  packet order, which the integration guide rules out, are not tested
+  either. The `lost_mark_reset` and `lost_mark_malformed` sections always
+  begin at tag 6, so their seed changes only the data.
 - The sign-off takes at most twelve bench runs, so the `single_path`,
-  `stall` and `cut_short` tests are sections at the end of the `corner`,
-  `r1` and `errors` runs, and also run alone under their own plusargs.
+  `stall`, `cut_short`, `lost_mark_reset`, `lost_mark_malformed` and
+  `second_displacement` tests are sections at the end of the `corner`,
+  `r1`, `errors`, `r4`, `errors` and `corner` runs, and also run alone
+  under their own plusargs.
   In `stall`, one-user packets arrive every 2,148 to 2,448 cycles against
   about 2,430 cycles of processing each, so after the stall one packet
   can still be dropped as an overrun. The test checks that every packet
@@ -209,7 +222,7 @@ What was not run or stays weak:
 - Runs 26 and 27 repaired in the ECO against placement estimates, because
   the fanout split that the ECO shares with the tree step re-estimated the
   parasitics. Commit d592363 keeps the ECO on the sign-off's extraction.
-- The sign-off's mutation check leaves two mutants of release 1.4's RTL
+- The sign-off's mutation check leaves two mutants of release 1.5's RTL
   alive, both of which it proves equivalent at the ports. One opens the
   capture gate of `sram_tap` on writes too, and the macro holds its output
   on a write, so no port shows it; the own unit bench
@@ -220,8 +233,8 @@ What was not run or stays weak:
   Mutation check).
 - The tree step's clock slew estimate (Metal4 RC) cannot judge the
   0.19 ns clock-path limit. Run 27 missed it by 3 ps on one clock gate's
-  output, which the root move of commit c254dc8 mends, and run 35's worst
-  clock-path slew is 0.143 ns at the slow corner.
+  output, which the root move of commit c254dc8 mends, and run 38's worst
+  clock-path slew is 0.148 ns at the slow corner.
 - The sign-off's record of its inputs lists the bench files of
   `design.json` but not the include files that they share. Its `inc` key
   is a list of include folders and its `data` key a list of read files,
