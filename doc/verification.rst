@@ -315,11 +315,7 @@ quiet for 8,000 cycles after the last sample, counts as dropped.
 In the lost-mark and second-displacement sections the bench waits for each
 packet for at most 60,000 cycles, one packet budget, and then goes on with
 the next. At the end of the section it fails if an expected packet did not
-leave or another one left, and prints ``STATUS`` first. With the packet
-sequencer of release 1.4 in place, both lost-mark sections fail because
-packet ``t + 16`` does not leave (``STATUS`` shows its descriptor and then
-the packet dropped), and the second-displacement section fails because
-``t + 1`` leaves in place of ``t + 2`` with the same counts.
+leave or another one left, and prints ``STATUS`` first.
 
 The ``weak`` run builds each tie from the model. It takes the weights of the
 user and the scrambling chips, works out how a change of one sample moves the

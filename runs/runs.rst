@@ -59,6 +59,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 37 release 1.4        sign-off   0.122     0.000     0.050      n/a        0    867,240
 38 clean run, 1.5     sign-off   0.038     0.000     0.054      n/a        0    870,438
 39 extra DRC, 1.5     extra DRC  n/a       n/a       n/a        n/a        0    870,438
+40 release 1.5        sign-off   0.038     0.000     0.054      n/a        0    870,438
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -115,5 +116,6 @@ fd69774, with a held descriptor clearing the marks of the eight tags before
 its own and the older slot named again at each completion. It passed the
 sign-off and every own check, and the scan flush break test, which had
 broken a flop whose ``D`` and ``SCD`` share a net, passed at commit
-987654a. Run 39 is the extra DRC rules on its GDS.
+987654a. Run 39 is the extra DRC rules on its GDS, and run 40 the release
+run on it.
 

@@ -73,49 +73,63 @@ synthesized netlist with ABC's buffers. Against run 35 (release 1.4), run
 
 ## Status
 
-**Release 1.4 is the release to use.** It is commit 78e058f: the RTL,
-constraints and flow of run 35 and its sign-off record (runs/signoff.csv).
-Run 35 built the flow of commit 1fb4023 in a clean checkout with an empty
+**Release 1.5 is the release to use.** It is commit 9be1008: the RTL,
+constraints and flow of run 38 and its sign-off record (runs/signoff.csv).
+Run 38 built the flow of commit 1510319 in a clean checkout with an empty
 `build/`, on 10 threads, to the ECO's GDS, and then ran the sign-off and
-every own check at commit 2e09bca, whose changes after 1fb4023 lie in
-`doc/`, `tb/` and `tests/` only, so no flow stage was redone. It ended in
+every own check at commit fd69774, whose changes after 1510319 lie in
+`doc/` and `tb/` only, so no flow stage was redone. It ended in
 `SIGNOFF PASS` (29 checks passed, in both modes at every corner, with the
-kit's main DRC rules and LVS, setup +0.122 ns and hold +0.050 ns), and
-every own check passed on its database. Its record is in
-[runs/35_clean_run.rst](runs/35_clean_run.rst). Its release run (run 37,
-[runs/37_release.rst](runs/37_release.rst)), `signoff run --release` on
-run 35's GDS from commit 78e058f, ended in `SIGNOFF PASS` with 30 checks
-passed, `lock` and `record` among them. The kit's extra DRC rules on its
-GDS (run 36, [runs/36_extra_drc.rst](runs/36_extra_drc.rst)) found only
-the 19,984 markers on the SRAM cuts and none elsewhere. `make signoff
-NUM_CORES=10` in a checkout of commit 78e058f rebuilds its layout, since a
-run repeats exactly at a fixed thread count.
+kit's main DRC rules and LVS, setup +0.038 ns and hold +0.054 ns), and
+every own check passed on its database. The scan flush break test first
+broke a flop whose `D` and `SCD` share a net, which left the chain whole,
+and passed once it moved past such flops (commits 0b001f4 and 987654a).
+Its record is in [runs/38_clean_run.rst](runs/38_clean_run.rst). Its
+release run (run 40, [runs/40_release.rst](runs/40_release.rst)),
+`signoff run --release` on run 38's GDS from commit 9be1008, ended in
+`SIGNOFF PASS` with 30 checks passed, `lock` and `record` among them.
+The kit's extra DRC rules on its GDS (run 39,
+[runs/39_extra_drc.rst](runs/39_extra_drc.rst)) found only the 19,984
+markers on the SRAM cuts and none elsewhere. `make signoff NUM_CORES=10`
+in a checkout of commit 9be1008 rebuilds its layout, since a run repeats
+exactly at a fixed thread count.
 
-Release 1.4 mends two faults of release 1.3's function. The equalizer's
-decision delay is `min(floor((L + 5) / 2), L - 1)`, so that `y[n]`, where
-the channel's first tap puts the wanted chip, lies in the equalizer window
-at `EQ_TAPS` 4 and 5 (at 4, release 1.3 gave a clean single path soft
-symbols near zero). And packet control marks the tag of every packet that
-it drops, so that a held descriptor whose packet was dropped is dropped
-too, and the packets after a stall keep their own descriptors (design
-plan, section Binding). The reference model of the locked bench has the
-same delay. The bench's `single_path`, `stall` and `cut_short` sections
-fail on release 1.3's RTL and pass on release 1.4's. Release 1.4 draws
-34.29 mW on the workload, at the same outline, pins and limits.
+Release 1.5 mends two faults of release 1.4's packet control (design
+plan, sections Slots and Binding). A held descriptor now clears the marks
+of the eight tags before its own, since descriptors arrive in packet
+order. A packet whose own descriptor was cut by a core reset or was
+malformed, and which was then dropped, therefore no longer costs the
+early descriptor of the packet 16 tags on. And each completion names the
+older of the two slots again, so that a second displacement in a row
+takes the older full packet, as the slot table says. The bench's
+`lost_mark_reset`, `lost_mark_malformed` and `second_displacement`
+sections fail on release 1.4's RTL and pass on release 1.5's. Release 1.5
+draws 34.28 mW on the workload, at the same outline, pins and limits.
+
+**Release 1.4** is commit 78e058f: the RTL, constraints and flow of run 35
+and its sign-off record. Its release run (run 37,
+[runs/37_release.rst](runs/37_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 36 ran the extra DRC rules on its GDS. Its packet
+control has the two faults above, so it is superseded. Release 1.4 set the
+equalizer's decision delay to `min(floor((L + 5) / 2), L - 1)`, so that
+`y[n]`, where the channel's first tap puts the wanted chip, lies in the
+equalizer window at `EQ_TAPS` 4 and 5, and it marked the tag of every
+packet that packet control drops, so that the packets after a stall keep
+their own descriptors. It draws 34.29 mW.
 
 **Release 1.3** is commit 8e9270e: the RTL, constraints and flow of run 32
 and its sign-off record. Its release run (run 33,
 [runs/33_release.rst](runs/33_release.rst)) ended in `SIGNOFF PASS` with 30
 checks passed, and run 34 ran the extra DRC rules on its GDS. Its
-function has the two faults above, so it is superseded. It draws 34.81 mW,
+function has the two faults that release 1.4 mends, so it is superseded. It draws 34.81 mW,
 26.8% below release 1.2: its RTL gates the six SRAM capture registers and
 the symbol output's queue and word-buffer entries, and its flow swaps the
 core clock's tree buffers for `sg13g2_buf_8`, spaces them up to 200 um
 apart, splits clock nets over the fanout limit and moves a gated tree's
 root beside its gate (the plan's power section, runs 22 to 28). Its ECO
 reads the output buffers' input ramps with the sign-off's extraction
-before any repair and cuts each over 0.15 ns (runs 31 and 32), as release
-1.4's does. Runs 24, 26 and 27 were earlier candidates that failed the
+before any repair and cuts each over 0.15 ns (runs 31 and 32), as
+releases 1.4 and 1.5 do. Runs 24, 26 and 27 were earlier candidates that failed the
 sign-off ([runs/27_clean_run.rst](runs/27_clean_run.rst)), and run 28
 passed it but failed `port-ramps` by 1 ps
 ([runs/28_clean_run.rst](runs/28_clean_run.rst)).
