@@ -369,21 +369,34 @@ Binding
 
 The block marks the tag of every packet that it drops as short, displaced
 or overrun. A mark on tag ``m`` is cleared when a new start of packet carries
-``m``, when a descriptor with tag ``m`` is consumed, or when a descriptor is
-held whose tag ``t`` lies 1 to 8 after it (``(t - m) mod 16`` from 1 to 8).
-Descriptors arrive in packet order, so by then the dropped packet's own
-descriptor can no longer come. Each cycle the held descriptor with tag ``t``
-is judged first against the marks and then against every full slot of tag
-``f``, using ``delta = (f - t) mod 16``.
+``m``, when a descriptor with tag ``m`` is consumed, or while a descriptor is
+held whose packet started after the dropped one or has not started yet.
+Starts and descriptors both come in packet order, so once such a descriptor
+is held, the dropped packet's own descriptor can no longer come, however many
+descriptors in between were lost. A descriptor of a packet that started
+before the dropped one never clears its mark.
 
-=========================  ======================================================================================================
-held descriptor            outcome
-=========================  ======================================================================================================
-tag ``t`` marked           the descriptor is dropped (``desc_dropped``) and the mark is cleared, and no slot is judged against it
-``delta`` = 0              the packet is processed with this descriptor once the engine is free
-``delta`` = 1 to 7         the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
-``delta`` = 8 to 15        the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
-=========================  ======================================================================================================
+To tell these cases apart, the block keeps the tag of the latest start of
+packet and one bit that tells whether the packet of the held descriptor, or
+of the last one held, has started. A newly held descriptor's packet has
+started when the last held one's packet has started and the new tag lies
+after the last held one's and no later than the latest start's, counted
+modulo 16. A full or filling slot with its tag shows the same. Until the
+first descriptor is held after a core reset, the packet just before the
+first start of packet stands for the last one held.
+
+Each cycle the held descriptor with tag ``t`` is judged first against the
+marks and then against every full slot of tag ``f``, using
+``delta = (f - t) mod 16``.
+
+=============================================  ======================================================================================================
+held descriptor                                outcome
+=============================================  ======================================================================================================
+tag ``t`` marked, and its packet has started   the descriptor is dropped (``desc_dropped``) and the mark is cleared, and no slot is judged against it
+``delta`` = 0                                  the packet is processed with this descriptor once the engine is free
+``delta`` = 1 to 7                             the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
+``delta`` = 8 to 15                            the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
+=============================================  ======================================================================================================
 
 An early descriptor, whose packet is filling or has not started, waits. A
 descriptor whose packet was dropped is dropped as soon as it is held, so a
@@ -395,10 +408,8 @@ same tag, and the descriptor binds that packet. A descriptor whose packet
 was lost to a core reset finds no mark and is dropped by the ``delta`` rule
 once a later packet is full. When the dropped packet's own descriptor never
 arrives whole, because it was malformed or a core reset cut it, the next
-descriptor that is held clears the mark. The early descriptor of the packet
-16 tags on then waits for its packet like any other. A mark outlives this
-only when the descriptors of all eight packets after the dropped one are
-lost too.
+descriptor that is held clears the mark, so the early descriptor of the
+packet 16 tags on waits for its packet like any other.
 
 Complete each packet's descriptor no later than 8,000 ``clk_core`` cycles
 after its last sample (60,000 minus ``packet_cycles`` at full load), and

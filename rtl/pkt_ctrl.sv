@@ -133,6 +133,19 @@ module pkt_ctrl #(
   logic [15:0] lost;
   logic [15:0] passed;
   logic        held_lost;
+  logic        any_start;
+  logic [3:0]  start_tag;
+  logic        start_seen;
+  logic [3:0]  bound_tag;
+  logic        bound_seen;
+  logic        bound_started;
+  logic        desc_seen;
+  logic        desc_new;
+  logic        desc_in_slot;
+  logic [3:0]  current_tag;
+  logic        current_started;
+  logic        start_passes;
+  logic [3:0]  current_age;
   logic [3:0]  restart_tag;
   logic        restart_lost;
   logic        judge;
@@ -201,8 +214,9 @@ module pkt_ctrl #(
 
   // A held descriptor whose packet was dropped goes before any full slot is
   // judged stale against it, so that the packets behind keep their own
-  // descriptors.
-  assign held_lost = desc_held & lost[desc_tag];
+  // descriptors. A mark found before the packet has started belongs to the
+  // packet 16 tags earlier.
+  assign held_lost = desc_held & lost[desc_tag] & current_started;
 
   assign take = judge & (main_state == S_IDLE) & (match[0] | match[1]);
   assign take_slot = ~match[0];
@@ -246,18 +260,71 @@ module pkt_ctrl #(
 
   assign proc_active = (state[0] == BUSY) | (state[1] == BUSY);
 
+  // Follow the packet of the held descriptor
+  // Starts and descriptors both come in packet order, so the tag of the latest
+  // start and one bit are enough to tell whether the held descriptor's packet
+  // has started, and which started packets came before it. Before the first
+  // descriptor after a reset, the packet ahead of the first start stands in
+  // for the last one held. A full or filling slot with the held tag settles
+  // the bit.
+  assign any_start = fill_start | fill_overrun;
+  assign desc_new = desc_held & ~desc_seen;
+  assign desc_in_slot = desc_held & (((state[0] == FILLING) | full[0]) & (tag[0] == desc_tag) |
+                                     ((state[1] == FILLING) | full[1]) & (tag[1] == desc_tag));
+
+  always_comb begin
+    current_tag = bound_tag;
+    current_started = bound_started;
+    if (desc_new) begin
+      current_tag = desc_tag;
+      current_started = bound_seen & start_seen & bound_started &
+                        (desc_tag - bound_tag - 4'd1 < start_tag - bound_tag);
+    end
+    current_started = current_started | desc_in_slot;
+    current_age = start_tag - current_tag;
+  end
+
+  // Check whether this start reaches the bound packet
+  assign start_passes = start_seen ? (current_tag - start_tag - 4'd1 <= fill_start_tag - start_tag - 4'd1)
+                                   : (current_tag == fill_start_tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_tag <= '0;
+      start_seen <= 1'b0;
+      bound_tag <= '0;
+      bound_seen <= 1'b0;
+      bound_started <= 1'b0;
+      desc_seen <= 1'b0;
+    end else begin
+      desc_seen <= desc_held & ~desc_consume;
+      if (any_start) begin
+        start_tag <= fill_start_tag;
+        start_seen <= 1'b1;
+      end
+      if (any_start && !start_seen && !bound_seen && !desc_held) begin
+        bound_tag <= fill_start_tag - 4'd1;
+        bound_seen <= 1'b1;
+        bound_started <= 1'b1;
+      end else begin
+        bound_tag <= current_tag;
+        bound_seen <= bound_seen | desc_held;
+        bound_started <= current_started | (any_start & start_passes);
+      end
+    end
+  end
+
   // Mark the tags of dropped packets
-  // Descriptors arrive in packet order, so a held descriptor clears the marks
-  // of the eight tags before its own. A dropped packet's descriptor can no
-  // longer come, and a mark left by a lost descriptor must not drop the early
-  // descriptor of the packet 16 tags on. Stale packets are not marked, because
-  // their descriptors have passed.
+  // While a descriptor is held, the descriptors of every packet that started
+  // before its own can no longer come, so their marks are cleared. That is all
+  // of them while its packet has not started. Stale packets are not marked,
+  // because their descriptors have passed.
   assign restart_tag = tag[fill_start_slot];
   assign restart_lost = fill_start & (fill_short | fill_displaced);
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      passed[t] = desc_held & (desc_tag - 4'(t) - 4'd1 < 4'd8);
+      passed[t] = desc_held & (~current_started | (start_tag - 4'(t) > current_age));
     end
   end
 
