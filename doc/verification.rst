@@ -180,13 +180,15 @@ Runs
        the packet first. Slot B is reached by keeping slot A busy with an
        eight-user packet, and the run fails if that packet's last pass could
        have ended before the cases were judged. Every later packet and
-       ``STATUS`` are checked. After a core reset, the stall section below
-       ends the run.
+       ``STATUS`` are checked. After a core reset the stall section below
+       follows, and after another core reset the malformed-run section ends
+       the run.
    * - ``+test=r2``
      - A core reset after one write and after two writes. A configuration
        reset that covers the start of a fetch. Configuration resets at eight
        points from 0 to 16 cycles after the last sample. A configuration
-       write while a packet runs.
+       write while a packet runs. After a core reset, the overrun-stall
+       section below ends the run.
    * - ``+test=r4``
      - A core reset in mid-output with the next packet filling, its
        descriptor held and the following header offered. A configuration
@@ -234,9 +236,9 @@ Runs
        after the pin falls and must clear the counters. A last packet runs
        after ``test_mode`` is lowered again.
 
-Six sections close the ``corner``, ``r1``, ``r4`` and ``errors`` runs,
-because the sign-off takes at most twelve runs. Each also runs alone, from a
-fresh start, under its own plusargs, which are not in the run list.
+Eight sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
+runs, because the sign-off takes at most twelve runs. Each also runs alone,
+from a fresh start, under its own plusargs, which are not in the run list.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +308,52 @@ fresh start, under its own plusargs, which are not in the run list.
        cycles after the last sample. ``t + 2`` and ``t + 3`` must leave with
        their own descriptors, taken by user tag as in ``stall``. ``STATUS``
        must show two dropped packets and two dropped descriptors.
+   * - ``+test=overrun_stall``
+     - Thirty one-user packets with tags ``t`` to ``t + 29`` modulo 16, each
+       with its own user tag and code, at one chip a cycle with 100 to 400
+       idle cycles between them, with ``CTRL`` 1 and ``NOISE_VAR`` 300.
+       ``sym_ready`` is low from the start, and each descriptor is offered
+       ahead of its packet, in packet order. The output of ``t`` waits at
+       the south link, ``t + 1`` is taken and its first pass waits for that
+       output to drain, and ``t + 2`` (``f``) is sent only after the output
+       of ``t`` is offered, so that it fills the slot of ``t``. ``f`` completes
+       with its descriptor held, so ``f + 1`` to ``f + 15`` find no slot free
+       and are dropped as overruns, which ``STATUS`` must show while
+       ``f + 15`` fills. ``sym_ready`` rises after the last sample of
+       ``f + 15``. Packets ``f + 16`` to ``f + 27`` then start 3,000 idle
+       cycles apart, each described 300 cycles before its first sample.
+       ``t``, ``t + 1``, ``f`` and ``f + 16`` to ``f + 27`` must leave with
+       their own descriptors, taken by user tag as in ``stall``, and a beat
+       with the user tag of a dropped packet fails the run. ``STATUS`` must
+       show 15 packets done, 15 dropped and 15 dropped descriptors.
+   * - ``+test=malformed_run``
+     - Eighteen one-user packets ``t`` to ``t + 17``, each with its own user
+       tag and code, with ``CTRL`` 1, ``NOISE_VAR`` 300 and ``sym_ready``
+       high. Each of ``t`` to ``t + 8`` follows a header with a count of 2
+       and a single user beat with ``desc_last``, which is dropped, and is
+       sent at one chip a cycle, 100 idle cycles after the one before. With
+       no descriptor held, each start of packet from ``t + 2`` on displaces
+       the older full packet, which ``STATUS`` must show while ``t + 8``
+       fills (seven dropped packets, nine dropped descriptors). From 200
+       cycles after the last sample of ``t + 8``, packets ``t + 9`` to
+       ``t + 17`` are sent as in ``lost_mark_reset``, one at a time and each
+       described 300 cycles before its first sample. The descriptor of
+       ``t + 9`` drops ``t + 7`` and ``t + 8`` as stale, which ``STATUS``
+       must show once ``t + 9`` has left. All of ``t + 9`` to ``t + 17`` must
+       leave with their own descriptors, ``t + 16`` with the tag of ``t``
+       among them. ``STATUS`` must show nine packets done, nine dropped and
+       nine dropped descriptors.
 
 In the ``stall`` section, which packets the stall drops depends on the
 pipeline's timing, which the design plan gives only as a budget. A packet
 that has not left when a later one leaves, or when the south link has been
 quiet for 8,000 cycles after the last sample, counts as dropped.
 
-In the lost-mark and second-displacement sections the bench waits for each
-packet for at most 60,000 cycles, one packet budget, and then goes on with
-the next. At the end of the section it fails if an expected packet did not
-leave or another one left, and prints ``STATUS`` first.
+In the lost-mark, second-displacement and malformed-run sections the bench
+waits for each packet for at most 60,000 cycles, one packet budget, and then
+goes on with the next. The overrun-stall section waits in this way for its
+last packet only. At the end of the section it fails if an expected packet
+did not leave or another one left, and prints ``STATUS`` first.
 
 The ``weak`` run builds each tie from the model. It takes the weights of the
 user and the scrambling chips, works out how a change of one sample moves the

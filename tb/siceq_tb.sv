@@ -29,6 +29,18 @@ module siceq_tb;
   localparam int DISPLACE_PACKETS = 4;
   localparam int DISPLACE_FIRST_TAG = 13;
   localparam int DISPLACE_DESC_DELAY = 50;
+  localparam int OVERRUN_COUNT = 15;
+  localparam int OVERRUN_LATE_PACKETS = 12;
+  localparam int OVERRUN_PACKETS = 3 + OVERRUN_COUNT + OVERRUN_LATE_PACKETS;
+  localparam int OVERRUN_FIRST_TAG = 3;
+  localparam int OVERRUN_LATE_GAP_CYCLES = 3000;
+  localparam int OVERRUN_DESC_LEAD = 300;
+  localparam int MALFORMED_COUNT = 9;
+  localparam int MALFORMED_PACKETS = 2 * MALFORMED_COUNT;
+  localparam int MALFORMED_FIRST_TAG = 10;
+  localparam int MALFORMED_GAP_CYCLES = 100;
+  localparam int MALFORMED_START_DELAY = 200;
+  localparam int MALFORMED_DESC_LEAD = 300;
   localparam int LEAVE_LIMIT = 60000;
 
   localparam int READY_ALWAYS = 0;
@@ -1579,6 +1591,11 @@ module siceq_tb;
     pulse_core_reset();
     check_ready_after_reset();
     stall_packets();
+
+    // Nine malformed descriptors in a row
+    pulse_core_reset();
+    check_ready_after_reset();
+    malformed_run_packets();
     finish_run();
   endtask
 
@@ -1684,6 +1701,11 @@ module siceq_tb;
     wait_output_done();
     $display("r2: write during a packet applied from the next packet");
     check_status("at the end");
+
+    // Fifteen overruns during a south stall
+    pulse_core_reset();
+    check_ready_after_reset();
+    overrun_stall_packets();
     finish_run();
   endtask
 
@@ -2737,6 +2759,144 @@ module siceq_tb;
     check_status("after the second displacement");
   endtask
 
+  // Packets t, t + 1 and f wait behind a south stall, f + 1 to f + 15 overrun, then f + 16 to f + 27 follow
+  task automatic overrun_stall_packets();
+    int p[OVERRUN_PACKETS];
+    int expected[$];
+    int id;
+    int last_overrun;
+    string section;
+    section = "overrun stall";
+    watchdog_ns = $realtime + 2.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_LOW;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+
+    // Draw the packets and list those that must leave
+    for (int k = 0; k < OVERRUN_PACKETS; k++) begin
+      p[k] = claimable_packet(OVERRUN_FIRST_TAG + k);
+      if (k < 3 || k >= 3 + OVERRUN_COUNT) begin
+        expected.push_back(p[k]);
+      end
+    end
+    claim_queue = expected;
+    last_overrun = p[2 + OVERRUN_COUNT];
+    $display("%s: %0d one-user packets from tag %0d, f is packet %0d (tag %0d), overruns %0d to %0d", section,
+             OVERRUN_PACKETS, packet_tag[p[0]], p[2], packet_tag[p[2]], p[3], last_overrun);
+
+    // Send t to f + 15 with sym_ready low, each descriptor offered ahead of its packet
+    for (int k = 0; k < 3 + OVERRUN_COUNT; k++) begin
+      if (k > 0) begin
+        wait_samples_sent();
+      end
+
+      // Start f only once t's output is offered, because t's slot is free
+      // only after its last pass, and f must fill it
+      if (k == 2) begin
+        while (sym_valid !== 1'b1) begin
+          @(core_tick);
+        end
+        $display("%s: output of packet %0d offered at cycle %0d", section, p[0], core_cycle);
+      end
+      if (k > 0) begin
+        core_wait($urandom_range(100, 400));
+      end
+      if (k == 3 && desc_last_cycle[packet_descriptor[p[2]]] < 0) begin
+        fail($sformatf("%s: descriptor of packet %0d not taken before packet %0d", section, p[2], p[3]));
+      end
+      id = queue_descriptor(p[k]);
+      if (k == 0) begin
+        wait_descriptor(id);
+      end
+      queue_samples(p[k], 0, CHIPS);
+    end
+    wait_chip(last_overrun, 1);
+    expect_pkt_dropped += OVERRUN_COUNT;
+    check_status($sformatf("in mid-fill of packet %0d", last_overrun));
+
+    // Release the south link after the last overrun
+    wait_samples_sent();
+    sym_ready_mode = READY_ALWAYS;
+    expect_desc_dropped += OVERRUN_COUNT;
+    $display("%s: sym_ready raised at cycle %0d", section, core_cycle);
+
+    // Send f + 16 to f + 27, each starting 3,000 idle cycles after the one before
+    for (int k = 3 + OVERRUN_COUNT; k < OVERRUN_PACKETS; k++) begin
+      core_wait(OVERRUN_LATE_GAP_CYCLES - OVERRUN_DESC_LEAD);
+      void'(queue_descriptor(p[k]));
+      core_wait(OVERRUN_DESC_LEAD);
+      queue_samples(p[k], 0, CHIPS);
+      wait_samples_sent();
+    end
+    wait_left(p[OVERRUN_PACKETS - 1], section);
+    wait_output_done();
+    judge_left(section, expected);
+    check_status("after the overrun stall");
+  endtask
+
+  // Packets t to t + 8 each behind a malformed descriptor, then t + 9 to t + 17 described one at a time
+  task automatic malformed_run_packets();
+    int p[MALFORMED_PACKETS];
+    int expected[$];
+    int id;
+    string section;
+    section = "malformed run";
+    watchdog_ns = $realtime + 2.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+
+    // Draw the packets and list those that must leave
+    for (int k = 0; k < MALFORMED_PACKETS; k++) begin
+      p[k] = claimable_packet(MALFORMED_FIRST_TAG + k);
+      if (k >= MALFORMED_COUNT) begin
+        expected.push_back(p[k]);
+      end
+    end
+    claim_queue = expected;
+    $display("%s: %0d one-user packets from tag %0d, tag %0d again at packet %0d", section, MALFORMED_PACKETS,
+             packet_tag[p[0]], packet_tag[p[16]], p[16]);
+
+    // Send t to t + 8, each after a header with count 2 and a single user beat
+    for (int k = 0; k < MALFORMED_COUNT; k++) begin
+      id = next_descriptor();
+      push_beat(header_beat(packet_tag[p[k]], 2), 1'b0, id);
+      push_beat(user_beat(source_of[p[k]].user_tag[0], source_of[p[k]].code_number[0]), 1'b1, id);
+      wait_descriptor(id);
+      expect_desc_dropped++;
+      queue_samples(p[k], 0, CHIPS);
+      if (k == MALFORMED_COUNT - 1) begin
+        wait_chip(p[k], 1);
+        expect_pkt_dropped += MALFORMED_COUNT - 2;
+        check_status($sformatf("in mid-fill of packet %0d", p[k]));
+      end
+      wait_samples_sent();
+      core_wait(MALFORMED_GAP_CYCLES);
+    end
+    core_wait(MALFORMED_START_DELAY - MALFORMED_GAP_CYCLES);
+
+    // Send t + 9 to t + 17 one at a time, each described before its first sample
+    for (int k = MALFORMED_COUNT; k < MALFORMED_PACKETS; k++) begin
+      void'(queue_descriptor(p[k]));
+      core_wait(MALFORMED_DESC_LEAD);
+      queue_samples(p[k], 0, CHIPS);
+      wait_left(p[k], section);
+      if (k == MALFORMED_COUNT) begin
+        expect_pkt_dropped += 2;
+        check_status($sformatf("after packet %0d left", p[k]));
+      end
+    end
+    wait_output_done();
+    judge_left(section, expected);
+    check_status($sformatf("after packet %0d, the one with tag %0d again", p[16], packet_tag[p[0]]));
+  endtask
+
   // Each section alone
   task automatic run_single_path();
     start_run(1);
@@ -2775,6 +2935,18 @@ module siceq_tb;
     finish_run();
   endtask
 
+  task automatic run_overrun_stall();
+    start_run(3);
+    overrun_stall_packets();
+    finish_run();
+  endtask
+
+  task automatic run_malformed_run();
+    start_run(0);
+    malformed_run_packets();
+    finish_run();
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -2797,6 +2969,8 @@ module siceq_tb;
       "lost_mark_reset": run_lost_mark_reset();
       "lost_mark_malformed": run_lost_mark_malformed();
       "second_displacement": run_second_displacement();
+      "overrun_stall": run_overrun_stall();
+      "malformed_run": run_malformed_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
