@@ -102,7 +102,7 @@ ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/siceq/$(ECO_VARIANT)
 ECO_SPEF := $(CURDIR)/build/signoff/$(FLOW_VARIANT)_parasitics
 include flow/eco.mk
-ECO_STAMP := $(call content_stamp,eco,flow/eco.tcl flow/eco.mk flow/clock_balance.tcl flow/clock_split.tcl)
+ECO_STAMP := $(call content_stamp,eco,flow/eco.tcl flow/eco.mk flow/clock_balance.tcl flow/clock_split.tcl flow/clock_late_sinks.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)

@@ -26,3 +26,12 @@ export SICEQ_PORT_DRIVE_CELL = sg13g2_buf_8
 # needs only to leave hold met.
 export SICEQ_GIVE_BACK_MARGIN = 0.0
 export SICEQ_GIVE_BACK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# Late clock sinks
+# A register clock pin later than 2.60 ns with the sign-off extraction moves
+# to the clock net of the nearest register within 60 um on the same buffer
+# chain that arrives by 2.50 ns. The 0.10 ns under the 2.7 ns insertion limit
+# is left for the ECO route and the sign-off's extraction of it.
+export SICEQ_LATE_SINK_LIMIT = 2.60
+export SICEQ_LATE_SINK_MARGIN = 0.10
+export SICEQ_LATE_SINK_RADIUS = 60

@@ -42,6 +42,8 @@ global_route -start_incremental
 # hold against those estimates, and sign-off then read -0.029 ns of setup
 # on a path that the ECO had seen at +0.34 ns.
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] clock_late_sinks.tcl]
+siceq_refresh_timing
 set ::env(SICEQ_SKEW_TARGET) $::env(SICEQ_ECO_SKEW_TARGET)
 source [file join [file dirname [info script]] clock_balance.tcl]
 siceq_refresh_timing
@@ -355,6 +357,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::siceq_late_sink_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

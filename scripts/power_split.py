@@ -48,7 +48,7 @@ KINDS = [
     ("ramp buffers", r"eco_port_drive_\d+_\d+", BUFFER),
     ("macro-input buffers", r"macro_input_(place|route)_\d+|eco_macro_\d+", BUFFER),
     ("hold cells", r"hold\d+|eco_hold_\d+", r"sg13g2_dlygate\w+|" + BUFFER),
-    ("repair buffers", r"(place|fanout|wire|rebuffer|split|load_slew|max_cap)\d+", BUFFER),
+    ("repair buffers", r"(place|fanout|wire|rebuffer|split|load_slew|max_cap|max_length)\d+", BUFFER),
     ("ties", r".+\$_[A-Z0-9_]+__\d+|u_\w+\.u_mem_\d+|scan_lockup_\d+_(\d+|end)_tie", r"sg13g2_tie(hi|lo)"),
     ("antenna diodes", r"ANTENNA_\d+", r"sg13g2_antennanp"),
     ("fill cells", r"FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+"),
