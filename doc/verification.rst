@@ -208,8 +208,9 @@ Runs
        ``nv = 0`` with a zero-channel user among others, pilot-only packets
        with ``CTRL`` 0, clipped samples with saturated soft symbols, and a
        6,000-cycle stall of the south link with a following packet. The
-       single-path section below follows, and after a core reset the
-       second-displacement section ends the run.
+       single-path section below follows. After a core reset the
+       second-displacement section follows, and after another core reset the
+       late-after-reset section ends the run.
    * - ``+test=registers``
      - Reset values, writable fields, read-only writes, 24 unused addresses
        with no aliasing, requests for copies 2 and 3 answered through this
@@ -236,7 +237,7 @@ Runs
        after the pin falls and must clear the counters. A last packet runs
        after ``test_mode`` is lowered again.
 
-Eight sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
+Nine sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
 runs, because the sign-off takes at most twelve runs. Each also runs alone,
 from a fresh start, under its own plusargs, which are not in the run list.
 
@@ -343,15 +344,30 @@ from a fresh start, under its own plusargs, which are not in the run list.
        leave with their own descriptors, ``t + 16`` with the tag of ``t``
        among them. ``STATUS`` must show nine packets done, nine dropped and
        nine dropped descriptors.
+   * - ``+test=late_after_reset``
+     - Ten one-user packets ``t`` to ``t + 9`` with tags 4 to 13, each with
+       its own user tag and code, with ``CTRL`` 1, ``NOISE_VAR`` 300 and
+       ``sym_ready`` high. They follow a core reset at one chip a cycle with
+       20 to 200 idle cycles between them, and no descriptor is offered.
+       ``t`` and ``t + 1`` fill both slots, and each start of packet from
+       ``t + 2`` on displaces the older full packet, which ``STATUS`` must
+       show while ``t + 9`` fills (eight dropped packets). The ten
+       descriptors are offered in packet order 50 cycles after the last
+       sample. No descriptor has been held since the reset, so the packet
+       ahead of ``t`` stands for the last one held, and the descriptors of
+       ``t`` to ``t + 7`` must be dropped by their marks as soon as they are
+       held. ``t + 8`` and ``t + 9`` must leave with their own descriptors,
+       taken by user tag as in ``stall``. ``STATUS`` must show two packets
+       done, eight dropped and eight dropped descriptors.
 
 In the ``stall`` section, which packets the stall drops depends on the
 pipeline's timing, which the design plan gives only as a budget. A packet
 that has not left when a later one leaves, or when the south link has been
 quiet for 8,000 cycles after the last sample, counts as dropped.
 
-In the lost-mark, second-displacement and malformed-run sections the bench
-waits for each packet for at most 60,000 cycles, one packet budget, and then
-goes on with the next. The overrun-stall section waits in this way for its
+In the lost-mark, second-displacement, malformed-run and late-after-reset
+sections the bench waits for each packet for at most 60,000 cycles, one
+packet budget, and then goes on with the next. The overrun-stall section waits in this way for its
 last packet only. At the end of the section it fails if an expected packet
 did not leave or another one left, and prints ``STATUS`` first.
 

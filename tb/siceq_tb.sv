@@ -41,6 +41,10 @@ module siceq_tb;
   localparam int MALFORMED_GAP_CYCLES = 100;
   localparam int MALFORMED_START_DELAY = 200;
   localparam int MALFORMED_DESC_LEAD = 300;
+  localparam int LATE_PACKETS = 10;
+  localparam int LATE_DISPLACED = LATE_PACKETS - 2;
+  localparam int LATE_FIRST_TAG = 4;
+  localparam int LATE_DESC_DELAY = 50;
   localparam int LEAVE_LIMIT = 60000;
 
   localparam int READY_ALWAYS = 0;
@@ -2024,6 +2028,11 @@ module siceq_tb;
     pulse_core_reset();
     check_ready_after_reset();
     second_displacement_packets();
+
+    // Late descriptors of eight displaced packets
+    pulse_core_reset();
+    check_ready_after_reset();
+    late_after_reset_packets();
     finish_run();
   endtask
 
@@ -2897,6 +2906,58 @@ module siceq_tb;
     check_status($sformatf("after packet %0d, the one with tag %0d again", p[16], packet_tag[p[0]]));
   endtask
 
+  // Ten one-user packets with no descriptor after a core reset, then their ten descriptors late
+  // With no descriptor held since the reset, the packet ahead of t stands for
+  // the last one held, so the descriptors of t to t + 7 find their packets
+  // started and are dropped by their marks.
+  task automatic late_after_reset_packets();
+    int p[LATE_PACKETS];
+    int expected[$];
+    string section;
+    section = "late after reset";
+    watchdog_ns = $realtime + 2.0e6;
+    own_percent = 100;
+    other_mode = OTHER_RANDOM;
+    sym_ready_mode = READY_ALWAYS;
+    set_config(1, 300);
+    claim_ctrl = 1;
+    claim_noise = 300;
+    for (int k = 0; k < LATE_PACKETS; k++) begin
+      p[k] = claimable_packet(LATE_FIRST_TAG + k);
+    end
+    expected = '{p[LATE_PACKETS - 2], p[LATE_PACKETS - 1]};
+    $display("%s: %0d one-user packets, tags %0d to %0d, no descriptor offered", section, LATE_PACKETS,
+             packet_tag[p[0]], packet_tag[p[LATE_PACKETS - 1]]);
+
+    // Send the packets with 20 to 200 idle cycles between them
+    for (int k = 0; k < LATE_PACKETS; k++) begin
+      if (k > 0) begin
+        wait_chip(p[k - 1], CHIPS - 1);
+        core_wait($urandom_range(20, 200));
+      end
+      queue_samples(p[k], 0, CHIPS);
+      $display("%s: packet %0d (tag %0d) starts at cycle %0d", section, p[k], packet_tag[p[k]], core_cycle + 1);
+    end
+    wait_chip(p[LATE_PACKETS - 1], 1);
+    expect_pkt_dropped += LATE_DISPLACED;
+    check_status($sformatf("in mid-fill of packet %0d", p[LATE_PACKETS - 1]));
+
+    // Offer the ten descriptors in packet order after the last sample
+    wait_chip(p[LATE_PACKETS - 1], CHIPS - 1);
+    core_wait(LATE_DESC_DELAY);
+    for (int k = 0; k < LATE_PACKETS; k++) begin
+      void'(queue_descriptor(p[k]));
+    end
+    $display("%s: descriptors of tags %0d to %0d offered from cycle %0d", section, packet_tag[p[0]],
+             packet_tag[p[LATE_PACKETS - 1]], core_cycle + 1);
+    expect_desc_dropped += LATE_DISPLACED;
+    wait_left(p[LATE_PACKETS - 2], section);
+    wait_left(p[LATE_PACKETS - 1], section);
+    wait_output_done();
+    judge_left(section, expected);
+    check_status("after the late descriptors");
+  endtask
+
   // Each section alone
   task automatic run_single_path();
     start_run(1);
@@ -2947,6 +3008,12 @@ module siceq_tb;
     finish_run();
   endtask
 
+  task automatic run_late_after_reset();
+    start_run(1);
+    late_after_reset_packets();
+    finish_run();
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -2971,6 +3038,7 @@ module siceq_tb;
       "second_displacement": run_second_displacement();
       "overrun_stall": run_overrun_stall();
       "malformed_run": run_malformed_run();
+      "late_after_reset": run_late_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
