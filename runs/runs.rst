@@ -60,6 +60,9 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 38 clean run, 1.5     sign-off   0.038     0.000     0.054      n/a        0    870,438
 39 extra DRC, 1.5     extra DRC  n/a       n/a       n/a        n/a        0    870,438
 40 release 1.5        sign-off   0.038     0.000     0.054      n/a        0    870,438
+41 first ECO, 1.6     sign-off   0.079     0.000     0.059      n/a        0    873,930
+41 clean run, 1.6     sign-off   0.087     0.000     0.060      n/a        0    873,779
+42 extra DRC, 1.6     extra DRC  n/a       n/a       n/a        n/a        0    873,779
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -118,4 +121,11 @@ sign-off and every own check, and the scan flush break test, which had
 broken a flop whose ``D`` and ``SCD`` share a net, passed at commit
 987654a. Run 39 is the extra DRC rules on its GDS, and run 40 the release
 run on it.
+Run 41 is release 1.6, the flow of commit d5191ef from a clean checkout
+on 10 threads to the ECO, with the tag marks cleared by a descriptor of a
+later packet. Its first row is the sign-off at commit ab587e6, which passed
+while the own clock-tree check failed on ``clk_cfg`` insertion. Its second
+row is the sign-off and own checks at commit fcb46b0, after the ECO moved
+three late clock pins, which passed the sign-off and every own check. Run
+42 is the extra DRC rules on that GDS.
 
