@@ -53,7 +53,7 @@ first sign-off      18 min      ``SIGNOFF PASS``, 29 passed
 first own checks    26 min      ``clock-tree`` failed (below), stopped in
                                 ``sram-use``
 second ECO, GDS     20 min      three late clock pins moved, six repeaters
-                                removed; otherwise as the first
+                                removed, otherwise as the first
 second sign-off     17 min      ``SIGNOFF PASS``, 29 passed
 second own checks   37 min      every check passed
 ==================  ==========  ==================================================
@@ -162,8 +162,8 @@ corner, in the channel estimator's choice of the strongest tap. Its data
 path takes 7.42 ns from the launching clock pin. An ``sg13g2_a22oi_1``
 (``_107901_``) drives 67 fF at a 0.89 ns ramp, and the last buffer
 (``place15110``) drives 157 fF of wire to the endpoint flop. Release 1.5's
-worst path, in the regenerator, is no longer among the worst; the second
-worst endpoint is at +0.208 ns.
+worst path, in the regenerator, is no longer among the worst, since the
+second worst endpoint is at +0.208 ns.
 
 The worst hold is +0.060 ns, from the port ``cfg_e_ack`` into
 ``u_cfg_chain.w_ack`` at the fast corner, in both modes, timed against the
@@ -301,6 +301,6 @@ Not run or not traced
 - The late-pin step moves a pin only within 60 um of an early register of
   the same chain. A late register with no such neighbour is logged and
   left, and only the clock-tree check after the sign-off would catch it.
-- The first round's ``sram-use`` and ``sram-use-break`` were stopped; they
+- The first round's ``sram-use`` and ``sram-use-break`` were stopped. They
   read only the RTL, and the second round ran them.
 - The antenna and density rules of the extra deck were not run (run 42).

@@ -63,6 +63,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 41 first ECO, 1.6     sign-off   0.079     0.000     0.059      n/a        0    873,930
 41 clean run, 1.6     sign-off   0.087     0.000     0.060      n/a        0    873,779
 42 extra DRC, 1.6     extra DRC  n/a       n/a       n/a        n/a        0    873,779
+43 release 1.6        sign-off   0.087     0.000     0.060      n/a        0    873,779
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -127,5 +128,5 @@ later packet. Its first row is the sign-off at commit ab587e6, which passed
 while the own clock-tree check failed on ``clk_cfg`` insertion. Its second
 row is the sign-off and own checks at commit fcb46b0, after the ECO moved
 three late clock pins, which passed the sign-off and every own check. Run
-42 is the extra DRC rules on that GDS.
+42 is the extra DRC rules on that GDS, and run 43 the release run on it.
 

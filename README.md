@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/38_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/41_clean_run.png)
 
-The picture is the routed layout of run 38 (release 1.5), 3,188.64 x
+The picture is the routed layout of run 41 (release 1.6), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,92 +25,108 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 38 is the `make signoff` of release 1.5, which passes the sign-off
+Run 41 is the `make signoff` of release 1.6, which passes the sign-off
 and every own check (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.038 ns over both modes and all corners, on `u_pass_engine.old_symbol[7]` to `u_pass_engine.u_old_replica.scaled_q[4][10]`; the functional logic's own margin, scan paths left out, is also +0.038 ns | 38, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.054 ns over both modes and all corners, on the scan path from `u_smp_chain.e_carrier[0]` into a canceller flop's `SCD` at the fast corner, in both modes | 38 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,717 logic cells and flops, 52,804 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 38 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.087 ns over both modes and all corners, on `u_chan_est.acc_i[0][19]` to `u_chan_est.selected_q[7]`; the functional logic's own margin, scan paths left out, is also +0.087 ns | 41, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.060 ns over both modes and all corners, on the register acknowledge `cfg_e_ack` into `u_cfg_chain.w_ack` at the fast corner, in both modes | 41 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,627 logic cells and flops, 52,842 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 41 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 38 |
-| starting utilization | 52% | 52.1% at the floorplan, 56.3% after the ECO with the macros | 38 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 38, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.4 fF (232 fF in release 1.0); output buffer input ramps up to 0.221 ns (`cfg_e_wdata[9]`; 1.481 ns in release 1.1) | 38, `port-caps`, `port-ramps` |
-| scan | eight chains, balanced | 8 chains of 773 flops with 14 lockup latches, each ending on `clk_core`, flushed in simulation | 38, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.7% and 98.1% | 38, sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 38, sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.482 ns `clk_core`, 2.646 ns `clk_cfg` at the slow corner | 38, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.497 ns `clk_core`, 0.418 ns `clk_cfg` at the slow corner | 38, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 75 ps at typical (sign-off); 0.148 ns at the slow corner, worst of 10,641 pins | 38, `clock-tree` |
-| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.28 mW, 27.9% below release 1.2's 47.52 mW (run 19); clock network 11.56 mW against 22.15 mW | 38, `power-split` |
-| static IR drop | 3% per rail | 0.072% (`VDD`), fed over every TopMetal1 pin; every strap and via within its DC current limit | 38, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 38, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.6 ps: setup and hold within 21.3 ps at 0.012 ns and 39.6 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 38, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.327 ns with the models, +0.249 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.046 ns at the slow corner (0.102 ns in release 1.1) | 38, `two-copy` |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 41 |
+| starting utilization | 52% | 53.8% placed (`check-floorplan`), 56.4% after the ECO with the macros | 41 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 41, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.5 fF (232 fF in release 1.0); output buffer input ramps up to 0.201 ns (`cfg_e_wdata[6]`; 1.481 ns in release 1.1) | 41, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 774 or 775 flops with 15 lockup latches, each ending on `clk_core`, flushed in simulation | 41, `scan-flush` |
+| RTL line and branch coverage | 90% | 99.5% and 97.9% | 41, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 41, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.525 ns `clk_core`, 2.547 ns `clk_cfg` at the slow corner | 41, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.448 ns `clk_core`, 0.196 ns `clk_cfg` at the slow corner | 41, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 100 ps at typical (sign-off); 0.169 ns at the slow corner, worst of 11,003 pins | 41, `clock-tree` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 35.33 mW, 25.7% below release 1.2's 47.52 mW (run 19); clock network 12.59 mW against 22.15 mW | 41, `power-split` |
+| static IR drop | 3% per rail | 0.065%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 41, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 41, `topmetal2` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.6 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 41, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.322 ns with the models, +0.246 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.5 fF; link slew at most 0.045 ns at the slow corner (0.102 ns in release 1.1) | 41, `two-copy` |
 
-Cells by stage and kind in run 38 (from `make cell-counts`; repair
+Cells by stage and kind in run 41 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| synthesis | 36,533 | 6,184 | 46 | 2 | 0 | 45,073 | 14 | 0 | 0 | 87,852 | 1,162,940 |
-| floorplan | 36,533 | 6,184 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,567 | 798,095 |
-| placement | 36,533 | 6,184 | 46 | 1,567 | 0 | 5,032 | 0 | 14 | 0 | 49,376 | 802,368 |
-| clock tree | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,042 | 436 | 14 | 0 | 52,315 | 862,274 |
-| routed | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,115 | 585 | 14 | 77 | 52,614 | 866,176 |
-| ECO | 36,533 | 6,184 | 89 | 1,567 | 2,450 | 5,288 | 590 | 14 | 89 | 52,804 | 870,438 |
+| synthesis | 36,431 | 6,196 | 46 | 2 | 0 | 44,985 | 22 | 0 | 0 | 87,682 | 1,150,872 |
+| floorplan | 36,431 | 6,196 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,477 | 796,968 |
+| placement | 36,431 | 6,196 | 46 | 1,584 | 0 | 4,881 | 0 | 15 | 0 | 49,153 | 800,446 |
+| clock tree | 36,431 | 6,196 | 97 | 1,584 | 2,636 | 4,891 | 531 | 15 | 0 | 52,381 | 866,151 |
+| routed | 36,431 | 6,196 | 97 | 1,584 | 2,636 | 4,974 | 657 | 15 | 71 | 52,661 | 869,791 |
+| ECO | 36,431 | 6,196 | 97 | 1,584 | 2,631 | 5,143 | 659 | 15 | 86 | 52,842 | 873,779 |
 
-The plan's estimate of about 34,000 cells compares with the 42,717 logic
-cells and flops. The sign-off's `synth_cells` (87,852) counts the
-synthesized netlist with ABC's buffers. Against run 35 (release 1.4), run
-38 has 64 more logic cells and the same flops, and 3,198 um2 more area.
+The plan's estimate of about 34,000 cells compares with the 42,627 logic
+cells and flops. The sign-off's `synth_cells` (87,682) counts the
+synthesized netlist with ABC's buffers. Against run 38 (release 1.5), run
+41 has 102 fewer logic cells, 12 more flops, 181 more clock buffers and
+3,341 um2 more area.
 
 ## Status
 
-**Release 1.5 is the release to use.** It is commit 9be1008: the RTL,
-constraints and flow of run 38 and its sign-off record (runs/signoff.csv).
-Run 38 built the flow of commit 1510319 in a clean checkout with an empty
-`build/`, on 10 threads, to the ECO's GDS, and then ran the sign-off and
-every own check at commit fd69774, whose changes after 1510319 lie in
-`doc/` and `tb/` only, so no flow stage was redone. It ended in
-`SIGNOFF PASS` (29 checks passed, in both modes at every corner, with the
-kit's main DRC rules and LVS, setup +0.038 ns and hold +0.054 ns), and
-every own check passed on its database. The scan flush break test first
-broke a flop whose `D` and `SCD` share a net, which left the chain whole,
-and passed once it moved past such flops (commits 0b001f4 and 987654a).
-Its record is in [runs/38_clean_run.rst](runs/38_clean_run.rst). Its
-release run (run 40, [runs/40_release.rst](runs/40_release.rst)),
-`signoff run --release` on run 38's GDS from commit 9be1008, ended in
+**Release 1.6 is the release to use.** It is commit 06a12da: the RTL,
+constraints and flow of run 41 and its sign-off record (runs/signoff.csv).
+Run 41 built the flow of commit d5191ef in a clean checkout with an empty
+`build/`, on 10 threads, to the ECO's GDS. Its first sign-off passed, but
+the own `clock-tree` check failed: `clk_cfg` insertion was 2.804 ns at the
+slow corner, over the 2.7 ns limit, at two reset synchronizers beside the
+`clk_cfg` pin that the tree builder fed from a leaf 1.9 mm to the west.
+The ECO of commit eb4f7c0 moves such late clock pins onto the net of a
+nearby register of the same buffer chain. At commit fcb46b0, `make signoff
+NUM_CORES=10` in the same checkout redid only the ECO, then ran the
+sign-off and every own check. It ended in `SIGNOFF PASS` (29 checks
+passed, in both modes at every corner, with the kit's main DRC rules and
+LVS, setup +0.087 ns and hold +0.060 ns), and every own check passed on
+its database. Its record is in [runs/41_clean_run.rst](runs/41_clean_run.rst).
+Its release run (run 43, [runs/43_release.rst](runs/43_release.rst)),
+`signoff run --release` on run 41's GDS from commit 06a12da, ended in
 `SIGNOFF PASS` with 30 checks passed, `lock` and `record` among them.
-The kit's extra DRC rules on its GDS (run 39,
-[runs/39_extra_drc.rst](runs/39_extra_drc.rst)) found only the 19,984
+The kit's extra DRC rules on its GDS (run 42,
+[runs/42_extra_drc.rst](runs/42_extra_drc.rst)) found only the 19,984
 markers on the SRAM cuts and none elsewhere. `make signoff NUM_CORES=10`
-in a checkout of commit 9be1008 rebuilds its layout, since a run repeats
-exactly at a fixed thread count.
+in a checkout of commit 06a12da rebuilds its layout, since a run
+repeats exactly at a fixed thread count.
 
-Release 1.5 mends two faults of release 1.4's packet control (design
-plan, sections Slots and Binding). A held descriptor now clears the marks
-of the eight tags before its own, since descriptors arrive in packet
-order. A packet whose own descriptor was cut by a core reset or was
-malformed, and which was then dropped, therefore no longer costs the
-early descriptor of the packet 16 tags on. And each completion names the
-older of the two slots again, so that a second displacement in a row
-takes the older full packet, as the slot table says. The bench's
-`lost_mark_reset`, `lost_mark_malformed` and `second_displacement`
-sections fail on release 1.4's RTL and pass on release 1.5's. Release 1.5
-draws 34.28 mW on the workload, at the same outline, pins and limits.
+Release 1.6 mends release 1.5's clearing of tag marks in packet control
+(design plan, section Binding). A mark is now cleared while a descriptor
+is held whose packet started after the dropped one or has not started yet,
+and a descriptor of a packet that started before it never clears it. The
+block keeps the tag of the latest start of packet and one bit that tells
+whether the held descriptor's packet has started. Fifteen overruns in a
+row during a south stall, and nine lost descriptors in a row, therefore no
+longer cost good packets or bind a foreign descriptor. The bench's
+`overrun_stall` and `malformed_run` sections fail on release 1.5's RTL and
+pass on release 1.6's, and `late_after_reset` catches the one control
+mutant that the first sign-off left alive. Release 1.6 draws 35.33 mW on
+the workload, 1.05 mW more than release 1.5, at the same outline, pins and
+limits. The tree builder laid out its clock tree with 181 more buffers.
+
+**Release 1.5** is commit 9be1008: the RTL, constraints and flow of run 38
+and its sign-off record. Its release run (run 40,
+[runs/40_release.rst](runs/40_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 39 ran the extra DRC rules on its GDS. Its packet
+control clears a mark by tag distance from the held descriptor, which
+fails after fifteen overruns in a row or nine lost descriptors in a row,
+so it is superseded. Release 1.5 made a held descriptor clear the marks
+of the eight tags before its own and named the older of the two slots
+again at each completion, so that a second displacement in a row takes
+the older full packet. It draws 34.28 mW.
 
 **Release 1.4** is commit 78e058f: the RTL, constraints and flow of run 35
 and its sign-off record. Its release run (run 37,
 [runs/37_release.rst](runs/37_release.rst)) ended in `SIGNOFF PASS` with 30
 checks passed, and run 36 ran the extra DRC rules on its GDS. Its packet
-control has the two faults above, so it is superseded. Release 1.4 set the
+control has the two faults that release 1.5 mends, so it is superseded. Release 1.4 set the
 equalizer's decision delay to `min(floor((L + 5) / 2), L - 1)`, so that
 `y[n]`, where the channel's first tap puts the wanted chip, lies in the
 equalizer window at `EQ_TAPS` 4 and 5, and it marked the tag of every
@@ -129,14 +145,15 @@ apart, splits clock nets over the fanout limit and moves a gated tree's
 root beside its gate (the plan's power section, runs 22 to 28). Its ECO
 reads the output buffers' input ramps with the sign-off's extraction
 before any repair and cuts each over 0.15 ns (runs 31 and 32), as
-releases 1.4 and 1.5 do. Runs 24, 26 and 27 were earlier candidates that failed the
+releases 1.4 to 1.6 do. Runs 24, 26 and 27 were earlier candidates that failed the
 sign-off ([runs/27_clean_run.rst](runs/27_clean_run.rst)), and run 28
 passed it but failed `port-ramps` by 1 ps
 ([runs/28_clean_run.rst](runs/28_clean_run.rst)).
 
 The flow has no ECO script or patch that belongs to one layout only. The
-routed-database ECO (`flow/eco.tcl`) is a stage of every build, and it ran
-unchanged on release 1.5's layout.
+routed-database ECO (`flow/eco.tcl`) is a stage of every build. Its step
+for late clock pins (`flow/clock_late_sinks.tcl`, commit eb4f7c0) moves
+only pins later than 2.60 ns, and it moved three in run 41.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
@@ -173,12 +190,12 @@ What was not run or stays weak:
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
   1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
-  release 1.4's, run 39 on release 1.5's, 35 to 55 minutes each on six
-  cores).
+  release 1.4's, run 39 on release 1.5's, run 42 on release 1.6's, 35 to
+  55 minutes each on five or six cores).
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
-  runs 21, 30, 34, 36 and 39 found 19,984 of them and no other, so
+  runs 21, 30, 34, 36, 39 and 42 found 19,984 of them and no other, so
   [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
   checked only within 30 um of their outlines, since their inside is the
   kit's own layout.
@@ -187,47 +204,57 @@ What was not run or stays weak:
 - The Liberty models leave out the constraints' derates (integration
   guide).
 - The ECO cannot time the nets that it adds: they carry no extracted load
-  until its route, and its estimate after the route read 0.214 ns of
-  worst output ramp in run 38 where the sign-off's extraction reads
-  0.221 ns (0.199 and 0.203 ns in run 35). It therefore cuts the output
+  until its route, and its estimate after the route read 0.227 ns of
+  worst output ramp in run 41 where the sign-off's extraction reads
+  0.201 ns (0.214 and 0.221 ns in run 38). It therefore cuts the output
   ramps with the extraction before any repair, at half the limit, since a new net routed beside an old one
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Setup margin is thin. Release 1.5's worst setup path is the
-  regenerator's scaling of the old symbol's replica,
-  `u_pass_engine.old_symbol[7]` to
-  `u_pass_engine.u_old_replica.scaled_q[4][10]`, at +0.038 ns. An
-  `sg13g2_nand3b_1`, the kit's only `nand3b`, drives 109 fF there at a
-  1.53 ns ramp, and the ECO could not buffer it. The ECO read +0.089 ns on
-  this endpoint with the sign-off's extraction of the route before it, and
-  the sign-off reads 51 ps less after the ECO's route, which repaired 522
-  conflicts around the ECO's nets. Which nets of the path moved was not
-  traced (run 38's record). Release 1.4's worst path, in the solver, was
-  +0.122 ns in run 35.
-- Release 1.5's worst hold is +0.054 ns, a scan path into a canceller
-  flop's `SCD` at the fast corner in both modes, and the tap store's write
-  data into the tap SRAM is at +0.055 ns. Both lie near the ECO's 0.05 ns
-  hold margin, so hold margin is thin there too.
-- `clk_core` skew is 0.497 ns and `clk_cfg` skew 0.418 ns in run 38 at the
-  slow corner (0.498 and 0.478 ns in run 35), against the 0.6 ns limit.
-  `clk_cfg` insertion is 2.646 ns at the slow corner, 54 ps under its
-  2.7 ns limit (2.506 ns in run 35).
+- Release 1.6's worst setup path is in the channel estimator,
+  `u_chan_est.acc_i[0][19]` to `u_chan_est.selected_q[7]`, at +0.087 ns
+  at the slow corner. An `sg13g2_a22oi_1` on it drives 67 fF at a 0.89 ns
+  ramp, and its last buffer drives 157 fF of wire to the endpoint. Release
+  1.5's worst path, in the regenerator at +0.038 ns, is at +0.208 ns or
+  more now.
+- Release 1.6's worst hold is +0.060 ns, the register acknowledge
+  `cfg_e_ack` into `u_cfg_chain.w_ack` at the fast corner in both modes,
+  timed against its port budget. It lies near the ECO's 0.05 ns hold
+  margin, so hold margin is thin there.
+- `clk_core` insertion is 2.525 ns and skew 0.448 ns at the slow corner in
+  run 41, and `clk_cfg` insertion 2.547 ns and skew 0.196 ns, against the
+  2.7 and 0.6 ns limits. Before the ECO moved three late clock pins,
+  `clk_cfg` insertion was 2.804 ns. The tree builder fed the reset
+  synchronizers beside the `clk_cfg` pin from a leaf 1.9 mm to the west,
+  and the tree step itself does not prevent that. Only the ECO's step for
+  late clock pins mends it, within 60 um (run 41's record).
+- Run 41's clock network draws 12.6 mW against 11.6 mW in run 38, with
+  181 more clock buffers and 8 more clock-gate clones. The tree builder's
+  choice was not traced further. The RTL change adds 12 flops on the
+  ungated core clock.
 - Run 35 had 625 more logic cells than run 32. The tag marks account for
   some tens of them. The rest was not traced cell by cell. Run 38 has 64
-  more than run 35, 60 of them in packet control.
-- A tag mark stays after the clearing of release 1.5 only when the
-  descriptors of all eight packets after the dropped one are lost too.
-  The early descriptor of the packet 16 tags on is then dropped (design
-  plan, section Binding). No test covers this case. Descriptors out of
-  packet order, which the integration guide rules out, are not tested
-  either. The `lost_mark_reset` and `lost_mark_malformed` sections always
-  begin at tag 6, so their seed changes only the data.
+  more than run 35, 60 of them in packet control, and run 41 has 102 fewer
+  than run 38 and 12 more flops.
+- Packet control tells from 4-bit tags whether the held descriptor's
+  packet has started (design plan, section Binding). After 16 or more
+  starts of packet with no descriptor held, a late descriptor of a dropped
+  packet can be taken for an early one. Its mark is then cleared, and it is
+  dropped by the `delta` rule once a later packet is full. The bit settles
+  again at the next descriptor whose packet is in a slot. No test covers
+  this case, nor descriptors out of packet order, which the integration
+  guide rules out. The lost-mark and other binding sections always begin
+  at the same tags, so their seed changes only the data.
+- `overrun_stall` sends `f` only once the output of `t` is offered, since
+  the ports do not show when `t`'s slot is free, and it checks which
+  packets leave and the final `STATUS`, not that each of the fifteen
+  dropped descriptors goes as soon as it is held.
 - The sign-off takes at most twelve bench runs, so the `single_path`,
-  `stall`, `cut_short`, `lost_mark_reset`, `lost_mark_malformed` and
-  `second_displacement` tests are sections at the end of the `corner`,
-  `r1`, `errors`, `r4`, `errors` and `corner` runs, and also run alone
-  under their own plusargs.
+  `stall`, `cut_short`, `lost_mark_reset`, `lost_mark_malformed`,
+  `second_displacement`, `overrun_stall`, `malformed_run` and
+  `late_after_reset` tests are sections at the end of the `corner`, `r1`,
+  `errors`, `r4`, `errors`, `corner`, `r2`, `r1` and `corner` runs, and
+  also run alone under their own plusargs.
   In `stall`, one-user packets arrive every 2,148 to 2,448 cycles against
   about 2,430 cycles of processing each, so after the stall one packet
   can still be dropped as an overrun. The test checks that every packet
@@ -236,7 +263,7 @@ What was not run or stays weak:
 - Runs 26 and 27 repaired in the ECO against placement estimates, because
   the fanout split that the ECO shares with the tree step re-estimated the
   parasitics. Commit d592363 keeps the ECO on the sign-off's extraction.
-- The sign-off's mutation check leaves two mutants of release 1.5's RTL
+- The sign-off's mutation check leaves two mutants of release 1.6's RTL
   alive, both of which it proves equivalent at the ports. One opens the
   capture gate of `sram_tap` on writes too, and the macro holds its output
   on a write, so no port shows it; the own unit bench
@@ -247,8 +274,8 @@ What was not run or stays weak:
   Mutation check).
 - The tree step's clock slew estimate (Metal4 RC) cannot judge the
   0.19 ns clock-path limit. Run 27 missed it by 3 ps on one clock gate's
-  output, which the root move of commit c254dc8 mends, and run 38's worst
-  clock-path slew is 0.148 ns at the slow corner.
+  output, which the root move of commit c254dc8 mends, and run 41's worst
+  clock-path slew is 0.169 ns at the slow corner (0.148 ns in run 38).
 - The sign-off's record of its inputs lists the bench files of
   `design.json` but not the include files that they share. Its `inc` key
   is a list of include folders and its `data` key a list of read files,
