@@ -369,47 +369,59 @@ Binding
 
 The block marks the tag of every packet that it drops as short, displaced
 or overrun. A mark on tag ``m`` is cleared when a new start of packet carries
-``m``, when a descriptor with tag ``m`` is consumed, or while a descriptor is
-held whose packet started after the dropped one or has not started yet.
-Starts and descriptors both come in packet order, so once such a descriptor
-is held, the dropped packet's own descriptor can no longer come, however many
-descriptors in between were lost. A descriptor of a packet that started
-before the dropped one never clears its mark.
+``m``, when a descriptor with tag ``m`` is consumed whose packet has not
+started or started fewer than 16 starts ago, or while a descriptor is held
+whose packet started after the dropped one or has not started yet. Starts and
+descriptors both come in packet order, so once such a descriptor is held, the
+dropped packet's own descriptor can no longer come, however many descriptors
+in between were lost. A descriptor of a packet that started before the
+dropped one never clears its mark. Nor does a descriptor whose packet started
+16 or more starts ago, since a mark on its tag then belongs to a later packet.
 
-To tell these cases apart, the block keeps the tag of the latest start of
-packet and one bit that tells whether the packet of the held descriptor, or
-of the last one held, has started. A newly held descriptor's packet has
-started when the last held one's packet has started and the new tag lies
-after the last held one's and no later than the latest start's, counted
-modulo 16. A full or filling slot with its tag shows the same. Until the
-first descriptor is held after a core reset, the packet just before the
-first start of packet stands for the last one held.
+To tell these cases apart, the block counts the starts of packet since the
+packet of the held descriptor, or of the last one held, started, up to 255.
+Let a newly held descriptor's tag lie ``k`` packets after the last held
+one's, from 1 to 16, with an equal tag counted as 16. Its packet has started
+when at least ``k`` starts have come since the last held one's packet
+started, and then ``k`` fewer have come since its own. A full or filling slot
+with its tag also shows that its packet has started. Until the first
+descriptor is held after a core reset, the packet just before the first
+start of packet stands for the last one held.
 
-Each cycle the held descriptor with tag ``t`` is judged first against the
-marks and then against every full slot of tag ``f``, using
-``delta = (f - t) mod 16``.
+Descriptors that wait on the link while one is held arrive as soon as it is
+released. Once two starts of packet have come with no descriptor held in
+between, the descriptors of the packets before them are taken as lost. If
+16 or more packets have then started since the last held one's, the packet
+15 starts before the latest stands for it, so the next descriptor is taken
+for one of the last 15 packets or for the next.
 
-=============================================  ======================================================================================================
-held descriptor                                outcome
-=============================================  ======================================================================================================
-tag ``t`` marked, and its packet has started   the descriptor is dropped (``desc_dropped``) and the mark is cleared, and no slot is judged against it
-``delta`` = 0                                  the packet is processed with this descriptor once the engine is free
-``delta`` = 1 to 7                             the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
-``delta`` = 8 to 15                            the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
-=============================================  ======================================================================================================
+Each cycle the held descriptor with tag ``t`` is judged first against a full
+slot with ``delta`` = 0, then against the marks, and then against every full
+slot of tag ``f``, using ``delta = (f - t) mod 16``.
+
+===========================================================================  ====================================================================================================================
+held descriptor                                                              outcome
+===========================================================================  ====================================================================================================================
+``delta`` = 0                                                                the packet is processed with this descriptor once the engine is free
+tag ``t`` marked, its packet has started, and no full slot has tag ``t``     the descriptor is dropped (``desc_dropped``), and no slot is judged against it
+``delta`` = 1 to 7                                                           the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
+``delta`` = 8 to 15                                                          the packet is stale, because its descriptor would have come before this one, and is dropped (``pkt_dropped``)
+===========================================================================  ====================================================================================================================
 
 An early descriptor, whose packet is filling or has not started, waits. A
 descriptor whose packet was dropped is dropped as soon as it is held, so a
 stall that drops packets leaves the packets after it their own descriptors.
-This holds while fewer than 16 further packets have started
-since the dropped one, which is as far as a 4-bit tag can tell packets
-apart. Beyond that the mark has been cleared by the newer packet with the
-same tag, and the descriptor binds that packet. A descriptor whose packet
-was lost to a core reset finds no mark and is dropped by the ``delta`` rule
-once a later packet is full. When the dropped packet's own descriptor never
-arrives whole, because it was malformed or a core reset cut it, the next
-descriptor that is held clears the mark, so the early descriptor of the
-packet 16 tags on waits for its packet like any other.
+This holds however many packets a stall drops, while fewer than 255 packets
+have started since the held descriptor's packet. The descriptor of a packet
+dropped 16 or more starts earlier is dropped by the mark of a later dropped
+packet with the same tag, which keeps that mark. Where the later packet with
+that tag was not dropped, its start has cleared the mark, and the old
+descriptor binds that packet. A descriptor whose packet was lost to a core
+reset finds no mark and is dropped by the ``delta`` rule once a later packet
+is full. When the dropped packet's own descriptor never arrives whole,
+because it was malformed or a core reset cut it, the next descriptor that is
+held clears the mark, so the early descriptor of the packet 16 tags on waits
+for its packet like any other.
 
 Complete each packet's descriptor no later than 8,000 ``clk_core`` cycles
 after its last sample (60,000 minus ``packet_cycles`` at full load), and

@@ -96,6 +96,7 @@ module pkt_ctrl #(
   localparam logic [1:0] BUSY = 2'd3;
 
   localparam int SETUP_WORDS = 7 + EQ_TAPS;
+  localparam logic [7:0] AGE_MAX = 8'd255;
   localparam logic [3:0] FS_WORD = 4'd14;
 
   typedef enum logic [3:0] {
@@ -139,13 +140,22 @@ module pkt_ctrl #(
   logic [3:0]  bound_tag;
   logic        bound_seen;
   logic        bound_started;
+  logic [7:0]  bound_age;
+  logic        bound_reset;
+  logic [1:0]  idle_starts;
+  logic        idle_window;
+  logic [3:0]  base_tag;
+  logic [7:0]  base_age;
   logic        desc_seen;
   logic        desc_new;
   logic        desc_in_slot;
+  logic [7:0]  desc_gap;
   logic [3:0]  current_tag;
   logic        current_started;
   logic        start_passes;
-  logic [3:0]  current_age;
+  logic [7:0]  current_age;
+  logic        current_near;
+  logic        clear_own;
   logic [3:0]  restart_tag;
   logic        restart_lost;
   logic        judge;
@@ -261,32 +271,49 @@ module pkt_ctrl #(
   assign proc_active = (state[0] == BUSY) | (state[1] == BUSY);
 
   // Follow the packet of the held descriptor
-  // Starts and descriptors both come in packet order, so the tag of the latest
-  // start and one bit are enough to tell whether the held descriptor's packet
-  // has started, and which started packets came before it. Before the first
+  // Starts and descriptors both come in packet order. The block counts the
+  // starts since the packet of the held descriptor, or of the last one held,
+  // started, up to 255. A newly held descriptor whose tag lies 1 to 16
+  // packets after the last held one's (an equal tag counts as 16) belongs to
+  // a packet that has started when at least that many starts have come since
+  // the last held one's packet, and its own count is that many less.
+  // Descriptors that wait while one is held come at once when it goes, so
+  // after two starts with none held the descriptors in between are taken as
+  // lost. Then, if 16 or more packets have started since the last held one's,
+  // the packet 15 starts before the latest stands in for it. Before the first
   // descriptor after a reset, the packet ahead of the first start stands in
-  // for the last one held. A full or filling slot with the held tag settles
-  // the bit.
+  // for the last one held. A full or filling slot with the held tag also
+  // shows that its packet has started.
   assign any_start = fill_start | fill_overrun;
   assign desc_new = desc_held & ~desc_seen;
   assign desc_in_slot = desc_held & (((state[0] == FILLING) | full[0]) & (tag[0] == desc_tag) |
                                      ((state[1] == FILLING) | full[1]) & (tag[1] == desc_tag));
+  assign idle_window = (idle_starts == 2'd2) & (bound_age >= 8'd16);
+  assign base_tag = idle_window ? start_tag + 4'd1 : bound_tag;
+  assign base_age = idle_window ? 8'd15 : bound_age;
+  assign desc_gap = {3'b0, desc_tag == base_tag, desc_tag - base_tag};
 
   always_comb begin
     current_tag = bound_tag;
     current_started = bound_started;
+    current_age = bound_age;
     if (desc_new) begin
       current_tag = desc_tag;
-      current_started = bound_seen & start_seen & bound_started &
-                        (desc_tag - bound_tag - 4'd1 < start_tag - bound_tag);
+      current_started = bound_seen & start_seen & bound_started & (desc_gap <= base_age);
+      current_age = base_age - desc_gap;
     end
-    current_started = current_started | desc_in_slot;
-    current_age = start_tag - current_tag;
+    if (desc_in_slot && !current_started) begin
+      current_started = 1'b1;
+      current_age = {4'b0, start_tag - desc_tag};
+    end
+    current_near = (current_age < 8'd16);
   end
 
   // Check whether this start reaches the bound packet
   assign start_passes = start_seen ? (current_tag - start_tag - 4'd1 <= fill_start_tag - start_tag - 4'd1)
                                    : (current_tag == fill_start_tag);
+
+  assign bound_reset = any_start & ~start_seen & ~bound_seen & ~desc_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,6 +322,8 @@ module pkt_ctrl #(
       bound_tag <= '0;
       bound_seen <= 1'b0;
       bound_started <= 1'b0;
+      bound_age <= '0;
+      idle_starts <= '0;
       desc_seen <= 1'b0;
     end else begin
       desc_seen <= desc_held & ~desc_consume;
@@ -302,14 +331,27 @@ module pkt_ctrl #(
         start_tag <= fill_start_tag;
         start_seen <= 1'b1;
       end
-      if (any_start && !start_seen && !bound_seen && !desc_held) begin
+      if (desc_held) begin
+        idle_starts <= '0;
+      end else if (any_start && idle_starts != 2'd2) begin
+        idle_starts <= idle_starts + 2'd1;
+      end
+      if (bound_reset) begin
         bound_tag <= fill_start_tag - 4'd1;
         bound_seen <= 1'b1;
         bound_started <= 1'b1;
+        bound_age <= 8'd1;
       end else begin
         bound_tag <= current_tag;
         bound_seen <= bound_seen | desc_held;
         bound_started <= current_started | (any_start & start_passes);
+        if (!current_started) begin
+          bound_age <= '0;
+        end else if (any_start && current_age != AGE_MAX) begin
+          bound_age <= current_age + 8'd1;
+        end else begin
+          bound_age <= current_age;
+        end
       end
     end
   end
@@ -317,14 +359,18 @@ module pkt_ctrl #(
   // Mark the tags of dropped packets
   // While a descriptor is held, the descriptors of every packet that started
   // before its own can no longer come, so their marks are cleared. That is all
-  // of them while its packet has not started. Stale packets are not marked,
-  // because their descriptors have passed.
+  // of them while its packet has not started, and none once 16 or more
+  // packets have started since its own. A consumed descriptor clears the mark
+  // on its tag only while that mark can be its own packet's, not a later
+  // one's. Stale packets are not marked, because their descriptors have
+  // passed.
   assign restart_tag = tag[fill_start_slot];
   assign restart_lost = fill_start & (fill_short | fill_displaced);
+  assign clear_own = desc_consume & (~current_started | current_near);
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      passed[t] = desc_held & (~current_started | (start_tag - 4'(t) > current_age));
+      passed[t] = desc_held & (~current_started | (current_near & (start_tag - 4'(t) > current_age[3:0])));
     end
   end
 
@@ -337,7 +383,7 @@ module pkt_ctrl #(
           lost[t] <= 1'b0;
         end else if ((restart_lost && restart_tag == 4'(t)) || (fill_overrun && fill_start_tag == 4'(t))) begin
           lost[t] <= 1'b1;
-        end else if ((desc_consume && desc_tag == 4'(t)) || passed[t]) begin
+        end else if ((clear_own && desc_tag == 4'(t)) || passed[t]) begin
           lost[t] <= 1'b0;
         end
       end
