@@ -30,8 +30,12 @@ export SICEQ_GIVE_BACK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_
 # Late clock sinks
 # A register clock pin later than 2.60 ns with the sign-off extraction moves
 # to the clock net of the nearest register within 60 um on the same buffer
-# chain that arrives by 2.50 ns. The 0.10 ns under the 2.7 ns insertion limit
-# is left for the ECO route and the sign-off's extraction of it.
+# chain that arrives by 2.59 ns. The 0.10 ns under the 2.7 ns insertion limit
+# is left for the ECO route and the sign-off's extraction of it. The 0.01 ns
+# margin only makes sure that a move gains time. In run 44 the two reset
+# status flops beside the clk_cfg pin arrived at 2.72 ns, and the nearest
+# earlier registers of their chain, 34 um away, at 2.580 ns, which a 0.10 ns
+# margin refused.
 export SICEQ_LATE_SINK_LIMIT = 2.60
-export SICEQ_LATE_SINK_MARGIN = 0.10
+export SICEQ_LATE_SINK_MARGIN = 0.01
 export SICEQ_LATE_SINK_RADIUS = 60
