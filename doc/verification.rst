@@ -181,14 +181,15 @@ Runs
        eight-user packet, and the run fails if that packet's last pass could
        have ended before the cases were judged. Every later packet and
        ``STATUS`` are checked. After a core reset the stall section below
-       follows, and after another core reset the malformed-run section ends
-       the run.
+       follows, then the malformed-run section and the long malformed-run
+       section, each after a core reset of its own.
    * - ``+test=r2``
      - A core reset after one write and after two writes. A configuration
        reset that covers the start of a fetch. Configuration resets at eight
        points from 0 to 16 cycles after the last sample. A configuration
-       write while a packet runs. After a core reset, the overrun-stall
-       section below ends the run.
+       write while a packet runs. After a core reset the overrun-stall
+       section below follows, and after another core reset the
+       sixteen-overrun section ends the run.
    * - ``+test=r4``
      - A core reset in mid-output with the next packet filling, its
        descriptor held and the following header offered. A configuration
@@ -209,8 +210,9 @@ Runs
        with ``CTRL`` 0, clipped samples with saturated soft symbols, and a
        6,000-cycle stall of the south link with a following packet. The
        single-path section below follows. After a core reset the
-       second-displacement section follows, and after another core reset the
-       late-after-reset section ends the run.
+       second-displacement section follows, then the late-after-reset
+       section and the long overrun section, each after a core reset of its
+       own.
    * - ``+test=registers``
      - Reset values, writable fields, read-only writes, 24 unused addresses
        with no aliasing, requests for copies 2 and 3 answered through this
@@ -237,7 +239,7 @@ Runs
        after the pin falls and must clear the counters. A last packet runs
        after ``test_mode`` is lowered again.
 
-Nine sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
+Twelve sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
 runs, because the sign-off takes at most twelve runs. Each also runs alone,
 from a fresh start, under its own plusargs, which are not in the run list.
 
@@ -327,6 +329,26 @@ from a fresh start, under its own plusargs, which are not in the run list.
        their own descriptors, taken by user tag as in ``stall``, and a beat
        with the user tag of a dropped packet fails the run. ``STATUS`` must
        show 15 packets done, 15 dropped and 15 dropped descriptors.
+   * - ``+test=overrun_sixteen``
+     - As ``overrun_stall``, with 32 packets and sixteen overruns,
+       ``f + 1`` to ``f + 16``. The last overrun carries the tag of ``f``,
+       whose descriptor is still held, so its mark must outlast the use of
+       that descriptor. Packets ``f + 17`` to ``f + 29`` follow the stall
+       3,000 idle cycles apart. The descriptor of ``f + 1`` must be taken
+       before ``f + 17`` starts, or the run fails. A dropped packet's
+       descriptor must go as soon as it is held, so each later descriptor
+       must also be taken within the 300 cycles before its packet starts.
+       ``t``, ``t + 1``, ``f`` and ``f + 17`` to ``f + 29`` must leave with
+       their own descriptors, and no other packet may leave. ``STATUS`` must
+       show 16 packets done, 16 dropped and 16 dropped descriptors.
+   * - ``+test=overrun_long``
+     - As ``overrun_sixteen``, with 49 packets and 33 overruns, ``f + 1`` to
+       ``f + 33``, so that every tag is dropped at least twice during the
+       stall. Packets ``f + 34`` to ``f + 46`` follow, and the descriptor
+       of ``f + 1`` must be taken before ``f + 34`` starts. ``t``,
+       ``t + 1``, ``f`` and ``f + 34`` to ``f + 46`` must leave with their
+       own descriptors. ``STATUS`` must show 16 packets done, 33 dropped and
+       33 dropped descriptors.
    * - ``+test=malformed_run``
      - Eighteen one-user packets ``t`` to ``t + 17``, each with its own user
        tag and code, with ``CTRL`` 1, ``NOISE_VAR`` 300 and ``sym_ready``
@@ -344,6 +366,20 @@ from a fresh start, under its own plusargs, which are not in the run list.
        leave with their own descriptors, ``t + 16`` with the tag of ``t``
        among them. ``STATUS`` must show nine packets done, nine dropped and
        nine dropped descriptors.
+   * - ``+test=malformed_long``
+     - As ``malformed_run``, with seventeen malformed descriptors before
+       packets ``t`` to ``t + 16`` and then seventeen described packets
+       ``t + 17`` to ``t + 33``. ``t + 16`` carries the tag of ``t``, and 17
+       starts of packet pass with no descriptor held. ``STATUS`` must show
+       15 dropped packets and 17 dropped descriptors while ``t + 16``
+       fills. Since 17 packets have started after the packet ahead of
+       ``t``, which stands for the last descriptor held, the descriptor of
+       ``t + 17`` must be taken for the next packet and wait for it.
+       ``t + 15`` and ``t + 16`` are then dropped as stale, which ``STATUS``
+       must show once ``t + 17`` has left. All of ``t + 17`` to ``t + 33``
+       must leave with their own descriptors, ``t + 32`` with the tag of
+       ``t`` among them. ``STATUS`` must show 17 packets done, 17 dropped
+       and 17 dropped descriptors.
    * - ``+test=late_after_reset``
      - Ten one-user packets ``t`` to ``t + 9`` with tags 4 to 13, each with
        its own user tag and code, with ``CTRL`` 1, ``NOISE_VAR`` 300 and
@@ -367,9 +403,10 @@ quiet for 8,000 cycles after the last sample, counts as dropped.
 
 In the lost-mark, second-displacement, malformed-run and late-after-reset
 sections the bench waits for each packet for at most 60,000 cycles, one
-packet budget, and then goes on with the next. The overrun-stall section waits in this way for its
-last packet only. At the end of the section it fails if an expected packet
-did not leave or another one left, and prints ``STATUS`` first.
+packet budget, and then goes on with the next. The overrun sections wait in
+this way for their last packet only. At the end of the section it fails if
+an expected packet did not leave or another one left, and prints ``STATUS``
+first.
 
 The ``weak`` run builds each tie from the model. It takes the weights of the
 user and the scrambling chips, works out how a change of one sample moves the

@@ -7,8 +7,8 @@ module siceq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_PACKETS = 64;
-  localparam int MAX_DESCRIPTORS = 128;
+  localparam int MAX_PACKETS = 128;
+  localparam int MAX_DESCRIPTORS = 256;
   localparam int REAL_RATE_STEP = 4096;
   localparam int REAL_RATE_PERIOD = 120000;
   localparam int PORT_STOP_CYCLES = 4;
@@ -35,12 +35,15 @@ module siceq_tb;
   localparam int OVERRUN_FIRST_TAG = 3;
   localparam int OVERRUN_LATE_GAP_CYCLES = 3000;
   localparam int OVERRUN_DESC_LEAD = 300;
+  localparam int OVERRUN_SIXTEEN_COUNT = 16;
+  localparam int OVERRUN_LONG_COUNT = 33;
+  localparam int OVERRUN_AFTER_PACKETS = 13;
   localparam int MALFORMED_COUNT = 9;
-  localparam int MALFORMED_PACKETS = 2 * MALFORMED_COUNT;
   localparam int MALFORMED_FIRST_TAG = 10;
   localparam int MALFORMED_GAP_CYCLES = 100;
   localparam int MALFORMED_START_DELAY = 200;
   localparam int MALFORMED_DESC_LEAD = 300;
+  localparam int MALFORMED_LONG_COUNT = 17;
   localparam int LATE_PACKETS = 10;
   localparam int LATE_DISPLACED = LATE_PACKETS - 2;
   localparam int LATE_FIRST_TAG = 4;
@@ -1040,6 +1043,9 @@ module siceq_tb;
   function automatic int next_descriptor();
     int id;
     id = descriptor_count;
+    if (id >= MAX_DESCRIPTORS) begin
+      fail("too many descriptors in one run");
+    end
     descriptor_count++;
     desc_last_cycle[id] = -1;
     return id;
@@ -1599,7 +1605,12 @@ module siceq_tb;
     // Nine malformed descriptors in a row
     pulse_core_reset();
     check_ready_after_reset();
-    malformed_run_packets();
+    malformed_run_packets("malformed run", MALFORMED_COUNT);
+
+    // Seventeen malformed descriptors in a row
+    pulse_core_reset();
+    check_ready_after_reset();
+    malformed_run_packets("malformed long", MALFORMED_LONG_COUNT);
     finish_run();
   endtask
 
@@ -1709,7 +1720,12 @@ module siceq_tb;
     // Fifteen overruns during a south stall
     pulse_core_reset();
     check_ready_after_reset();
-    overrun_stall_packets();
+    overrun_stall_packets("overrun stall", OVERRUN_COUNT, OVERRUN_LATE_PACKETS);
+
+    // Sixteen overruns, the last with the tag of f
+    pulse_core_reset();
+    check_ready_after_reset();
+    overrun_stall_packets("overrun sixteen", OVERRUN_SIXTEEN_COUNT, OVERRUN_AFTER_PACKETS);
     finish_run();
   endtask
 
@@ -2033,6 +2049,11 @@ module siceq_tb;
     pulse_core_reset();
     check_ready_after_reset();
     late_after_reset_packets();
+
+    // Thirty-three overruns during a south stall
+    pulse_core_reset();
+    check_ready_after_reset();
+    overrun_stall_packets("overrun long", OVERRUN_LONG_COUNT, OVERRUN_AFTER_PACKETS);
     finish_run();
   endtask
 
@@ -2768,15 +2789,19 @@ module siceq_tb;
     check_status("after the second displacement");
   endtask
 
-  // Packets t, t + 1 and f wait behind a south stall, f + 1 to f + 15 overrun, then f + 16 to f + 27 follow
-  task automatic overrun_stall_packets();
-    int p[OVERRUN_PACKETS];
+  // Packets t, t + 1 and f wait behind a south stall, the next ones overrun, then the later ones follow
+  task automatic overrun_stall_packets(string section, int overruns, int later);
+    int p[$];
     int expected[$];
     int id;
+    int packets;
+    int first_after;
     int last_overrun;
-    string section;
-    section = "overrun stall";
-    watchdog_ns = $realtime + 2.0e6;
+    bit wrapped;
+    packets = 3 + overruns + later;
+    first_after = 3 + overruns;
+    wrapped = (overruns >= 16);
+    watchdog_ns = $realtime + 2.0e6 * real'(packets) / real'(OVERRUN_PACKETS);
     own_percent = 100;
     other_mode = OTHER_RANDOM;
     sym_ready_mode = READY_LOW;
@@ -2785,19 +2810,19 @@ module siceq_tb;
     claim_noise = 300;
 
     // Draw the packets and list those that must leave
-    for (int k = 0; k < OVERRUN_PACKETS; k++) begin
-      p[k] = claimable_packet(OVERRUN_FIRST_TAG + k);
-      if (k < 3 || k >= 3 + OVERRUN_COUNT) begin
+    for (int k = 0; k < packets; k++) begin
+      p.push_back(claimable_packet(OVERRUN_FIRST_TAG + k));
+      if (k < 3 || k >= first_after) begin
         expected.push_back(p[k]);
       end
     end
     claim_queue = expected;
-    last_overrun = p[2 + OVERRUN_COUNT];
+    last_overrun = p[first_after - 1];
     $display("%s: %0d one-user packets from tag %0d, f is packet %0d (tag %0d), overruns %0d to %0d", section,
-             OVERRUN_PACKETS, packet_tag[p[0]], p[2], packet_tag[p[2]], p[3], last_overrun);
+             packets, packet_tag[p[0]], p[2], packet_tag[p[2]], p[3], last_overrun);
 
-    // Send t to f + 15 with sym_ready low, each descriptor offered ahead of its packet
-    for (int k = 0; k < 3 + OVERRUN_COUNT; k++) begin
+    // Send t to the last overrun with sym_ready low, each descriptor offered ahead of its packet
+    for (int k = 0; k < first_after; k++) begin
       if (k > 0) begin
         wait_samples_sent();
       end
@@ -2823,37 +2848,56 @@ module siceq_tb;
       queue_samples(p[k], 0, CHIPS);
     end
     wait_chip(last_overrun, 1);
-    expect_pkt_dropped += OVERRUN_COUNT;
+    expect_pkt_dropped += overruns;
     check_status($sformatf("in mid-fill of packet %0d", last_overrun));
 
     // Release the south link after the last overrun
     wait_samples_sent();
     sym_ready_mode = READY_ALWAYS;
-    expect_desc_dropped += OVERRUN_COUNT;
+    expect_desc_dropped += overruns;
     $display("%s: sym_ready raised at cycle %0d", section, core_cycle);
 
-    // Send f + 16 to f + 27, each starting 3,000 idle cycles after the one before
-    for (int k = 3 + OVERRUN_COUNT; k < OVERRUN_PACKETS; k++) begin
+    // Send the later packets, each starting 3,000 idle cycles after the one before
+    for (int k = first_after; k < packets; k++) begin
       core_wait(OVERRUN_LATE_GAP_CYCLES - OVERRUN_DESC_LEAD);
       void'(queue_descriptor(p[k]));
       core_wait(OVERRUN_DESC_LEAD);
+
+      // From 16 overruns on, the tags have wrapped before the descriptor of
+      // f + 1 is judged, so it must be judged before the next packet starts
+      if (k == first_after && wrapped) begin
+        if (desc_last_cycle[packet_descriptor[p[3]]] < 0) begin
+          fail($sformatf("%s: descriptor of packet %0d not taken before packet %0d", section, p[3], p[k]));
+        end
+        $display("%s: descriptor of packet %0d taken at cycle %0d, packet %0d starts at cycle %0d", section, p[3],
+                 desc_last_cycle[packet_descriptor[p[3]]], p[k], core_cycle + 1);
+      end
+
+      // Check that the descriptor was taken at once. A dropped packet's
+      // descriptor goes as soon as it is held, so none can hold up the link.
+      if (wrapped && desc_last_cycle[packet_descriptor[p[k]]] < 0) begin
+        fail($sformatf("%s: descriptor of packet %0d not taken %0d cycles after it was offered", section, p[k],
+                       OVERRUN_DESC_LEAD));
+      end
       queue_samples(p[k], 0, CHIPS);
       wait_samples_sent();
     end
-    wait_left(p[OVERRUN_PACKETS - 1], section);
+    wait_left(p[packets - 1], section);
     wait_output_done();
     judge_left(section, expected);
-    check_status("after the overrun stall");
+    check_status($sformatf("after the %s", section));
   endtask
 
-  // Packets t to t + 8 each behind a malformed descriptor, then t + 9 to t + 17 described one at a time
-  task automatic malformed_run_packets();
-    int p[MALFORMED_PACKETS];
+  // Packets t to t + count - 1 each behind a malformed descriptor, then as many described one at a time
+  task automatic malformed_run_packets(string section, int count);
+    int p[$];
     int expected[$];
     int id;
-    string section;
-    section = "malformed run";
-    watchdog_ns = $realtime + 2.0e6;
+    int packets;
+    int again;
+    packets = 2 * count;
+    again = 16 * ((count + 15) / 16);
+    watchdog_ns = $realtime + 2.0e6 * real'(count) / real'(MALFORMED_COUNT);
     own_percent = 100;
     other_mode = OTHER_RANDOM;
     sym_ready_mode = READY_ALWAYS;
@@ -2862,27 +2906,27 @@ module siceq_tb;
     claim_noise = 300;
 
     // Draw the packets and list those that must leave
-    for (int k = 0; k < MALFORMED_PACKETS; k++) begin
-      p[k] = claimable_packet(MALFORMED_FIRST_TAG + k);
-      if (k >= MALFORMED_COUNT) begin
+    for (int k = 0; k < packets; k++) begin
+      p.push_back(claimable_packet(MALFORMED_FIRST_TAG + k));
+      if (k >= count) begin
         expected.push_back(p[k]);
       end
     end
     claim_queue = expected;
-    $display("%s: %0d one-user packets from tag %0d, tag %0d again at packet %0d", section, MALFORMED_PACKETS,
-             packet_tag[p[0]], packet_tag[p[16]], p[16]);
+    $display("%s: %0d one-user packets from tag %0d, tag %0d again at packet %0d", section, packets,
+             packet_tag[p[0]], packet_tag[p[again]], p[again]);
 
-    // Send t to t + 8, each after a header with count 2 and a single user beat
-    for (int k = 0; k < MALFORMED_COUNT; k++) begin
+    // Send t to t + count - 1, each after a header with count 2 and a single user beat
+    for (int k = 0; k < count; k++) begin
       id = next_descriptor();
       push_beat(header_beat(packet_tag[p[k]], 2), 1'b0, id);
       push_beat(user_beat(source_of[p[k]].user_tag[0], source_of[p[k]].code_number[0]), 1'b1, id);
       wait_descriptor(id);
       expect_desc_dropped++;
       queue_samples(p[k], 0, CHIPS);
-      if (k == MALFORMED_COUNT - 1) begin
+      if (k == count - 1) begin
         wait_chip(p[k], 1);
-        expect_pkt_dropped += MALFORMED_COUNT - 2;
+        expect_pkt_dropped += count - 2;
         check_status($sformatf("in mid-fill of packet %0d", p[k]));
       end
       wait_samples_sent();
@@ -2890,20 +2934,20 @@ module siceq_tb;
     end
     core_wait(MALFORMED_START_DELAY - MALFORMED_GAP_CYCLES);
 
-    // Send t + 9 to t + 17 one at a time, each described before its first sample
-    for (int k = MALFORMED_COUNT; k < MALFORMED_PACKETS; k++) begin
+    // Send the described packets one at a time, each described before its first sample
+    for (int k = count; k < packets; k++) begin
       void'(queue_descriptor(p[k]));
       core_wait(MALFORMED_DESC_LEAD);
       queue_samples(p[k], 0, CHIPS);
       wait_left(p[k], section);
-      if (k == MALFORMED_COUNT) begin
+      if (k == count) begin
         expect_pkt_dropped += 2;
         check_status($sformatf("after packet %0d left", p[k]));
       end
     end
     wait_output_done();
     judge_left(section, expected);
-    check_status($sformatf("after packet %0d, the one with tag %0d again", p[16], packet_tag[p[0]]));
+    check_status($sformatf("after packet %0d, the one with tag %0d again", p[again], packet_tag[p[0]]));
   endtask
 
   // Ten one-user packets with no descriptor after a core reset, then their ten descriptors late
@@ -2998,13 +3042,31 @@ module siceq_tb;
 
   task automatic run_overrun_stall();
     start_run(3);
-    overrun_stall_packets();
+    overrun_stall_packets("overrun stall", OVERRUN_COUNT, OVERRUN_LATE_PACKETS);
+    finish_run();
+  endtask
+
+  task automatic run_overrun_sixteen();
+    start_run(1);
+    overrun_stall_packets("overrun sixteen", OVERRUN_SIXTEEN_COUNT, OVERRUN_AFTER_PACKETS);
+    finish_run();
+  endtask
+
+  task automatic run_overrun_long();
+    start_run(2);
+    overrun_stall_packets("overrun long", OVERRUN_LONG_COUNT, OVERRUN_AFTER_PACKETS);
     finish_run();
   endtask
 
   task automatic run_malformed_run();
     start_run(0);
-    malformed_run_packets();
+    malformed_run_packets("malformed run", MALFORMED_COUNT);
+    finish_run();
+  endtask
+
+  task automatic run_malformed_long();
+    start_run(3);
+    malformed_run_packets("malformed long", MALFORMED_LONG_COUNT);
     finish_run();
   endtask
 
@@ -3038,6 +3100,9 @@ module siceq_tb;
       "second_displacement": run_second_displacement();
       "overrun_stall": run_overrun_stall();
       "malformed_run": run_malformed_run();
+      "overrun_sixteen": run_overrun_sixteen();
+      "overrun_long": run_overrun_long();
+      "malformed_long": run_malformed_long();
       "late_after_reset": run_late_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
