@@ -760,19 +760,16 @@ figure or run                            result              limit
 ``packet_cycles`` (workload)             51,684              60,000
 ``chain_cycles`` (every run)             2                   3
 twelve top-level runs                    all pass
-simulation time of the twelve runs       9.9 s               40 s
+simulation time of the twelve runs       12.5 s              40 s
 three row runs                           all pass
-line coverage, all runs                  99.5%               90%
-branch coverage, all runs                97.9%               90%
+line coverage, all runs                  99.6%               90%
+branch coverage, all runs                98.0%               90%
 mutants caught, all modules              28 of 30            26
 mutants caught, control logic            20 of 20            14
 four-state reset check                   passes
 =======================================  ==================  ==========
 
-The figures come from the second sign-off of run 41, at commit fcb46b0,
-with the run list above and the row bench as an extra bench. The first
-sign-off of run 41, at commit ab587e6, caught 19 of 20 control mutants:
-``bound_seen`` stuck at 1 in packet control survived until the
-``late_after_reset`` section was added. The simulation time is the sum of
-the twelve runs' times at commit fcb46b0, measured beside layout runs on
-a loaded machine.
+The figures come from the sign-off of run 44, at commit f6bc45b, with the
+run list above and the row bench as an extra bench. The simulation time is
+the sum of the twelve runs' times at that commit, the fastest of three
+tries each, measured beside a layout run on a loaded machine.

@@ -64,6 +64,8 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 41 clean run, 1.6     sign-off   0.087     0.000     0.060      n/a        0    873,779
 42 extra DRC, 1.6     extra DRC  n/a       n/a       n/a        n/a        0    873,779
 43 release 1.6        sign-off   0.087     0.000     0.060      n/a        0    873,779
+44 clean run, 1.7     sign-off   0.095     0.000     0.068      n/a        0    879,648
+45 extra DRC, 1.7     extra DRC  n/a       n/a       n/a        n/a        0    879,648
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -129,4 +131,9 @@ while the own clock-tree check failed on ``clk_cfg`` insertion. Its second
 row is the sign-off and own checks at commit fcb46b0, after the ECO moved
 three late clock pins, which passed the sign-off and every own check. Run
 42 is the extra DRC rules on that GDS, and run 43 the release run on it.
-
+Run 44 is release 1.7, the flow of commit 53de721 from a clean checkout
+on 10 threads to the ECO, with the starts since the held descriptor's
+packet counted in 8 bits. Its first ECO found no target for two late
+``clk_cfg`` pins and was stopped, and the ECO of commit 6ad055e moved them.
+Its row is the sign-off and own checks at commit f6bc45b, which passed the
+sign-off and every own check. Run 45 is the extra DRC rules on its GDS.

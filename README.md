@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/41_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/44_clean_run.png)
 
-The picture is the routed layout of run 41 (release 1.6), 3,188.64 x
+The picture is the routed layout of run 44 (release 1.7), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,91 +25,98 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 41 is the `make signoff` of release 1.6, which passes the sign-off
+Run 44 is the `make signoff` of release 1.7, which passes the sign-off
 and every own check (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.087 ns over both modes and all corners, on `u_chan_est.acc_i[0][19]` to `u_chan_est.selected_q[7]`; the functional logic's own margin, scan paths left out, is also +0.087 ns | 41, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.060 ns over both modes and all corners, on the register acknowledge `cfg_e_ack` into `u_cfg_chain.w_ack` at the fast corner, in both modes | 41 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,627 logic cells and flops, 52,842 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 41 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.095 ns over both modes and all corners, on `u_user_order.user[0]` to `u_user_order.order[18]`; the functional logic's own margin, scan paths left out, is also +0.095 ns | 44, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.068 ns over both modes and all corners, on `u_tap_store.mem_wdata[23]` into the tap SRAM's `A_DIN[23]` at the fast corner, in both modes | 44 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,797 logic cells and flops, 53,644 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 44 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 41 |
-| starting utilization | 52% | 53.8% placed (`check-floorplan`), 56.4% after the ECO with the macros | 41 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 41, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.5 fF (232 fF in release 1.0); output buffer input ramps up to 0.201 ns (`cfg_e_wdata[6]`; 1.481 ns in release 1.1) | 41, `port-caps`, `port-ramps` |
-| scan | eight chains, balanced | 8 chains of 774 or 775 flops with 15 lockup latches, each ending on `clk_core`, flushed in simulation | 41, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.5% and 97.9% | 41, sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 41, sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.525 ns `clk_core`, 2.547 ns `clk_cfg` at the slow corner | 41, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.448 ns `clk_core`, 0.196 ns `clk_cfg` at the slow corner | 41, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 100 ps at typical (sign-off); 0.169 ns at the slow corner, worst of 11,003 pins | 41, `clock-tree` |
-| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 35.33 mW, 25.7% below release 1.2's 47.52 mW (run 19); clock network 12.59 mW against 22.15 mW | 41, `power-split` |
-| static IR drop | 3% per rail | 0.065%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 41, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 41, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.6 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 41, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.322 ns with the models, +0.246 ns flat, on the register acknowledges at the fast corner); load beyond the sending pin at most 5.5 fF; link slew at most 0.045 ns at the slow corner (0.102 ns in release 1.1) | 41, `two-copy` |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 44 |
+| starting utilization | 52% | 54.1% placed (`check-floorplan`), 56.6% after the ECO with the macros | 44 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 44, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.165 ns (`cfg_e_wdata[12]`; 1.481 ns in release 1.1) | 44, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 775 or 776 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 44, `scan-flush` |
+| RTL line and branch coverage | 90% | 99.6% and 98.0% | 44, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 44, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.466 ns `clk_core`, 2.592 ns `clk_cfg` at the slow corner | 44, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.420 ns `clk_core`, 0.372 ns `clk_cfg` at the slow corner | 44, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 74 ps at typical (sign-off); 0.144 ns at the slow corner, worst of 10,903 pins | 44, `clock-tree` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.88 mW, 26.6% below release 1.2's 47.52 mW (run 19); clock network 12.10 mW against 22.15 mW | 44, `power-split` |
+| static IR drop | 3% per rail | 0.065%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 44, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 44, `topmetal2` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.1 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 44, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.410 ns with the models, +0.333 ns flat, on the sample chain at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.043 ns at the slow corner (0.102 ns in release 1.1) | 44, `two-copy` |
 
-Cells by stage and kind in run 41 (from `make cell-counts`; repair
+Cells by stage and kind in run 44 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| synthesis | 36,431 | 6,196 | 46 | 2 | 0 | 44,985 | 22 | 0 | 0 | 87,682 | 1,150,872 |
-| floorplan | 36,431 | 6,196 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,477 | 796,968 |
-| placement | 36,431 | 6,196 | 46 | 1,584 | 0 | 4,881 | 0 | 15 | 0 | 49,153 | 800,446 |
-| clock tree | 36,431 | 6,196 | 97 | 1,584 | 2,636 | 4,891 | 531 | 15 | 0 | 52,381 | 866,151 |
-| routed | 36,431 | 6,196 | 97 | 1,584 | 2,636 | 4,974 | 657 | 15 | 71 | 52,661 | 869,791 |
-| ECO | 36,431 | 6,196 | 97 | 1,584 | 2,631 | 5,143 | 659 | 15 | 86 | 52,842 | 873,779 |
+| synthesis | 36,591 | 6,206 | 46 | 2 | 0 | 45,151 | 35 | 0 | 0 | 88,031 | 1,159,119 |
+| floorplan | 36,591 | 6,206 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,647 | 800,014 |
+| placement | 36,591 | 6,206 | 46 | 1,563 | 0 | 5,672 | 0 | 16 | 0 | 50,094 | 809,377 |
+| clock tree | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,687 | 438 | 16 | 0 | 53,182 | 872,311 |
+| routed | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,789 | 517 | 16 | 83 | 53,446 | 875,424 |
+| ECO | 36,591 | 6,206 | 92 | 1,563 | 2,585 | 5,966 | 519 | 16 | 106 | 53,644 | 879,648 |
 
-The plan's estimate of about 34,000 cells compares with the 42,627 logic
-cells and flops. The sign-off's `synth_cells` (87,682) counts the
-synthesized netlist with ABC's buffers. Against run 38 (release 1.5), run
-41 has 102 fewer logic cells, 12 more flops, 181 more clock buffers and
-3,341 um2 more area.
+The plan's estimate of about 34,000 cells compares with the 42,797 logic
+cells and flops. The sign-off's `synth_cells` (88,031) counts the
+synthesized netlist with ABC's buffers. Against run 41 (release 1.6), run
+44 has 160 more logic cells, 10 more flops, 791 more repair buffers after
+placement and 5,869 um2 more area.
 
 ## Status
 
-**Release 1.6 is the release to use.** It is commit 06a12da: the RTL,
-constraints and flow of run 41 and its sign-off record (runs/signoff.csv).
-Run 41 built the flow of commit d5191ef in a clean checkout with an empty
-`build/`, on 10 threads, to the ECO's GDS. Its first sign-off passed, but
-the own `clock-tree` check failed: `clk_cfg` insertion was 2.804 ns at the
-slow corner, over the 2.7 ns limit, at two reset synchronizers beside the
-`clk_cfg` pin that the tree builder fed from a leaf 1.9 mm to the west.
-The ECO of commit eb4f7c0 moves such late clock pins onto the net of a
-nearby register of the same buffer chain. At commit fcb46b0, `make signoff
-NUM_CORES=10` in the same checkout redid only the ECO, then ran the
-sign-off and every own check. It ended in `SIGNOFF PASS` (29 checks
-passed, in both modes at every corner, with the kit's main DRC rules and
-LVS, setup +0.087 ns and hold +0.060 ns), and every own check passed on
-its database. Its record is in [runs/41_clean_run.rst](runs/41_clean_run.rst).
-Its release run (run 43, [runs/43_release.rst](runs/43_release.rst)),
-`signoff run --release` on run 41's GDS from commit 06a12da, ended in
-`SIGNOFF PASS` with 30 checks passed, `lock` and `record` among them.
-The kit's extra DRC rules on its GDS (run 42,
-[runs/42_extra_drc.rst](runs/42_extra_drc.rst)) found only the 19,984
-markers on the SRAM cuts and none elsewhere. `make signoff NUM_CORES=10`
-in a checkout of commit 06a12da rebuilds its layout, since a run
-repeats exactly at a fixed thread count.
+**Release 1.7 is the release to use.** It is the commit that records run
+44: the RTL, constraints and flow of run 44 and its sign-off record
+(runs/signoff.csv). Run 44 built the flow of commit 53de721 in a clean
+checkout with an empty `build/`, on 10 threads, to the GDS. Its first ECO
+found no target for the two reset status flops beside the `clk_cfg` pin,
+which arrived at 2.72 ns, over the 2.7 ns insertion limit, and was
+stopped. The ECO of commit 6ad055e accepts a target up to 0.01 ns under
+its 2.60 ns limit, and it moved both onto the net of the `u_rst_cfg` flops
+at 2.58 ns. At commit f6bc45b, `make signoff NUM_CORES=10` in the same
+checkout found the flow and the ECO done, then ran the sign-off and every
+own check. It ended in `SIGNOFF PASS` (29 checks passed, in both modes at
+every corner, with the kit's main DRC rules and LVS, setup +0.095 ns and
+hold +0.068 ns), and every own check passed on its database. Its record is
+in [runs/44_clean_run.rst](runs/44_clean_run.rst). The kit's extra DRC
+rules on its GDS (run 45, [runs/45_extra_drc.rst](runs/45_extra_drc.rst))
+found only the 19,984 markers on the SRAM cuts and none elsewhere. `make
+signoff NUM_CORES=10` in a checkout of the release commit rebuilds its
+layout, since a run repeats exactly at a fixed thread count.
 
-Release 1.6 mends release 1.5's clearing of tag marks in packet control
-(design plan, section Binding). A mark is now cleared while a descriptor
-is held whose packet started after the dropped one or has not started yet,
-and a descriptor of a packet that started before it never clears it. The
-block keeps the tag of the latest start of packet and one bit that tells
-whether the held descriptor's packet has started. Fifteen overruns in a
-row during a south stall, and nine lost descriptors in a row, therefore no
-longer cost good packets or bind a foreign descriptor. The bench's
-`overrun_stall` and `malformed_run` sections fail on release 1.5's RTL and
-pass on release 1.6's, and `late_after_reset` catches the one control
-mutant that the first sign-off left alive. Release 1.6 draws 35.33 mW on
-the workload, 1.05 mW more than release 1.5, at the same outline, pins and
-limits. The tree builder laid out its clock tree with 181 more buffers.
+Release 1.7 mends release 1.6's judging of tag marks after sixteen or more
+starts of packet (design plan, section Binding). Packet control counts the
+starts of packet since the held descriptor's packet in 8 bits, up to 255,
+and judges from that count, not from 4-bit tag distances, whether a new
+descriptor's packet has started and which marks to clear. A descriptor
+whose packet started 16 or more starts ago clears no mark, since a mark on
+its tag then belongs to a later packet. After two starts with no descriptor
+held, the descriptors in between are taken as lost. Sixteen or more
+overruns in a row during a south stall therefore no longer bind later
+packets to the descriptors of the packets 16 before them. The bench's
+`overrun_sixteen` and `overrun_long` sections fail on release 1.6's RTL and
+pass on release 1.7's, and `malformed_long` covers seventeen lost
+descriptors in a row. Release 1.7 draws 34.88 mW on the workload, 0.45 mW
+less than release 1.6, at the same outline, pins and limits.
+
+**Release 1.6** is commit 06a12da: the RTL, constraints and flow of run 41
+and its sign-off record. Its release run (run 43,
+[runs/43_release.rst](runs/43_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 42 ran the extra DRC rules on its GDS. Its packet
+control judges marks from 4-bit tag distances, which fails after sixteen
+overruns in a row, so it is superseded. Release 1.6 cleared a mark while a
+descriptor of a later packet was held, and kept the tag of the latest
+start of packet and one bit that told whether the held descriptor's packet
+had started. It draws 35.33 mW.
 
 **Release 1.5** is commit 9be1008: the RTL, constraints and flow of run 38
 and its sign-off record. Its release run (run 40,
@@ -145,15 +152,16 @@ apart, splits clock nets over the fanout limit and moves a gated tree's
 root beside its gate (the plan's power section, runs 22 to 28). Its ECO
 reads the output buffers' input ramps with the sign-off's extraction
 before any repair and cuts each over 0.15 ns (runs 31 and 32), as
-releases 1.4 to 1.6 do. Runs 24, 26 and 27 were earlier candidates that failed the
+releases 1.4 to 1.7 do. Runs 24, 26 and 27 were earlier candidates that failed the
 sign-off ([runs/27_clean_run.rst](runs/27_clean_run.rst)), and run 28
 passed it but failed `port-ramps` by 1 ps
 ([runs/28_clean_run.rst](runs/28_clean_run.rst)).
 
 The flow has no ECO script or patch that belongs to one layout only. The
 routed-database ECO (`flow/eco.tcl`) is a stage of every build. Its step
-for late clock pins (`flow/clock_late_sinks.tcl`, commit eb4f7c0) moves
-only pins later than 2.60 ns, and it moved three in run 41.
+for late clock pins (`flow/clock_late_sinks.tcl`, commit eb4f7c0, with
+the margin of commit 6ad055e) moves only pins later than 2.60 ns, and it
+moved three in run 41 and two in run 44.
 
 **Release 1.2** is commit cf43684: the RTL,
 constraints and flow of run 19 and its sign-off record. Its release run
@@ -190,12 +198,12 @@ What was not run or stays weak:
   of over 10,000 cells. `make extra-drc` runs them in windows with the
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
   1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
-  release 1.4's, run 39 on release 1.5's, run 42 on release 1.6's, 35 to
-  55 minutes each on five or six cores).
+  release 1.4's, run 39 on release 1.5's, run 42 on release 1.6's, run 45
+  on release 1.7's, 35 to 55 minutes each on five or six cores).
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
-  runs 21, 30, 34, 36, 39 and 42 found 19,984 of them and no other, so
+  runs 21, 30, 34, 36, 39, 42 and 45 found 19,984 of them and no other, so
   [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
   checked only within 30 um of their outlines, since their inside is the
   kit's own layout.
@@ -204,57 +212,68 @@ What was not run or stays weak:
 - The Liberty models leave out the constraints' derates (integration
   guide).
 - The ECO cannot time the nets that it adds: they carry no extracted load
-  until its route, and its estimate after the route read 0.227 ns of
-  worst output ramp in run 41 where the sign-off's extraction reads
-  0.201 ns (0.214 and 0.221 ns in run 38). It therefore cuts the output
+  until its route, and its estimate after the route read 0.211 ns of
+  worst output ramp in run 44 where the sign-off's extraction reads
+  0.165 ns (0.227 and 0.201 ns in run 41). It therefore cuts the output
   ramps with the extraction before any repair, at half the limit, since a new net routed beside an old one
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Release 1.6's worst setup path is in the channel estimator,
-  `u_chan_est.acc_i[0][19]` to `u_chan_est.selected_q[7]`, at +0.087 ns
-  at the slow corner. An `sg13g2_a22oi_1` on it drives 67 fF at a 0.89 ns
-  ramp, and its last buffer drives 157 fF of wire to the endpoint. Release
-  1.5's worst path, in the regenerator at +0.038 ns, is at +0.208 ns or
-  more now.
-- Release 1.6's worst hold is +0.060 ns, the register acknowledge
-  `cfg_e_ack` into `u_cfg_chain.w_ack` at the fast corner in both modes,
-  timed against its port budget. It lies near the ECO's 0.05 ns hold
-  margin, so hold margin is thin there.
-- `clk_core` insertion is 2.525 ns and skew 0.448 ns at the slow corner in
-  run 41, and `clk_cfg` insertion 2.547 ns and skew 0.196 ns, against the
-  2.7 and 0.6 ns limits. Before the ECO moved three late clock pins,
-  `clk_cfg` insertion was 2.804 ns. The tree builder fed the reset
-  synchronizers beside the `clk_cfg` pin from a leaf 1.9 mm to the west,
-  and the tree step itself does not prevent that. Only the ECO's step for
-  late clock pins mends it, within 60 um (run 41's record).
-- Run 41's clock network draws 12.6 mW against 11.6 mW in run 38, with
-  181 more clock buffers and 8 more clock-gate clones. The tree builder's
-  choice was not traced further. The RTL change adds 12 flops on the
-  ungated core clock.
+- Release 1.7's worst setup path is in the user order,
+  `u_user_order.user[0]` to `u_user_order.order[18]`, at +0.095 ns at the
+  slow corner. It was not traced further. Release 1.6's worst path, in the
+  channel estimator at +0.087 ns, is no longer the worst.
+- Release 1.7's worst hold is +0.068 ns, from `u_tap_store.mem_wdata[23]`
+  into the tap SRAM's `A_DIN[23]` at the fast corner in both modes. It lies
+  near the ECO's 0.05 ns hold margin, so hold margin is thin there.
+- `clk_core` insertion is 2.466 ns and skew 0.420 ns at the slow corner in
+  run 44, and `clk_cfg` insertion 2.592 ns and skew 0.372 ns, against the
+  2.7 and 0.6 ns limits. Before the ECO moved two late clock pins, they
+  arrived at 2.72 ns. In runs 41 and 44 the tree builder fed the reset
+  synchronizers beside the `clk_cfg` pin from a leaf 1.4 to 1.9 mm to the
+  west, and the tree step itself does not prevent that. Only the ECO's
+  step for late clock pins mends it, within 60 um and onto a register that
+  arrives by 2.59 ns (run 44's record). In run 44 its first margin, which
+  asked for 2.50 ns, found no such register.
+- Run 44's clock network draws 12.1 mW, against 12.6 mW in run 41 and
+  11.6 mW in run 38. The tree builder's choices were not traced further.
 - Run 35 had 625 more logic cells than run 32. The tag marks account for
   some tens of them. The rest was not traced cell by cell. Run 38 has 64
-  more than run 35, 60 of them in packet control, and run 41 has 102 fewer
-  than run 38 and 12 more flops.
-- Packet control tells from 4-bit tags whether the held descriptor's
-  packet has started (design plan, section Binding). After 16 or more
-  starts of packet with no descriptor held, a late descriptor of a dropped
-  packet can be taken for an early one. Its mark is then cleared, and it is
-  dropped by the `delta` rule once a later packet is full. The bit settles
-  again at the next descriptor whose packet is in a slot. No test covers
-  this case, nor descriptors out of packet order, which the integration
-  guide rules out. The lost-mark and other binding sections always begin
-  at the same tags, so their seed changes only the data.
+  more than run 35, 60 of them in packet control, run 41 has 102 fewer
+  than run 38 and 12 more flops, and run 44 has 160 more than run 41 and
+  10 more flops. Run 44's placement added 791 more repair buffers than run
+  41's, which was not traced.
+- Packet control counts the starts since the held descriptor's packet up
+  to 255 (design plan, section Binding). A stall that drops 255 or more
+  packets while one descriptor is held leaves the count at 255, and the
+  descriptors that it released can then be judged against the wrong
+  packets. After two starts with no descriptor held, the descriptors in
+  between are taken as lost. A descriptor that arrives 16 or more packets
+  late with none held meanwhile, which the integration guide's
+  8,000-cycle limit rules out, is then taken for one of the last 15
+  packets or the next, and can bind the wrong packet. Two starts in one
+  gap between the descriptors that a stall releases, which only short
+  packets can cause, have the same effect. No test covers these cases,
+  nor descriptors out of packet order. The lost-mark and other binding
+  sections always begin at the same tags, so their seed changes only the
+  data.
+- `overrun_sixteen` checks that the descriptor of `f + 1` is taken before
+  `f + 17` starts, which it is about 800 cycles ahead in every run. When
+  `f + 17` starts first, `f + 1` is 16 starts old, outside the plan's
+  range, and that case is not tested.
 - `overrun_stall` sends `f` only once the output of `t` is offered, since
   the ports do not show when `t`'s slot is free, and it checks which
   packets leave and the final `STATUS`, not that each of the fifteen
-  dropped descriptors goes as soon as it is held.
+  dropped descriptors goes as soon as it is held. `overrun_sixteen` and
+  `overrun_long` check that each later descriptor is taken within the 300
+  cycles before its packet starts.
 - The sign-off takes at most twelve bench runs, so the `single_path`,
   `stall`, `cut_short`, `lost_mark_reset`, `lost_mark_malformed`,
-  `second_displacement`, `overrun_stall`, `malformed_run` and
-  `late_after_reset` tests are sections at the end of the `corner`, `r1`,
-  `errors`, `r4`, `errors`, `corner`, `r2`, `r1` and `corner` runs, and
-  also run alone under their own plusargs.
+  `second_displacement`, `overrun_stall`, `malformed_run`,
+  `late_after_reset`, `overrun_sixteen`, `overrun_long` and
+  `malformed_long` tests are sections at the end of the `corner`, `r1`,
+  `errors`, `r4`, `errors`, `corner`, `r2`, `r1`, `corner`, `r2`, `corner`
+  and `r1` runs, and also run alone under their own plusargs.
   In `stall`, one-user packets arrive every 2,148 to 2,448 cycles against
   about 2,430 cycles of processing each, so after the stall one packet
   can still be dropped as an overrun. The test checks that every packet
@@ -263,7 +282,11 @@ What was not run or stays weak:
 - Runs 26 and 27 repaired in the ECO against placement estimates, because
   the fanout split that the ECO shares with the tree step re-estimated the
   parasitics. Commit d592363 keeps the ECO on the sign-off's extraction.
-- The sign-off's mutation check leaves two mutants of release 1.6's RTL
+- When a soft symbol mismatches, the bench prints a second, spurious
+  mismatch report after the first, because its failure routine does not
+  return. User tags are unique only within a section, so such a report can
+  name an older packet of the same run as the owner of a tag.
+- The sign-off's mutation check leaves two mutants of release 1.7's RTL
   alive, both of which it proves equivalent at the ports. One opens the
   capture gate of `sram_tap` on writes too, and the macro holds its output
   on a write, so no port shows it; the own unit bench
@@ -274,8 +297,8 @@ What was not run or stays weak:
   Mutation check).
 - The tree step's clock slew estimate (Metal4 RC) cannot judge the
   0.19 ns clock-path limit. Run 27 missed it by 3 ps on one clock gate's
-  output, which the root move of commit c254dc8 mends, and run 41's worst
-  clock-path slew is 0.169 ns at the slow corner (0.148 ns in run 38).
+  output, which the root move of commit c254dc8 mends, and run 44's worst
+  clock-path slew is 0.144 ns at the slow corner (0.169 ns in run 41).
 - The sign-off's record of its inputs lists the bench files of
   `design.json` but not the include files that they share. Its `inc` key
   is a list of include folders and its `data` key a list of read files,
