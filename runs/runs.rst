@@ -66,6 +66,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 43 release 1.6        sign-off   0.087     0.000     0.060      n/a        0    873,779
 44 clean run, 1.7     sign-off   0.095     0.000     0.068      n/a        0    879,648
 45 extra DRC, 1.7     extra DRC  n/a       n/a       n/a        n/a        0    879,648
+46 release 1.7        sign-off   0.095     0.000     0.068      n/a        0    879,648
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -136,4 +137,5 @@ on 10 threads to the ECO, with the starts since the held descriptor's
 packet counted in 8 bits. Its first ECO found no target for two late
 ``clk_cfg`` pins and was stopped, and the ECO of commit 6ad055e moved them.
 Its row is the sign-off and own checks at commit f6bc45b, which passed the
-sign-off and every own check. Run 45 is the extra DRC rules on its GDS.
+sign-off and every own check. Run 45 is the extra DRC rules on its GDS,
+and run 46 the release run on it.

@@ -74,9 +74,8 @@ placement and 5,869 um2 more area.
 
 ## Status
 
-**Release 1.7 is the release to use.** It is the commit that records run
-44: the RTL, constraints and flow of run 44 and its sign-off record
-(runs/signoff.csv). Run 44 built the flow of commit 53de721 in a clean
+**Release 1.7 is the release to use.** It is commit 30b39f2: the RTL,
+constraints and flow of run 44 and its sign-off record (runs/signoff.csv). Run 44 built the flow of commit 53de721 in a clean
 checkout with an empty `build/`, on 10 threads, to the GDS. Its first ECO
 found no target for the two reset status flops beside the `clk_cfg` pin,
 which arrived at 2.72 ns, over the 2.7 ns insertion limit, and was
@@ -87,11 +86,14 @@ checkout found the flow and the ECO done, then ran the sign-off and every
 own check. It ended in `SIGNOFF PASS` (29 checks passed, in both modes at
 every corner, with the kit's main DRC rules and LVS, setup +0.095 ns and
 hold +0.068 ns), and every own check passed on its database. Its record is
-in [runs/44_clean_run.rst](runs/44_clean_run.rst). The kit's extra DRC
-rules on its GDS (run 45, [runs/45_extra_drc.rst](runs/45_extra_drc.rst))
-found only the 19,984 markers on the SRAM cuts and none elsewhere. `make
-signoff NUM_CORES=10` in a checkout of the release commit rebuilds its
-layout, since a run repeats exactly at a fixed thread count.
+in [runs/44_clean_run.rst](runs/44_clean_run.rst). Its release run (run
+46, [runs/46_release.rst](runs/46_release.rst)), `signoff run --release`
+on run 44's GDS from commit 30b39f2, ended in `SIGNOFF PASS` with 30 checks
+passed, `lock` and `record` among them. The kit's extra DRC rules on its
+GDS (run 45, [runs/45_extra_drc.rst](runs/45_extra_drc.rst)) found only
+the 19,984 markers on the SRAM cuts and none elsewhere. `make signoff
+NUM_CORES=10` in a checkout of commit 30b39f2 rebuilds its layout, since a
+run repeats exactly at a fixed thread count.
 
 Release 1.7 mends release 1.6's judging of tag marks after sixteen or more
 starts of packet (design plan, section Binding). Packet control counts the
