@@ -20,7 +20,7 @@ FLOORPLAN_TCL := $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl scan_r
 PLACE_TCL := flow/scan_stitch.tcl flow/tie_share.tcl flow/port_buffers.tcl
 DETAIL_PLACE_TCL := flow/place_repair.tcl flow/macro_inputs.tcl
 CTS_TCL := flow/clock.mk flow/clock_trunk.tcl flow/cts.tcl flow/clock_split.tcl flow/clock_repeaters.tcl flow/clock_balance.tcl
-ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/macro_inputs.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/macro_inputs.tcl flow/macro_diodes.tcl
 
 # Content stamps
 # A stage reruns when the md5 of its inputs changes, not their dates. A stamp
@@ -102,7 +102,7 @@ ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/siceq/$(ECO_VARIANT)
 ECO_SPEF := $(CURDIR)/build/signoff/$(FLOW_VARIANT)_parasitics
 include flow/eco.mk
-ECO_STAMP := $(call content_stamp,eco,flow/eco.tcl flow/eco.mk flow/clock_balance.tcl flow/clock_split.tcl flow/clock_late_sinks.tcl)
+ECO_STAMP := $(call content_stamp,eco,flow/eco.tcl flow/eco.mk flow/clock_balance.tcl flow/clock_split.tcl flow/clock_late_sinks.tcl flow/macro_diodes.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)

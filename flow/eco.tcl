@@ -330,6 +330,12 @@ puts "eco: flow constraints again"
 report_worst_slack -max
 report_worst_slack -min
 
+# Antenna diodes at the SRAMs
+# The ECO's buffers beside SRAM pins and on the nets out of them take new
+# nets, which get diodes as in the route stage.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+siceq_macro_diodes eco
+
 # Move only new and resized cells
 set changed {}
 set locked {}

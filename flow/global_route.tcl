@@ -17,3 +17,19 @@ if {[info commands siceq_stock_repair_design] eq ""} {
     siceq_buffer_macro_inputs route
   }
 }
+
+# Antenna diodes at the SRAMs
+# They go in after the stage's timing repair, whose buffers could otherwise
+# part a diode from its pin, and are legalised and routed in an incremental
+# round of their own. The stock step then legalises and routes again.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+if {[info commands siceq_stock_repair_timing] eq ""} {
+  rename repair_timing_helper siceq_stock_repair_timing
+  proc repair_timing_helper {args} {
+    siceq_stock_repair_timing {*}$args
+    global_route -start_incremental
+    siceq_macro_diodes route
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+  }
+}
