@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/siceq.toml
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 extra-drc extra-drc-test cell-counts
+.PHONY: model unit xcheck signoff-function signoff-early signoff ci own-checks clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 strict-antenna strict-antenna-test extra-drc extra-drc-test cell-counts
 
 # Reference model against cases worked by hand
 model:
@@ -42,7 +42,7 @@ signoff: eco
 	test "$$(cat build/signoff.status)" = 0
 
 # Project checks of the routed design
-own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 path-groups path-groups-break port-ramps port-ramps-break pin-match port-caps liberty-check two-copy views-tests power-split power-split-break sram-use sram-use-break
+own-checks: clock-tree ir-current held-words scan-flush scan-flush-break topmetal2 strict-antenna strict-antenna-test path-groups path-groups-break port-ramps port-ramps-break pin-match port-caps liberty-check two-copy views-tests power-split power-split-break sram-use sram-use-break
 
 # Keep the output for the guide's tables
 clock-tree: $(FINAL_DB)
@@ -71,6 +71,18 @@ scan-flush-break: $(FINAL_DB)
 # TopMetal2 wide-line spacing on the final GDS, and on a bad layout
 topmetal2: $(FINAL_DB)
 	tests/layout/topmetal2_check.sh $(FINAL_GDS)
+
+# Antenna ratios on the final GDS with the SRAMs' metal and gates, a diode
+# counting only from the metal that joins it (about 40 minutes on four
+# threads), and the check on a drawn bad layout
+STRICT_ANTENNA_GDS ?= $(FINAL_GDS)
+STRICT_ANTENNA_THREADS ?= 4
+
+strict-antenna: $(FINAL_DB)
+	scripts/strict_antenna.py $(STRICT_ANTENNA_GDS) --out build/strict_antenna --threads $(STRICT_ANTENNA_THREADS)
+
+strict-antenna-test:
+	tests/layout/antenna_check.sh
 
 # The kit's extra DRC rules on the final GDS, in windows, with the SRAMs as
 # black boxes. It takes about an hour on six cores, so it stays out of

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Strict antenna check on a bad layout
+
+# The check must fail on the drawn layout and report exactly two gates: the
+# one with no diode and the one whose diode only Metal3 joins, each at a
+# ratio of 300.8 from Metal2 up. The gate whose diode Metal1 joins must pass.
+# It must also fail when the GDS is missing.
+set -euo pipefail
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+echo "antenna_check: drawing the bad layout"
+klayout -b -r tests/layout/antenna_bad.py -rd gds="$work/bad.gds"
+
+echo "antenna_check: running the check on it"
+if scripts/strict_antenna.py "$work/bad.gds" --out "$work/run" --threads 2; then
+  echo "antenna_check: FAIL the check passed a bad layout"
+  exit 1
+fi
+python3 - "$work/run/summary.json" <<'PY'
+import json, sys
+
+summary = json.load(open(sys.argv[1]))
+found = [(gate["x_um"], gate["y_um"], gate["worst"], gate["rules"][0]) for gate in summary["gates"]]
+expected = [(0.5, 0.5, 300.8, "Ant.b_Metal2 300.8"), (200.5, 0.5, 300.8, "Ant.b_Metal2 300.8")]
+if [(x, y, round(worst, 1), first) for x, y, worst, first in found] != expected:
+    sys.exit(f"antenna_check: FAIL gates {found}, expected {expected}")
+if len(summary["markers"]) != 12:
+    sys.exit(f"antenna_check: FAIL {len(summary['markers'])} markers, expected 12 (Metal2 to TopMetal2 on two gates)")
+PY
+
+echo "antenna_check: running the check on a missing GDS"
+if scripts/strict_antenna.py "$work/none.gds" --out "$work/none" --threads 1; then
+  echo "antenna_check: FAIL the check passed a missing GDS"
+  exit 1
+fi
+echo "antenna_check: pass, the two unprotected gates were reported and the protected one was not"
