@@ -10,9 +10,14 @@
 # ratio is judged against the limit without a diode. The SRAMs' own metal and
 # gates are in the GDS and count.
 #
-# Usage: strict_antenna.py GDS --out DIR [--top CELL] [--threads N]
-# It fails on any marker, on a deck that the edits do not fit, and on a run
-# that does not finish or whose report cannot be read.
+# The deck runs with its cumulative metal and via limits (Ant.b and Ant.d)
+# cut to a share of the kit's (--floor, 0.5), so that the report also names
+# the gates that come closest. A gate fails at the kit's own limit. Every
+# marker of another rule fails.
+#
+# Usage: strict_antenna.py GDS --out DIR [--top CELL] [--threads N] [--floor F]
+# It fails on a gate over the kit's limits, on a deck that the edits do not
+# fit, and on a run that does not finish or whose report cannot be read.
 
 import argparse
 import collections
@@ -38,6 +43,9 @@ EDITS = [
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})", 1),
 ]
 SCRIPT_DIR = re.compile(r"^ *script_dir = .*$", re.MULTILINE)
+RULES_FILE = "sg13g2_tech_default.json"
+# The rules whose limit the floor cuts: cumulative metal and via ratios
+FLOORED = {"b": "Ant_b", "d": "Ant_d"}
 
 # Rules whose markers carry a ratio of metal or via area to gate area
 RATIO_RULE = re.compile(r"^Ant\.[bdef]_(\w+)$")
@@ -79,9 +87,26 @@ def make_deck(pdk_root, path):
         handle.write(text)
 
 
-def run_deck(deck, gds, top, report, log, threads, timeout):
+def make_rules(pdk_root, path, floor):
+    """The kit's rule values, and a copy with the floored limits cut"""
+    source = os.path.join(pdk_root, DECK_DIR, RULES_FILE)
+    try:
+        data = json.load(open(source))
+        rules = data["drc_rules"]
+        limits = {key: float(rules[key]) for key in FLOORED.values()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"cannot read the antenna limits from {source}: {error}")
+    for key, limit in limits.items():
+        rules[key] = limit * floor
+    with open(path, "w") as handle:
+        json.dump(data, handle, indent=1)
+    return limits
+
+
+def run_deck(deck, rules, gds, top, report, log, threads, timeout):
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
-               "-rd", f"report={report}", "-rd", f"log={log}.deck", "-rd", f"threads={threads}"]
+               "-rd", f"report={report}", "-rd", f"log={log}.deck", "-rd", f"threads={threads}",
+               "-rd", f"drc_json_default={rules}"]
     say(f"running the strict deck on {gds} with {threads} threads")
     started = time.monotonic()
     with open(log, "w") as handle:
@@ -93,7 +118,8 @@ def run_deck(deck, gds, top, report, log, threads, timeout):
     if result.returncode != 0:
         raise Failure(f"the deck exited with {result.returncode} after {minutes:.1f} min (log {log})")
     text = open(log).read()
-    for step in ("Executing rule Ant.a", "Executing rules Ant.d and Ant.f", "Executing rule Ant.i"):
+    for step in (f"Loaded default DRC rules values from {rules}", "Executing rule Ant.a",
+                 "Executing rules Ant.d and Ant.f", "Executing rule Ant.i"):
         if step not in text:
             raise Failure(f"the deck's log lacks '{step}' (log {log})")
     if not os.path.isfile(report):
@@ -168,18 +194,36 @@ def read_report(report, gds, top_name):
     return rules, markers
 
 
-def summarise(markers):
-    """One line for each marked gate, with its rules and worst ratio"""
+def judge(marker, limits):
+    """The marker's share of the kit's limit, and whether it fails"""
+    match = RATIO_RULE.match(marker["rule"])
+    if not match or marker["ratio"] is None:
+        return None, True
+    kind = marker["rule"][4]
+    if kind not in FLOORED:
+        return None, True
+    share = marker["ratio"] / limits[FLOORED[kind]]
+    return share, share >= 1.0
+
+
+def summarise(markers, limits):
+    """One entry for each marked gate, with its rules, worst share and verdict"""
     gates = collections.OrderedDict()
     for marker in sorted(markers, key=lambda m: (m["x_um"], m["y_um"], m["rule"])):
+        share, fails = judge(marker, limits)
+        marker["share"] = None if share is None else round(share, 4)
+        marker["fails"] = fails
         key = (marker["x_um"], marker["y_um"])
         entry = gates.setdefault(key, {"x_um": key[0], "y_um": key[1], "in": marker["in"],
-                                       "rules": [], "worst": None})
+                                       "rules": [], "worst": None, "worst_share": None, "fails": False})
         entry["rules"].append(marker["rule"] if marker["ratio"] is None
                               else f"{marker['rule']} {marker['ratio']:.1f}")
         if marker["ratio"] is not None and (entry["worst"] is None or marker["ratio"] > entry["worst"]):
             entry["worst"] = marker["ratio"]
-    return list(gates.values())
+        if share is not None and (entry["worst_share"] is None or share > entry["worst_share"]):
+            entry["worst_share"] = round(share, 4)
+        entry["fails"] = entry["fails"] or fails
+    return sorted(gates.values(), key=lambda g: (not g["fails"], -(g["worst_share"] or 0.0)))
 
 
 def main():
@@ -189,6 +233,9 @@ def main():
     parser.add_argument("--top", default=None, help="top cell (default: the only one)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3 * 3600)
+    parser.add_argument("--floor", type=float, default=0.5,
+                        help="share of the kit's metal and via limits from which gates are listed")
+    parser.add_argument("--listed", type=int, default=10, help="gates under the limit to print")
     args = parser.parse_args()
 
     try:
@@ -206,32 +253,46 @@ def main():
                 raise Failure(f"{args.gds} has {len(tops)} top cells")
             top = tops[0].name
         os.makedirs(args.out, exist_ok=True)
+        if not 0.0 < args.floor <= 1.0:
+            raise Failure(f"the floor {args.floor} is not in (0, 1]")
         deck = os.path.join(args.out, "strict.drc")
+        rules = os.path.join(args.out, "rules.json")
         report = os.path.join(args.out, "antenna.lyrdb")
         log = os.path.join(args.out, "antenna.log")
-        for stale in (report, log, os.path.join(args.out, "summary.json")):
+        for stale in (report, log, rules, os.path.join(args.out, "summary.json")):
             if os.path.exists(stale):
                 os.remove(stale)
         make_deck(pdk_root, deck)
-        minutes = run_deck(deck, args.gds, top, report, log, args.threads, args.timeout)
-        rules, markers = read_report(report, args.gds, top)
+        limits = make_rules(pdk_root, rules, args.floor)
+        minutes = run_deck(deck, rules, args.gds, top, report, log, args.threads, args.timeout)
+        judged, markers = read_report(report, args.gds, top)
     except Failure as error:
         say(f"FAIL {error}")
         return 1
 
-    gates = summarise(markers)
+    gates = summarise(markers, limits)
+    failing = [gate for gate in gates if gate["fails"]]
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
-        json.dump({"gds": args.gds, "top": top, "minutes": round(minutes, 1), "rules": sorted(rules),
-                   "markers": markers, "gates": gates}, handle, indent=1)
-    say(f"{len(rules)} rules judged, {len(markers)} markers on {len(gates)} gates")
-    for gate in gates:
+        json.dump({"gds": args.gds, "top": top, "minutes": round(minutes, 1), "floor": args.floor,
+                   "limits": limits, "rules": sorted(judged), "markers": markers, "gates": gates,
+                   "failing": len(failing)}, handle, indent=1)
+    say(f"{len(judged)} rules judged, {len(markers)} markers on {len(gates)} gates from "
+        f"{args.floor:.0%} of the metal limit {limits['Ant_b']:g} and the via limit {limits['Ant_d']:g}")
+    for index, gate in enumerate(gates):
+        if not gate["fails"] and index >= len(failing) + args.listed:
+            say(f"  and {len(gates) - index} more gates under the limits")
+            break
         worst = "no ratio" if gate["worst"] is None else f"{gate['worst']:.1f}"
+        share = "" if gate["worst_share"] is None else f" ({gate['worst_share']:.0%} of the limit)"
+        verdict = "FAILS" if gate["fails"] else "under the limit"
         say(f"  gate at ({gate['x_um']:.3f}, {gate['y_um']:.3f}) um in {', '.join(gate['in'])}: "
-            f"worst {worst}, {', '.join(gate['rules'])}")
-    if markers:
-        say(f"FAIL {len(gates)} gates over the kit's antenna limits")
+            f"{verdict}, worst {worst}{share}, {', '.join(gate['rules'])}")
+    if failing:
+        say(f"FAIL {len(failing)} gates over the kit's antenna limits")
         return 1
-    say("pass, no gate over the kit's antenna limits")
+    worst = max((gate["worst_share"] or 0.0 for gate in gates), default=0.0)
+    say(f"pass, no gate over the kit's antenna limits, the closest at {worst:.0%} of its limit"
+        if gates else f"pass, no gate at {args.floor:.0%} of the kit's antenna limits or over")
     return 0
 
 

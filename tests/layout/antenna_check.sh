@@ -1,10 +1,11 @@
 #!/bin/bash
 # Strict antenna check on a bad layout
 
-# The check must fail on the drawn layout and report exactly two gates: the
-# one with no diode and the one whose diode only Metal3 joins, each at a
-# ratio of 300.8 from Metal2 up. The gate whose diode Metal1 joins must pass.
-# It must also fail when the GDS is missing.
+# The check must fail on the drawn layout with exactly two failing gates:
+# the one with no diode and the one whose diode only Metal3 joins, each at a
+# ratio of 300.8 from Metal2 up. It must list the gate on a half-size plate
+# at 150.8 as under the limit, and not report the gate whose diode Metal1
+# joins. It must also fail when the GDS is missing.
 set -euo pipefail
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -21,12 +22,16 @@ python3 - "$work/run/summary.json" <<'PY'
 import json, sys
 
 summary = json.load(open(sys.argv[1]))
-found = [(gate["x_um"], gate["y_um"], gate["worst"], gate["rules"][0]) for gate in summary["gates"]]
-expected = [(0.5, 0.5, 300.8, "Ant.b_Metal2 300.8"), (200.5, 0.5, 300.8, "Ant.b_Metal2 300.8")]
-if [(x, y, round(worst, 1), first) for x, y, worst, first in found] != expected:
+found = sorted((gate["x_um"], gate["y_um"], round(gate["worst"], 1), gate["rules"][0], gate["fails"])
+               for gate in summary["gates"])
+expected = [(0.5, 0.5, 300.8, "Ant.b_Metal2 300.8", True),
+            (200.5, 0.5, 300.8, "Ant.b_Metal2 300.8", True),
+            (300.5, 0.5, 150.8, "Ant.b_Metal2 150.8", False)]
+if found != expected:
     sys.exit(f"antenna_check: FAIL gates {found}, expected {expected}")
-if len(summary["markers"]) != 12:
-    sys.exit(f"antenna_check: FAIL {len(summary['markers'])} markers, expected 12 (Metal2 to TopMetal2 on two gates)")
+if summary["failing"] != 2 or len(summary["markers"]) != 18:
+    sys.exit(f"antenna_check: FAIL {summary['failing']} failing gates and {len(summary['markers'])} markers, "
+             "expected 2 and 18 (Metal2 to TopMetal2 on three gates)")
 PY
 
 echo "antenna_check: running the check on a missing GDS"
@@ -34,4 +39,4 @@ if scripts/strict_antenna.py "$work/none.gds" --out "$work/none" --threads 1; th
   echo "antenna_check: FAIL the check passed a missing GDS"
   exit 1
 fi
-echo "antenna_check: pass, the two unprotected gates were reported and the protected one was not"
+echo "antenna_check: pass, the two unprotected gates failed, the half-size plate was listed under the limit and the protected gate was not reported"
