@@ -153,11 +153,13 @@ def shape_box(item):
 
 
 def owners(layout, top, box):
-    """Masters of the top cell's instances that hold a marker"""
+    """Masters of the top cell's instances that hold a marker, vias left out"""
     names = set()
     search = db.DBox(box.center(), box.center())
     for inst in top.each_overlapping_inst(search):
-        names.add(layout.cell(inst.cell_index).name)
+        name = layout.cell(inst.cell_index).name
+        if not name.upper().startswith("VIA"):
+            names.add(name)
     return sorted(names) or [top.name]
 
 
