@@ -239,6 +239,9 @@ def main():
                         help="share of the kit's metal and via limits from which gates are listed")
     parser.add_argument("--listed", type=int, default=10, help="gates under the limit to print")
     args = parser.parse_args()
+    # The deck reads a relative report path from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
 
     try:
         pdk_root = os.environ.get("PDK_ROOT")

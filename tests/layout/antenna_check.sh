@@ -5,7 +5,9 @@
 # the one with no diode and the one whose diode only Metal3 joins, each at a
 # ratio of 300.8 from Metal2 up. It must list the gate on a half-size plate
 # at 150.8 as under the limit, and not report the gate whose diode Metal1
-# joins. It must also fail when the GDS is missing.
+# joins. It must also fail when the GDS is missing. It runs from a folder
+# below the layout's with relative paths, since the deck resolves a relative
+# report path against the layout's folder.
 set -euo pipefail
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -13,12 +15,13 @@ trap 'rm -rf "$work"' EXIT
 echo "antenna_check: drawing the bad layout"
 klayout -b -r tests/layout/antenna_bad.py -rd gds="$work/bad.gds"
 
-echo "antenna_check: running the check on it"
-if scripts/strict_antenna.py "$work/bad.gds" --out "$work/run" --threads 2; then
+echo "antenna_check: running the check on it, from a folder below the layout's"
+mkdir "$work/sub"
+if (cd "$work/sub" && "$OLDPWD/scripts/strict_antenna.py" ../bad.gds --out run --threads 2); then
   echo "antenna_check: FAIL the check passed a bad layout"
   exit 1
 fi
-python3 - "$work/run/summary.json" <<'PY'
+python3 - "$work/sub/run/summary.json" <<'PY'
 import json, sys
 
 summary = json.load(open(sys.argv[1]))
