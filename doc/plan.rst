@@ -602,6 +602,22 @@ the coupling to fill, which the integrator covers with the chip's own
 extraction. The kit's density rules are not run on the macro alone for the
 same reason.
 
+Antennas
+--------
+
+Every gate meets the kit's antenna limit of 200 without a diode, counting
+the SRAMs' own metal and gates and counting a diode or a driver only from
+the metal that joins it. The SRAMs' metal behind each input takes up to 41%
+of that limit, and the router's own antenna check passes layouts that
+break it: without the diodes below, a net into an SRAM reached 237 on
+Metal3. So every SRAM input and every cell input that an
+SRAM output drives has an ``sg13g2_antennanp`` beside it, joined on the
+lower metals. SRAM inputs that a tie cell drives have none, since a tie's
+loads lie within 24 um of it. A pin whose driver already has eight loads
+gets a buffer of its own first, so that no diode takes a driver past the
+fanout limit. The router repairs the other nets with diodes of its own, and
+an own check on the final GDS judges every gate.
+
 Scan
 ----
 

@@ -669,6 +669,33 @@ for over 50 um, a rule that the kit's deck leaves out. The block draws
 nothing on TopMetal2, so the check passes with no shape. It rejects a drawn
 layout with two 10 um straps 3 um apart (``tests/layout/topmetal2_bad.py``).
 
+``scripts/strict_antenna.py`` (``make strict-antenna``) runs a copy of the
+kit's antenna deck on the final GDS, SRAMs included, in which a layer's
+metal counts towards a gate's ratio unless a diode or a driver's diffusion
+is joined to the gate through that layer or those below it, and every gate
+is judged against the limits without a diode (200 for metal, 20 for vias).
+The kit's own deck gives a net the limit with a diode once a diode lies
+anywhere on it, even where only a higher metal joins it, and the router's
+check, which the sign-off's antenna check runs, passes layouts that break
+it: without the diodes at the SRAMs (design plan, section Antennas), a net
+into an SRAM reached 237 on Metal3. The copy is
+made at run time from the kit's deck by three edits. It runs with the
+cumulative metal and via limits cut to half, so that the report also
+names the gates that come closest, and a gate fails at the kit's own
+limit. The check fails on such a gate, on a marker of any other rule, when
+an edit does not apply exactly once, on a deck that does not load the cut
+limits, does not finish its last rule or exits with an error, and on a
+report it cannot read. It writes each marker's rule, cumulative ratio,
+share of the limit, place and enclosing cell to
+``build/strict_antenna/summary.json``. ``tests/layout/antenna_check.sh``
+(``make strict-antenna-test``) draws four gates of 0.2 um2
+(``tests/layout/antenna_bad.py``): three on Metal2 plates of 60 um2, with
+no diode, with a diode joined on Metal1 and with a diode joined only
+through Metal3, and one on a plate of 30 um2 with no diode. It passes only
+if the check fails the first and third at 300.8 from Metal2 up, lists the
+fourth at 150.8 as under the limit and does not report the second, and if
+the check fails on a missing GDS.
+
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``, in CI) also holds the placed design to the port buffers
 of the plan. Every signal port with a load or driver must meet one fixed

@@ -26,6 +26,7 @@ step model make model
 step unit make unit
 step guide-tables make guide-tables-break
 step xcheck make xcheck
+step strict-antenna-test make strict-antenna-test
 step signoff-function make signoff-function
 step flow make ci-flow NUM_CORES=8
 step signoff-early make signoff-early
