@@ -97,8 +97,8 @@ routed run on the command line (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_PG_NETLIST`` and ``VIEWS_SPEF_DIR``). The views are
 generated files and are not kept in the repository.
 
-The figures in this guide are those of release 1.7 (commit 30b39f2),
-taken from run 44's database. Its figure tables are generated into
+The figures in this guide are those of release 1.8, taken from run 47's
+database. Its figure tables are generated into
 ``doc/guide`` by ``make guide-tables`` from that run's checks, and each
 names the run in its caption. The figures of earlier releases are given
 under Release history.
@@ -549,7 +549,7 @@ stubs and one buffer input. Release 1.0 had no such buffers: its register
 port pins saw up to 232 fF of the block's wire, and ``sg13g2_buf_1`` output
 buffers drove the acknowledge links. Release 1.1's output buffers could
 see slow input ramps, which took two links to 0.102 ns of slew, over the
-range at which the models are checked. Use release 1.7's views.
+range at which the models are checked. Use release 1.8's views.
 
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view
@@ -558,13 +558,14 @@ covers scan capture.
 Release history
 ---------------
 
-The tables above give release 1.7. Release 1.6 is commit 06a12da, with the
+The tables above give release 1.8. Release 1.7 is commit 30b39f2, with the
+views of run 44's database, release 1.6 is commit 06a12da, with the
 views of run 41's database, release 1.5 is commit 9be1008, with the views
 of run 38's database, release 1.4 is commit 78e058f, with the views of run
 35's database, and release 1.3 is commit 8e9270e, with the views of run
 32's database. Their figure tables are those in ``doc/guide`` at those
-commits, and all four have the pins, outline and port budgets of release
-1.7.
+commits, and all five have the pins, outline and port budgets of release
+1.8.
 Release 1.2 is commit cf43684, with the views of run 19's database, release
 1.1 is commit 6e204b7 (run 15), and release 1.0 is commit aca2ab7 (run 12). Where run 19's record gave no
 figure, release 1.2's tables carry run 12's, and those cells are marked.

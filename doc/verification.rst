@@ -789,14 +789,17 @@ figure or run                            result              limit
 twelve top-level runs                    all pass
 simulation time of the twelve runs       12.5 s              40 s
 three row runs                           all pass
-line coverage, all runs                  99.6%               90%
-branch coverage, all runs                98.0%               90%
+line coverage, all runs                  99.7%               90%
+branch coverage, all runs                98.2%               90%
 mutants caught, all modules              28 of 30            26
 mutants caught, control logic            20 of 20            14
 four-state reset check                   passes
 =======================================  ==================  ==========
 
-The figures come from the sign-off of run 44, at commit f6bc45b, with the
-run list above and the row bench as an extra bench. The simulation time is
-the sum of the twelve runs' times at that commit, the fastest of three
-tries each, measured beside a layout run on a loaded machine.
+The figures come from the sign-off of run 47, at commit 98d8bd0, with the
+run list above and the row bench as an extra bench. Its RTL and benches are
+those of commit f6bc45b, whose sign-off (run 44) read 99.6% of lines and
+98.0% of branches. The difference of one line and one branch was not
+traced. The simulation time is the sum of the twelve runs' times at commit
+f6bc45b, the fastest of three tries each, measured beside a layout run on a
+loaded machine.

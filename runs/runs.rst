@@ -67,6 +67,8 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 44 clean run, 1.7     sign-off   0.095     0.000     0.068      n/a        0    879,648
 45 extra DRC, 1.7     extra DRC  n/a       n/a       n/a        n/a        0    879,648
 46 release 1.7        sign-off   0.095     0.000     0.068      n/a        0    879,648
+47 clean run, 1.8     sign-off   0.066     0.000     0.065      n/a        0    883,181
+48 extra DRC, 1.8     extra DRC  n/a       n/a       n/a        n/a        0    883,181
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -139,3 +141,10 @@ packet counted in 8 bits. Its first ECO found no target for two late
 Its row is the sign-off and own checks at commit f6bc45b, which passed the
 sign-off and every own check. Run 45 is the extra DRC rules on its GDS,
 and run 46 the release run on it.
+Run 47 is release 1.8, the flow of commit e1a4ea5 from a clean checkout on
+10 threads to the clock tree, then the route stage, the ECO, the sign-off
+and the own checks of commit 98d8bd0, with an antenna diode beside every
+SRAM input and every gate that an SRAM drives. It passed the sign-off, and
+every own check passed on its database, two of them after faults of their
+own were mended (commits caf78f2 and d8a0ef2). Run 48 is the extra DRC
+rules on its GDS.

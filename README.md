@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/44_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/47_clean_run.png)
 
-The picture is the routed layout of run 44 (release 1.7), 3,188.64 x
+The picture is the routed layout of run 47 (release 1.8), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,35 +25,36 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 44 is the `make signoff` of release 1.7, which passes the sign-off
+Run 47 is the `make signoff` of release 1.8, which passes the sign-off
 and every own check (status below).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.095 ns over both modes and all corners, on `u_user_order.user[0]` to `u_user_order.order[18]`; the functional logic's own margin, scan paths left out, is also +0.095 ns | 44, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.068 ns over both modes and all corners, on `u_tap_store.mem_wdata[23]` into the tap SRAM's `A_DIN[23]` at the fast corner, in both modes | 44 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,797 logic cells and flops, 53,644 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 44 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.066 ns over both modes and all corners, on `u_user_order.user[1]` to `u_user_order.order[18]`; the functional logic's own margin, scan paths left out, is +0.067 ns in the path-group report | 47, `path-groups` |
+| hold at both corners | no violation | sign-off worst hold slack +0.065 ns over both modes and all corners, on the port `smp_w_carrier[0]` into `u_smp_chain.west_carrier[0]` at the fast corner, in both modes | 47 |
+| standard cells | about 34,000 (ceiling 68,000) | 42,797 logic cells and flops, 54,298 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 47 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 44 |
-| starting utilization | 52% | 54.1% placed (`check-floorplan`), 56.6% after the ECO with the macros | 44 |
-| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 44, `pin-match` |
-| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.165 ns (`cfg_e_wdata[12]`; 1.481 ns in release 1.1) | 44, `port-caps`, `port-ramps` |
-| scan | eight chains, balanced | 8 chains of 775 or 776 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 44, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.6% and 98.0% | 44, sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 44, sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.466 ns `clk_core`, 2.592 ns `clk_cfg` at the slow corner | 44, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.420 ns `clk_core`, 0.372 ns `clk_cfg` at the slow corner | 44, `clock-tree` |
-| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 74 ps at typical (sign-off); 0.144 ns at the slow corner, worst of 10,903 pins | 44, `clock-tree` |
-| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.88 mW, 26.6% below release 1.2's 47.52 mW (run 19); clock network 12.10 mW against 22.15 mW | 44, `power-split` |
-| static IR drop | 3% per rail | 0.065%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 44, `ir-current` |
-| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 44, `topmetal2` |
-| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.1 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 44, `liberty-check` |
-| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.410 ns with the models, +0.333 ns flat, on the sample chain at the fast corner); load beyond the sending pin at most 5.3 fF; link slew at most 0.043 ns at the slow corner (0.102 ns in release 1.1) | 44, `two-copy` |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 47 |
+| starting utilization | 52% | 54.1% placed (`check-floorplan`, run 44, whose placement run 47 repeats), 56.7% after the ECO with the macros | 44, 47 |
+| west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 47, `pin-match` |
+| port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.162 ns (`smp_e_q[6]`; 1.481 ns in release 1.1) | 47, `port-caps`, `port-ramps` |
+| scan | eight chains, balanced | 8 chains of 775 or 776 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 47, `scan-flush` |
+| RTL line and branch coverage | 90% | 99.7% and 98.2% | 47, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 47, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.485 ns `clk_core`, 2.586 ns `clk_cfg` at the slow corner | 47, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.434 ns `clk_core`, 0.393 ns `clk_cfg` at the slow corner | 47, `clock-tree` |
+| clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 74 ps at typical (sign-off); 0.137 ns at the slow corner, worst of 10,909 pins | 47, `clock-tree` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.89 mW, 26.6% below release 1.2's 47.52 mW (run 19); clock network 12.11 mW against 22.15 mW | 47, `power-split` |
+| static IR drop | 3% per rail | 0.066%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 47, `ir-current` |
+| layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 47, `topmetal2` |
+| antennas | the kit's limits: 200 for cumulative metal, 20 for vias, over gate area | no gate at the limit on the final GDS, counting the SRAMs' own metal and gates and a diode or driver only from the metal that joins it; closest 198.6 (99%) on a scan flop's input, SRAM gates at most 132 (66%); 452 gates from half the limit up | 47, `strict-antenna` |
+| Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.1 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 47, `liberty-check` |
+| two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.380 ns with the models, +0.307 ns flat, on the sample chain at the fast corner); load beyond the sending pin at most 5.2 fF; link slew at most 0.043 ns at the slow corner (0.102 ns in release 1.1) | 47, `two-copy` |
 
-Cells by stage and kind in run 44 (from `make cell-counts`; repair
+Cells by stage and kind in run 47 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
@@ -63,38 +64,52 @@ floorplan removes, and the port and ramp buffers count as repair buffers):
 | floorplan | 36,591 | 6,206 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,647 | 800,014 |
 | placement | 36,591 | 6,206 | 46 | 1,563 | 0 | 5,672 | 0 | 16 | 0 | 50,094 | 809,377 |
 | clock tree | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,687 | 438 | 16 | 0 | 53,182 | 872,311 |
-| routed | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,789 | 517 | 16 | 83 | 53,446 | 875,424 |
-| ECO | 36,591 | 6,206 | 92 | 1,563 | 2,585 | 5,966 | 519 | 16 | 106 | 53,644 | 879,648 |
+| routed | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,789 | 517 | 16 | 746 | 54,109 | 879,033 |
+| ECO | 36,591 | 6,206 | 92 | 1,563 | 2,585 | 5,964 | 519 | 16 | 762 | 54,298 | 883,181 |
 
 The plan's estimate of about 34,000 cells compares with the 42,797 logic
 cells and flops. The sign-off's `synth_cells` (88,031) counts the
-synthesized netlist with ABC's buffers. Against run 41 (release 1.6), run
-44 has 160 more logic cells, 10 more flops, 791 more repair buffers after
-placement and 5,869 um2 more area.
+synthesized netlist with ABC's buffers. Run 47's stages up to the clock
+tree are those of run 44 (release 1.7) cell for cell. Against run 44, its
+routed design has the 677 diodes at the SRAMs and 656 more diodes in all
+after the ECO, 2 fewer repair buffers and 3,533 um2 more area.
 
 ## Status
 
-**Release 1.7 is the release to use.** It is commit 30b39f2: the RTL,
-constraints and flow of run 44 and its sign-off record (runs/signoff.csv). Run 44 built the flow of commit 53de721 in a clean
-checkout with an empty `build/`, on 10 threads, to the GDS. Its first ECO
-found no target for the two reset status flops beside the `clk_cfg` pin,
-which arrived at 2.72 ns, over the 2.7 ns insertion limit, and was
-stopped. The ECO of commit 6ad055e accepts a target up to 0.01 ns under
-its 2.60 ns limit, and it moved both onto the net of the `u_rst_cfg` flops
-at 2.58 ns. At commit f6bc45b, `make signoff NUM_CORES=10` in the same
-checkout found the flow and the ECO done, then ran the sign-off and every
-own check. It ended in `SIGNOFF PASS` (29 checks passed, in both modes at
-every corner, with the kit's main DRC rules and LVS, setup +0.095 ns and
-hold +0.068 ns), and every own check passed on its database. Its record is
-in [runs/44_clean_run.rst](runs/44_clean_run.rst). Its release run (run
-46, [runs/46_release.rst](runs/46_release.rst)), `signoff run --release`
-on run 44's GDS from commit 30b39f2, ended in `SIGNOFF PASS` with 30 checks
-passed, `lock` and `record` among them. The kit's extra DRC rules on its
-GDS (run 45, [runs/45_extra_drc.rst](runs/45_extra_drc.rst)) found only
-the 19,984 markers on the SRAM cuts and none elsewhere. `make signoff
-NUM_CORES=10` in a checkout of commit 30b39f2 rebuilds its layout, since a
-run repeats exactly at a fixed thread count.
+**Release 1.8 is the release to use.** It is the commit that records run 47: the RTL,
+constraints and flow of run 47 and its sign-off record (runs/signoff.csv).
+Run 47 built the flow of commit e1a4ea5 to the clock tree in a clean
+checkout with an empty `build/`, on 10 threads, then the route stage and
+the ECO of commit 98d8bd0, whose changes lie in those stages and the own
+checks. `make signoff NUM_CORES=10` there ended in `SIGNOFF PASS` (29
+checks passed, in both modes at every corner, with the kit's main DRC
+rules and LVS, setup +0.066 ns and hold +0.065 ns). Two own checks stopped
+on faults of their own: `strict-antenna` could not save its report, and
+`power-split` did not know the new diodes. At commits caf78f2 and
+d8a0ef2 both passed on the same database, and every other own check
+passed in the run itself. Its record is in
+[runs/47_clean_run.rst](runs/47_clean_run.rst). The kit's extra DRC
+rules on its GDS (run 48, [runs/48_extra_drc.rst](runs/48_extra_drc.rst))
+found only the 19,984 markers on the SRAM cuts and none elsewhere. `make
+signoff NUM_CORES=10` in a checkout of the release commit rebuilds its layout,
+since a run repeats exactly at a fixed thread count.
 
+Release 1.8 puts an antenna diode beside every SRAM input and every cell
+input that an SRAM output drives (design plan, section Antennas), and adds
+the own check `strict-antenna`, which judges every gate of the final GDS,
+the SRAMs' own included, against the kit's limits, counting a diode or a
+driver only from the metal that joins it. On run 47's GDS no gate reaches
+the limit. The router's own antenna check, which the sign-off runs, does
+not judge in this way. Release 1.8 has release 1.7's RTL, constraints,
+outline, pins and limits, and draws the same power.
+
+**Release 1.7** is commit 30b39f2: the RTL, constraints and flow of run 44
+and its sign-off record. Its release run (run 46,
+[runs/46_release.rst](runs/46_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 45 ran the extra DRC rules on its GDS. Its layout
+has a net into the symbol SRAM's `A_ADDR[6]` at an antenna ratio of 237
+on Metal3, counting a diode or driver only from the metal that joins it,
+against the limit of 200, so it is superseded.
 Release 1.7 mends release 1.6's judging of tag marks after sixteen or more
 starts of packet (design plan, section Binding). Packet control counts the
 starts of packet since the held descriptor's packet in 8 bits, up to 255,
@@ -201,11 +216,12 @@ What was not run or stays weak:
   SRAMs as black boxes (run 14 on release 1.0's GDS, run 17 on release
   1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
   release 1.4's, run 39 on release 1.5's, run 42 on release 1.6's, run 45
-  on release 1.7's, 35 to 55 minutes each on five or six cores).
+  on release 1.7's, run 48 on release 1.8's, 31 to 62 minutes each on
+  five or six cores).
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
-  runs 21, 30, 34, 36, 39, 42 and 45 found 19,984 of them and no other, so
+  runs 21, 30, 34, 36, 39, 42, 45 and 48 found 19,984 of them and no other, so
   [signoff/pending](signoff/pending) is empty. Below Metal4 the SRAMs are
   checked only within 30 um of their outlines, since their inside is the
   kit's own layout.
@@ -214,31 +230,51 @@ What was not run or stays weak:
 - The Liberty models leave out the constraints' derates (integration
   guide).
 - The ECO cannot time the nets that it adds: they carry no extracted load
-  until its route, and its estimate after the route read 0.211 ns of
-  worst output ramp in run 44 where the sign-off's extraction reads
-  0.165 ns (0.227 and 0.201 ns in run 41). It therefore cuts the output
+  until its route, and its estimate after the route read 0.192 ns of
+  worst output ramp in run 47 where the sign-off's extraction reads
+  0.162 ns (0.211 and 0.165 ns in run 44). It therefore cuts the output
   ramps with the extraction before any repair, at half the limit, since a new net routed beside an old one
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Release 1.7's worst setup path is in the user order,
-  `u_user_order.user[0]` to `u_user_order.order[18]`, at +0.095 ns at the
-  slow corner. It was not traced further. Release 1.6's worst path, in the
-  channel estimator at +0.087 ns, is no longer the worst.
-- Release 1.7's worst hold is +0.068 ns, from `u_tap_store.mem_wdata[23]`
-  into the tap SRAM's `A_DIN[23]` at the fast corner in both modes. It lies
-  near the ECO's 0.05 ns hold margin, so hold margin is thin there.
-- `clk_core` insertion is 2.466 ns and skew 0.420 ns at the slow corner in
-  run 44, and `clk_cfg` insertion 2.592 ns and skew 0.372 ns, against the
+- Release 1.8's worst setup path is in the user order,
+  `u_user_order.user[1]` to `u_user_order.order[18]`, at +0.066 ns at the
+  slow corner (+0.095 ns on `user[0]` in run 44). It was not traced
+  further, and the 29 ps lost against run 44, whose placement and tree are
+  the same, was not traced to the diodes or to the route.
+- Release 1.8's worst hold is +0.065 ns, from the port `smp_w_carrier[0]`
+  into `u_smp_chain.west_carrier[0]` at the fast corner in both modes, and
+  the tap SRAM's data is at +0.071 ns. Both lie near the ECO's 0.05 ns hold
+  margin, so hold margin is thin there.
+- `clk_core` insertion is 2.485 ns and skew 0.434 ns at the slow corner in
+  run 47, and `clk_cfg` insertion 2.586 ns and skew 0.393 ns, against the
   2.7 and 0.6 ns limits. Before the ECO moved two late clock pins, they
-  arrived at 2.72 ns. In runs 41 and 44 the tree builder fed the reset
+  arrived at 2.70 ns. In runs 41, 44 and 47 the tree builder fed the reset
   synchronizers beside the `clk_cfg` pin from a leaf 1.4 to 1.9 mm to the
   west, and the tree step itself does not prevent that. Only the ECO's
   step for late clock pins mends it, within 60 um and onto a register that
-  arrives by 2.59 ns (run 44's record). In run 44 its first margin, which
-  asked for 2.50 ns, found no such register.
-- Run 44's clock network draws 12.1 mW, against 12.6 mW in run 41 and
-  11.6 mW in run 38. The tree builder's choices were not traced further.
+  arrives by 2.59 ns.
+- Run 47's clock network draws 12.1 mW, as run 44's, against 12.6 mW in
+  run 41 and 11.6 mW in run 38. The tree builder's choices were not traced
+  further.
+- Antenna margin is thin on nets that the router repaired. The closest
+  gate of run 47 is at 198.6, 99% of the limit, on a scan flop's input,
+  and 452 gates are at half the limit or over, all but 8 of them in
+  standard cells. The router's antenna repair works to the
+  limit itself, with no ratio margin, and a margin there was not tried.
+- SRAM inputs that a tie cell drives (1,069 in run 47) have no diode of
+  their own (design plan, section Antennas), and only the strict antenna
+  check judges them. Its 8 gates inside SRAMs at half the limit or over,
+  at 124.3 to 131.2, were not traced to their pins.
+- The strict antenna check names each gate by its place and the cell that
+  holds it, not by its net.
+- The sign-off's coverage reads 99.7% of lines and 98.2% of branches in
+  run 47, against 99.6% and 98.0% in run 44, with the same RTL and
+  benches. The difference was not traced.
+- Run 47's detailed route took 75 minutes, 42 of them in four rounds of
+  the router's own antenna repair after the first route, each with a
+  detailed route of its own. Why the router needed four rounds was not
+  traced.
 - Run 35 had 625 more logic cells than run 32. The tag marks account for
   some tens of them. The rest was not traced cell by cell. Run 38 has 64
   more than run 35, 60 of them in packet control, run 41 has 102 fewer
@@ -316,7 +352,7 @@ ends in `SIGNOFF PASS` is signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, the guide tables' break test, four-state reset check in Icarus, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through `.ci/run`): model check, unit benches, the guide tables' break test, four-state reset check in Icarus, the strict antenna check's break test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, into `build/flow/` |
 | `make eco` | the routed-database ECO on a copy of the routed variant, timed with the sign-off command's extraction |
 | `make signoff` | the whole flow to GDS, the ECO, the full `signoff run` on the ECO's GDS with `--record` (it rewrites `runs/signoff.csv`), then the own checks (below); `NUM_CORES` (8) sets the flow's and the sign-off's threads |
@@ -324,6 +360,7 @@ ends in `SIGNOFF PASS` is signed off.
 | `make views` | the hand-off views in `build/views` (below) |
 | `make cell-counts` | cells by kind at every stage of the flow and after the ECO |
 | `make guide-tables GUIDE_RUN=N GUIDE_RELEASE=X.Y` | the integration guide's figure tables from one run's checks, into `doc/guide`; it stops on a missing or failed summary, and `make guide-tables-break` shows ten bad inputs stopped |
+| `make strict-antenna` | the antenna ratios of every gate on the final GDS, SRAMs included, a diode counting only from the metal that joins it, listing the gates from half the limit up (`STRICT_ANTENNA_GDS`, `STRICT_ANTENNA_THREADS`), about 30 minutes; one of the own checks |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS in windows, six at a time, with the SRAMs as black boxes (`EXTRA_DRC_GDS`, `EXTRA_DRC_CPUS`), about an hour; `make extra-drc-test` shows it failing on a drawn bad layout |
 
 The own checks cover what the sign-off command does not measure. Each has
@@ -337,6 +374,8 @@ been seen to fail on a bad input.
 | `scan-flush` | `scripts/scan_flush.py` | a chain's output in a shift simulation of the final netlist is not its input delayed by its flop count |
 | `scan-flush-break` | `tests/scan/break_check.sh` | the scan flush passes on a copy with one chain broken |
 | `topmetal2` | `scripts/topmetal2.py` | a TopMetal2 line wider than 5 um runs beside another closer than 5 um for over 50 um, or the check passes a drawn bad layout |
+| `strict-antenna` | `scripts/strict_antenna.py` | a gate's cumulative metal or via ratio is at or over the kit's limit without a diode (200 and 20), counting the SRAMs' own metal and gates and a diode or driver only from the metal that joins it, or the deck's edits do not apply, or its run or report cannot be read |
+| `strict-antenna-test` | `tests/layout/antenna_check.sh` | the strict antenna check passes a drawn gate with no diode or one whose diode only Metal3 joins, fails a gate at 75% of the limit, reports a gate whose diode Metal1 joins, or passes a missing GDS |
 | `pin-match` | `scripts/views/pin_match.py` | a west pin has no east partner on the same layer and offset, on the LEF or the database, or a pin lies off its edge |
 | `path-groups` | `scripts/path_groups.tcl` | a setup or hold slack is negative in any group (register to register per clock pair, port, SRAM and clock-gate paths, and in `func` the same without scan-only paths), an expected group is empty, or a session does not finish |
 | `path-groups-break` | `tests/timing/path_groups_break.sh` | the path groups pass with the core clock cut to 7.833 ns |
