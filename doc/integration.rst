@@ -97,8 +97,8 @@ routed run on the command line (``VIEWS_DB``, ``VIEWS_GDS``,
 ``VIEWS_NETLIST``, ``VIEWS_PG_NETLIST`` and ``VIEWS_SPEF_DIR``). The views are
 generated files and are not kept in the repository.
 
-The figures in this guide are those of release 1.8, taken from run 47's
-database. Its figure tables are generated into
+The figures in this guide are those of release 1.8 (commit 0bf8f5b),
+taken from run 47's database. Its figure tables are generated into
 ``doc/guide`` by ``make guide-tables`` from that run's checks, and each
 names the run in its caption. The figures of earlier releases are given
 under Release history.

@@ -69,6 +69,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 46 release 1.7        sign-off   0.095     0.000     0.068      n/a        0    879,648
 47 clean run, 1.8     sign-off   0.066     0.000     0.065      n/a        0    883,181
 48 extra DRC, 1.8     extra DRC  n/a       n/a       n/a        n/a        0    883,181
+49 release 1.8        sign-off   0.066     0.000     0.065      n/a        0    883,181
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out
@@ -147,4 +148,4 @@ and the own checks of commit 98d8bd0, with an antenna diode beside every
 SRAM input and every gate that an SRAM drives. It passed the sign-off, and
 every own check passed on its database, two of them after faults of their
 own were mended (commits caf78f2 and d8a0ef2). Run 48 is the extra DRC
-rules on its GDS.
+rules on its GDS, and run 49 the release run on it.

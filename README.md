@@ -76,22 +76,25 @@ after the ECO, 2 fewer repair buffers and 3,533 um2 more area.
 
 ## Status
 
-**Release 1.8 is the release to use.** It is the commit that records run 47: the RTL,
+**Release 1.8 is the release to use.** It is commit 0bf8f5b: the RTL,
 constraints and flow of run 47 and its sign-off record (runs/signoff.csv).
 Run 47 built the flow of commit e1a4ea5 to the clock tree in a clean
 checkout with an empty `build/`, on 10 threads, then the route stage and
 the ECO of commit 98d8bd0, whose changes lie in those stages and the own
 checks. `make signoff NUM_CORES=10` there ended in `SIGNOFF PASS` (29
 checks passed, in both modes at every corner, with the kit's main DRC
-rules and LVS, setup +0.066 ns and hold +0.065 ns). Two own checks stopped
-on faults of their own: `strict-antenna` could not save its report, and
-`power-split` did not know the new diodes. At commits caf78f2 and
-d8a0ef2 both passed on the same database, and every other own check
-passed in the run itself. Its record is in
-[runs/47_clean_run.rst](runs/47_clean_run.rst). The kit's extra DRC
+rules and LVS, setup +0.066 ns and hold +0.065 ns). Three own checks
+stopped on faults of their own: `strict-antenna` could not save its
+report, and `power-split` and its break test did not know the new diodes.
+At commits caf78f2 and d8a0ef2 all three passed on the same database, and
+every other own check passed in the run itself. Its record is in
+[runs/47_clean_run.rst](runs/47_clean_run.rst). Its release run (run
+49, [runs/49_release.rst](runs/49_release.rst)), `signoff run --release`
+on run 47's GDS from commit 0bf8f5b, ended in `SIGNOFF PASS` with 30
+checks passed, `lock` and `record` among them. The kit's extra DRC
 rules on its GDS (run 48, [runs/48_extra_drc.rst](runs/48_extra_drc.rst))
 found only the 19,984 markers on the SRAM cuts and none elsewhere. `make
-signoff NUM_CORES=10` in a checkout of the release commit rebuilds its layout,
+signoff NUM_CORES=10` in a checkout of commit 0bf8f5b rebuilds its layout,
 since a run repeats exactly at a fixed thread count.
 
 Release 1.8 puts an antenna diode beside every SRAM input and every cell
