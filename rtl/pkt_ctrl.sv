@@ -134,6 +134,9 @@ module pkt_ctrl #(
   logic [15:0] lost;
   logic [15:0] passed;
   logic        held_lost;
+  logic        held_old;
+  logic        count_old;
+  logic        old_seen;
   logic        any_start;
   logic [3:0]  start_tag;
   logic        start_seen;
@@ -213,7 +216,7 @@ module pkt_ctrl #(
     for (int s = 0; s < 2; s++) begin
       full[s] = (state[s] == FULL);
       delta[s] = tag[s] - desc_tag;
-      match[s] = desc_held & full[s] & (delta[s] == 4'd0);
+      match[s] = desc_held & ~held_old & full[s] & (delta[s] == 4'd0);
       packet_stale[s] = desc_held & full[s] & delta[s][3];
       descriptor_late[s] = desc_held & full[s] & (delta[s] != 4'd0) & ~delta[s][3];
     end
@@ -225,8 +228,11 @@ module pkt_ctrl #(
   // A held descriptor whose packet was dropped goes before any full slot is
   // judged stale against it, so that the packets behind keep their own
   // descriptors. A mark found before the packet has started belongs to the
-  // packet 16 tags earlier.
-  assign held_lost = desc_held & lost[desc_tag] & current_started;
+  // packet 16 tags earlier. A descriptor whose packet started 16 or more
+  // starts before it was held binds no slot and goes at once, marked or not,
+  // since a slot with its tag then holds a later packet.
+  assign held_old = count_old | old_seen;
+  assign held_lost = desc_held & (lost[desc_tag] & current_started | held_old);
 
   assign take = judge & (main_state == S_IDLE) & (match[0] | match[1]);
   assign take_slot = ~match[0];
@@ -302,6 +308,8 @@ module pkt_ctrl #(
       current_started = bound_seen & start_seen & bound_started & (desc_gap <= base_age);
       current_age = base_age - desc_gap;
     end
+    // A start in the cycle in which the descriptor is first held comes first
+    count_old = desc_new & current_started & ((current_age > 8'd15) | any_start & (current_age == 8'd15));
     if (desc_in_slot && !current_started) begin
       current_started = 1'b1;
       current_age = {4'b0, start_tag - desc_tag};
@@ -325,8 +333,10 @@ module pkt_ctrl #(
       bound_age <= '0;
       idle_starts <= '0;
       desc_seen <= 1'b0;
+      old_seen <= 1'b0;
     end else begin
       desc_seen <= desc_held & ~desc_consume;
+      old_seen <= desc_held & ~desc_consume & held_old;
       if (any_start) begin
         start_tag <= fill_start_tag;
         start_seen <= 1'b1;
