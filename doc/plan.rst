@@ -395,13 +395,17 @@ between, the descriptors of the packets before them are taken as lost. If
 15 starts before the latest stands for it, so the next descriptor is taken
 for one of the last 15 packets or for the next.
 
-Each cycle the held descriptor with tag ``t`` is judged first against a full
-slot with ``delta`` = 0, then against the marks, and then against every full
-slot of tag ``f``, using ``delta = (f - t) mod 16``.
+A descriptor whose packet started 16 or more starts before it was first held
+is old. A start of packet in the cycle in which it is first held counts as
+coming before it. Each cycle a held descriptor with tag ``t`` that is not old
+is judged first against a full slot with ``delta`` = 0, then against the
+marks, and then against every full slot of tag ``f``, using
+``delta = (f - t) mod 16``.
 
 ===========================================================================  ====================================================================================================================
 held descriptor                                                              outcome
 ===========================================================================  ====================================================================================================================
+old                                                                          the descriptor is dropped (``desc_dropped``), and no slot is judged against it
 ``delta`` = 0                                                                the packet is processed with this descriptor once the engine is free
 tag ``t`` marked, its packet has started, and no full slot has tag ``t``     the descriptor is dropped (``desc_dropped``), and no slot is judged against it
 ``delta`` = 1 to 7                                                           the descriptor is stale and is dropped (``desc_dropped``), unless the other full slot matches
@@ -412,12 +416,13 @@ An early descriptor, whose packet is filling or has not started, waits. A
 descriptor whose packet was dropped is dropped as soon as it is held, so a
 stall that drops packets leaves the packets after it their own descriptors.
 This holds however many packets a stall drops, while fewer than 255 packets
-have started since the held descriptor's packet. The descriptor of a packet
-dropped 16 or more starts earlier is dropped by the mark of a later dropped
-packet with the same tag, which keeps that mark. Where the later packet with
-that tag was not dropped, its start has cleared the mark, and the old
-descriptor binds that packet. A descriptor whose packet was lost to a core
-reset finds no mark and is dropped by the ``delta`` rule once a later packet
+have started since the held descriptor's packet. A descriptor whose packet
+started 16 or more starts before it was held is dropped (``desc_dropped``),
+whether or not a later packet with the same tag has kept the mark, and never
+binds that later packet. The descriptor of a packet that waits in a slot is
+never old when it completes within the limit below, because 16 packets take
+over 32,000 cycles. A descriptor whose packet was lost to a core reset finds
+no mark and is dropped by the ``delta`` rule once a later packet
 is full. When the dropped packet's own descriptor never arrives whole,
 because it was malformed or a core reset cut it, the next descriptor that is
 held clears the mark, so the early descriptor of the packet 16 tags on waits

@@ -217,7 +217,8 @@ Runs
      - Reset values, writable fields, read-only writes, 24 unused addresses
        with no aliasing, requests for copies 2 and 3 answered through this
        copy, a request for copy 0 left unclaimed, and alternating accesses to
-       copies 1 and 3.
+       copies 1 and 3. After a core reset the long-race section below ends
+       the run.
    * - ``+test=weak``
      - Weak users and rounding ties. Six packets of three users each, with
        ``NOISE_VAR`` 0 to 2 and ``CTRL`` 0 to 3, place the users' ``R0`` at
@@ -237,11 +238,13 @@ Runs
        ``NOISE_VAR`` are checked. A core reset in mid-output must hold
        ``desc_ready`` and ``sym_valid`` low from the first ``clk_core`` edge
        after the pin falls and must clear the counters. A last packet runs
-       after ``test_mode`` is lowered again.
+       after ``test_mode`` is lowered again. After a core reset the
+       sixteen-race section below ends the run.
 
-Twelve sections close the ``corner``, ``r1``, ``r2``, ``r4`` and ``errors``
-runs, because the sign-off takes at most twelve runs. Each also runs alone,
-from a fresh start, under its own plusargs, which are not in the run list.
+Fourteen sections close the ``corner``, ``r1``, ``r2``, ``r4``, ``errors``,
+``registers`` and ``test_mode`` runs, because the sign-off takes at most
+twelve runs. Each also runs alone, from a fresh start, under its own
+plusargs, which are not in the run list.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +352,35 @@ from a fresh start, under its own plusargs, which are not in the run list.
        ``t + 1``, ``f`` and ``f + 34`` to ``f + 46`` must leave with their
        own descriptors. ``STATUS`` must show 16 packets done, 33 dropped and
        33 dropped descriptors.
+   * - ``+test=sixteen_race``
+     - As ``overrun_sixteen``, except that ``f + 17``, which has the tag of
+       ``f + 1``, starts as soon as ``f`` is taken. ``f`` is taken at the edge
+       at which ``desc_ready`` rises (cycle ``R``), while the header of
+       ``f + 1`` waits on the link. That header is taken at ``R + 1``, and the
+       bench sends the first sample of ``f + 17`` so that it enters at
+       ``R + 2``, the cycle in which the ``desc_last`` beat of ``f + 1`` is
+       taken. The run fails if the two do not meet in that cycle. The start
+       of packet takes effect first, so the descriptor of ``f + 1`` is held
+       16 starts after its packet started and must be dropped without
+       binding ``f + 17``. The descriptors of ``f + 2`` to ``f + 16`` must
+       each be taken within 8 cycles of the one before. The descriptor of
+       ``f + 17`` is offered when ``sym_ready`` rises, and ``f + 18`` to
+       ``f + 29`` follow 3,000 idle cycles apart. ``t``, ``t + 1``, ``f`` and
+       ``f + 17`` to ``f + 29`` must leave with their own descriptors, and
+       no other packet may leave. ``STATUS`` must show 16 packets done, 16
+       dropped and 16 dropped descriptors.
+   * - ``+test=long_race``
+     - As ``sixteen_race``, with 49 packets and 33 overruns, ``f + 1`` to
+       ``f + 33``, and ``f + 34`` starting exactly 30 cycles after ``R``. The
+       descriptors of the dropped packets then go about 4 cycles apart, so
+       the descriptor of ``f + 18``, which has the tag of ``f + 34``, is held
+       after ``f + 34`` has started, 16 starts after its own packet. The
+       start of ``f + 34`` has cleared the mark on that tag, and the
+       descriptor must still be dropped. The run fails if ``f + 34`` does not
+       start in that cycle or if the descriptor of ``f + 18`` is taken before
+       ``f + 34`` starts. ``t``, ``t + 1``, ``f`` and ``f + 34`` to ``f + 46``
+       must leave with their own descriptors. ``STATUS`` must show 16 packets
+       done, 33 dropped and 33 dropped descriptors.
    * - ``+test=malformed_run``
      - Eighteen one-user packets ``t`` to ``t + 17``, each with its own user
        tag and code, with ``CTRL`` 1, ``NOISE_VAR`` 300 and ``sym_ready``

@@ -38,6 +38,9 @@ module siceq_tb;
   localparam int OVERRUN_SIXTEEN_COUNT = 16;
   localparam int OVERRUN_LONG_COUNT = 33;
   localparam int OVERRUN_AFTER_PACKETS = 13;
+  localparam int RACE_SIXTEEN_START = 2;
+  localparam int RACE_LONG_START = 30;
+  localparam int RACE_DROP_CYCLES = 8;
   localparam int MALFORMED_COUNT = 9;
   localparam int MALFORMED_FIRST_TAG = 10;
   localparam int MALFORMED_GAP_CYCLES = 100;
@@ -133,7 +136,9 @@ module siceq_tb;
   int desc_gap_percent = 0;
   bit desc_junk_fields = 1'b0;
   int descriptor_count = 0;
+  longint desc_first_cycle[MAX_DESCRIPTORS];
   longint desc_last_cycle[MAX_DESCRIPTORS];
+  longint desc_ready_low_cycle = -1;
 
   // Soft-symbol link state
   sym_expect_t sym_expected[$];
@@ -191,6 +196,7 @@ module siceq_tb;
       other_pending[k] = 1'b0;
     end
     foreach (desc_last_cycle[k]) begin
+      desc_first_cycle[k] = -1;
       desc_last_cycle[k] = -1;
     end
     for (int p = 0; p < MAX_PACKETS; p++) begin
@@ -335,7 +341,13 @@ module siceq_tb;
 
   // Take descriptor beats at the edge
   function automatic void sample_desc();
+    if (desc_ready !== 1'b1) begin
+      desc_ready_low_cycle = core_cycle;
+    end
     if (desc_valid && desc_ready === 1'b1) begin
+      if (desc_current.descriptor >= 0 && desc_first_cycle[desc_current.descriptor] < 0) begin
+        desc_first_cycle[desc_current.descriptor] = core_cycle;
+      end
       if (desc_current.descriptor >= 0 && desc_current.last) begin
         desc_last_cycle[desc_current.descriptor] = core_cycle;
       end
@@ -1047,6 +1059,7 @@ module siceq_tb;
       fail("too many descriptors in one run");
     end
     descriptor_count++;
+    desc_first_cycle[id] = -1;
     desc_last_cycle[id] = -1;
     return id;
   endfunction
@@ -2156,6 +2169,11 @@ module siceq_tb;
       end
     end
     $display("registers: alternating accesses checked");
+
+    // Thirty-three overruns, the next packet starting 30 cycles after f is taken
+    pulse_core_reset();
+    check_ready_after_reset();
+    overrun_stall_packets("long race", OVERRUN_LONG_COUNT, OVERRUN_AFTER_PACKETS, RACE_LONG_START);
     finish_run();
   endtask
 
@@ -2373,6 +2391,11 @@ module siceq_tb;
     wait_output_done();
     desc_filler = 1'b0;
     check_status("back in functional mode");
+
+    // Sixteen overruns, the next packet starting with the last beat of the descriptor of f + 1
+    pulse_core_reset();
+    check_ready_after_reset();
+    overrun_stall_packets("sixteen race", OVERRUN_SIXTEEN_COUNT, OVERRUN_AFTER_PACKETS, RACE_SIXTEEN_START);
     finish_run();
   endtask
 
@@ -2790,7 +2813,9 @@ module siceq_tb;
   endtask
 
   // Packets t, t + 1 and f wait behind a south stall, the next ones overrun, then the later ones follow
-  task automatic overrun_stall_packets(string section, int overruns, int later);
+  // With a race start, the first later packet starts that many cycles after f
+  // is taken instead of 3,000 idle cycles after the stall.
+  task automatic overrun_stall_packets(string section, int overruns, int later, int race_start = 0);
     int p[$];
     int expected[$];
     int id;
@@ -2857,8 +2882,14 @@ module siceq_tb;
     expect_desc_dropped += overruns;
     $display("%s: sym_ready raised at cycle %0d", section, core_cycle);
 
+    // Describe the first later packet at once and start it against the release of f
+    if (race_start > 0) begin
+      void'(queue_descriptor(p[first_after]));
+      start_after_release(section, p, first_after, race_start);
+    end
+
     // Send the later packets, each starting 3,000 idle cycles after the one before
-    for (int k = first_after; k < packets; k++) begin
+    for (int k = (race_start > 0) ? first_after + 1 : first_after; k < packets; k++) begin
       core_wait(OVERRUN_LATE_GAP_CYCLES - OVERRUN_DESC_LEAD);
       void'(queue_descriptor(p[k]));
       core_wait(OVERRUN_DESC_LEAD);
@@ -2886,6 +2917,79 @@ module siceq_tb;
     wait_output_done();
     judge_left(section, expected);
     check_status($sformatf("after the %s", section));
+  endtask
+
+  // Start the first packet after the stall a set number of cycles after f is taken
+  // f is taken at the edge at which desc_ready rises. The header of f + 1,
+  // which waits on the link, is taken at the next edge and its last beat at
+  // the one after, so a start of 2 puts the new packet's first sample, with
+  // the tag of f + 1, in the cycle of that last beat.
+  task automatic start_after_release(string section, int p[$], int first, int start);
+    int waiting;
+    int same_tag;
+    longint taken;
+    longint first_sample;
+    longint last;
+    longint previous;
+    longint widest;
+    waiting = packet_descriptor[p[3]];
+    same_tag = p[first - 16];
+
+    // Find the release of f from the header of f + 1
+    while (desc_first_cycle[waiting] < 0) begin
+      @(core_tick);
+    end
+    taken = desc_first_cycle[waiting] - 1;
+    if (desc_ready_low_cycle != taken) begin
+      fail($sformatf("%s: header of packet %0d taken at cycle %0d, but desc_ready was high before", section, p[3],
+                     desc_first_cycle[waiting]));
+      return;
+    end
+    $display("%s: desc_ready rose at cycle %0d with f taken, header of packet %0d taken at cycle %0d", section, taken,
+             p[3], desc_first_cycle[waiting]);
+
+    // Launch the packet so that its first sample enters start cycles after the release
+    core_wait(start - 2);
+    queue_samples(p[first], 0, CHIPS);
+    wait_chip(p[first], 0);
+    first_sample = core_cycle;
+    last = desc_last_cycle[packet_descriptor[same_tag]];
+    $display("%s: packet %0d (tag %0d) starts at cycle %0d, %0d cycles after the release", section, p[first],
+             packet_tag[p[first]], first_sample, first_sample - taken);
+    if (first_sample != taken + start) begin
+      fail($sformatf("%s: packet %0d started at cycle %0d, not %0d cycles after the release", section, p[first],
+                     first_sample, start));
+      return;
+    end
+    if (start == 2 && last != first_sample) begin
+      fail($sformatf("%s: last beat of the descriptor of packet %0d taken at cycle %0d, not with the first sample",
+                     section, same_tag, last));
+      return;
+    end
+    wait_samples_sent();
+
+    // Check that each dropped packet's descriptor went as soon as it was held
+    widest = 0;
+    for (int k = 4; k < first; k++) begin
+      previous = desc_last_cycle[packet_descriptor[p[k - 1]]];
+      last = desc_last_cycle[packet_descriptor[p[k]]];
+      if (last < 0 || last > previous + RACE_DROP_CYCLES) begin
+        fail($sformatf("%s: descriptor of packet %0d not dropped, none taken in the %0d cycles after its last beat",
+                       section, p[k - 1], RACE_DROP_CYCLES));
+        return;
+      end
+      widest = (last - previous > widest) ? last - previous : widest;
+    end
+    last = desc_last_cycle[packet_descriptor[same_tag]];
+    if (last < first_sample) begin
+      fail($sformatf("%s: descriptor of packet %0d held before packet %0d, with its tag, started", section, same_tag,
+                     p[first]));
+      return;
+    end
+    $display("%s: descriptors of packets %0d to %0d taken from cycle %0d to %0d, at most %0d cycles apart", section,
+             p[3], p[first - 1], desc_last_cycle[waiting], desc_last_cycle[packet_descriptor[p[first - 1]]], widest);
+    $display("%s: descriptor of packet %0d (tag %0d) ends at cycle %0d, %0d cycles after packet %0d started", section,
+             same_tag, packet_tag[same_tag], last, last - first_sample, p[first]);
   endtask
 
   // Packets t to t + count - 1 each behind a malformed descriptor, then as many described one at a time
@@ -3058,6 +3162,18 @@ module siceq_tb;
     finish_run();
   endtask
 
+  task automatic run_sixteen_race();
+    start_run(0);
+    overrun_stall_packets("sixteen race", OVERRUN_SIXTEEN_COUNT, OVERRUN_AFTER_PACKETS, RACE_SIXTEEN_START);
+    finish_run();
+  endtask
+
+  task automatic run_long_race();
+    start_run(3);
+    overrun_stall_packets("long race", OVERRUN_LONG_COUNT, OVERRUN_AFTER_PACKETS, RACE_LONG_START);
+    finish_run();
+  endtask
+
   task automatic run_malformed_run();
     start_run(0);
     malformed_run_packets("malformed run", MALFORMED_COUNT);
@@ -3104,6 +3220,8 @@ module siceq_tb;
       "overrun_long": run_overrun_long();
       "malformed_long": run_malformed_long();
       "late_after_reset": run_late_after_reset();
+      "sixteen_race": run_sixteen_race();
+      "long_race": run_long_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
