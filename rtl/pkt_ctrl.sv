@@ -136,6 +136,7 @@ module pkt_ctrl #(
   logic        held_lost;
   logic        held_old;
   logic        count_old;
+  logic        start_old;
   logic        old_seen;
   logic        any_start;
   logic [3:0]  start_tag;
@@ -308,8 +309,13 @@ module pkt_ctrl #(
       current_started = bound_seen & start_seen & bound_started & (desc_gap <= base_age);
       current_age = base_age - desc_gap;
     end
-    // A start in the cycle in which the descriptor is first held comes first
-    count_old = desc_new & current_started & ((current_age > 8'd15) | any_start & (current_age == 8'd15));
+    count_old = desc_new & current_started & (current_age > 8'd15);
+
+    // Count a start in the cycle in which the descriptor is first held as coming first
+    // Nothing is judged in that cycle, so this flag acts from the next one,
+    // which keeps the start off the path to the slot match.
+    start_old = desc_new & current_started & any_start & (current_age == 8'd15);
+
     if (desc_in_slot && !current_started) begin
       current_started = 1'b1;
       current_age = {4'b0, start_tag - desc_tag};
@@ -336,7 +342,7 @@ module pkt_ctrl #(
       old_seen <= 1'b0;
     end else begin
       desc_seen <= desc_held & ~desc_consume;
-      old_seen <= desc_held & ~desc_consume & held_old;
+      old_seen <= desc_held & ~desc_consume & (held_old | start_old);
       if (any_start) begin
         start_tag <= fill_start_tag;
         start_seen <= 1'b1;
