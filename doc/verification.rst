@@ -771,6 +771,58 @@ with entry gates held open, must fail. The first is the mutant that the
 sign-off's mutation check leaves alive, since the macro holds its output on
 a write and no port shows the extra edge.
 
+``tests/unit/run_ctrl.sh`` (in ``make unit``) builds the control bench
+``tests/unit/pkt_ctrl_tb.sv`` with Verilator at ``EQ_TAPS`` 4, 6 and 8. The
+bench runs the real top ``siceq`` with stand-ins for the estimator, the user
+order, the solver and the pass engine. The stand-in symbols follow from each
+user's code, so a packet processed with the wrong descriptor shows both in
+its passes and at the south link. The bench ends with the start-offset
+sweep, which meets a start of packet with a descriptor of the same tag at
+every phase.
+
+Each offset ``k`` from 0 to 8 runs from a core reset, with ``CTRL`` 1 and
+``NOISE_VAR`` 0x300. While ``sym_ready`` is low, the one-user packet ``t``
+is processed and its output waits at the south link, ``t + 1`` is taken and
+waits for that output to drain, and ``f = t + 2`` fills the slot of ``t``
+with its descriptor held. Packets ``f + 1`` to ``f + 16`` then find no slot
+free and are dropped as overruns, which ``STATUS`` must show. Each is
+described in packet order ahead of its first sample, and their descriptors
+wait on the north link behind the held descriptor of ``f``. Once ``sym_ready`` rises, ``f`` is taken at the edge
+at which ``desc_ready`` rises (cycle ``R``). The header of ``f + 1`` is
+taken at ``R + 1`` and its last beat at ``R + 2``, and packet control holds
+it from ``R + 3``. The first sample of ``f + 17``, which has the tag of
+``f + 1``, enters at ``R + k``. Its start of packet therefore acts before
+the descriptor is held for ``k`` up to 2, in the same cycle for ``k`` = 3,
+and after it from ``k`` = 4. Two later packets follow, each described 300
+cycles ahead of its start.
+
+For every offset, the descriptor of ``f + 1`` must be dropped, so the next
+header must be taken within 8 cycles of its last beat. ``t``, ``t + 1``,
+``f``, ``f + 17`` and the two later packets must leave with their own
+descriptors, and no other packet may leave. ``STATUS`` must then read 6
+packets done, 16 dropped packets and 16 dropped descriptors. ``STATUS``
+alone does not show a wrong binding, because the descriptor of ``f + 17``
+is then dropped in place of that of ``f + 1``. The bench reads the phase at
+the inputs of packet control (``desc_held``, ``fill_start`` and
+``fill_overrun`` inside the top), and the run fails unless ``R`` and the
+entry of ``f + 17`` are as above and all three phases are met. The sweep
+adds about 4 s to each run.
+
+With other copies of packet control in place of the RTL, the sweep fails at
+these offsets.
+
+====================================  ===============
+packet control                        failing offsets
+====================================  ===============
+RTL                                   none
+release 1.8                           0 to 3
+RTL with ``start_old`` held at 0      3
+====================================  ===============
+
+Release 1.8 drops the descriptor of ``f + 1`` only by its mark, which the
+start of ``f + 17`` clears, so it fails whenever that start acts no later
+than the cycle in which the descriptor is held.
+
 Running
 -------
 

@@ -684,8 +684,8 @@ module pkt_ctrl_tb #(
 
   longint last_sample_cycle;
 
-  task automatic send_packet(input Packet p, input int chips, input int extra);
-    for (int n = 0; n < chips + extra; n++) begin
+  task automatic send_packet(input Packet p, input int chips, input int extra, input int first = 0);
+    for (int n = first; n < chips + extra; n++) begin
       if ($urandom_range(0, 4) == 0) begin
         send_sample($urandom_range(0, 1), STRAP ^ 2'($urandom_range(1, 3)), 4'($urandom), 12'($urandom), 12'($urandom));
       end
@@ -756,6 +756,237 @@ module pkt_ctrl_tb #(
   Packet c;
   Packet d;
   int total;
+
+  // Start-offset sweep
+  localparam int SWEEP_LAST_OFFSET = 8;
+  localparam int SWEEP_OVERRUNS = 16;
+  localparam int SWEEP_LATER = 2;
+  localparam int SWEEP_PACKETS = 3 + SWEEP_OVERRUNS + 1 + SWEEP_LATER;
+  localparam int SWEEP_FIRST_AFTER = 3 + SWEEP_OVERRUNS;
+  localparam int SWEEP_DROP_CYCLES = 8;
+  localparam int SWEEP_WAIT_CYCLES = 30000;
+  localparam logic [19:0] SWEEP_NOISE = 20'h00300;
+
+  Packet  sweep_packet [$];
+  int     described = 0;
+  int     link_taken = 0;
+  bit     sweep_watch = 0;
+  longint ready_edge;
+  longint sop_edge;
+  longint held_edge;
+  longint block_start_edge;
+  longint header_edges [$];
+  longint last_edges [$];
+  bit     ready_before = 1'b0;
+  bit     held_before = 1'b0;
+  int     phase_count [3] = '{0, 0, 0};
+  string  failing_offsets = "";
+
+  // Note the edges of the race at the ports and at the block's inputs
+  // Each is the edge that opens the cycle in question. A register seen high
+  // at an edge was set at the edge before, and a start of packet seen at an
+  // edge acts in the cycle that the edge before opened.
+  always @(posedge clk_core) begin
+    if (sweep_watch) begin
+      if (desc_ready && !ready_before && ready_edge < 0) begin
+        ready_edge = cycle - 1;
+      end
+      if (ready_edge >= 0 && desc_valid && desc_ready) begin
+        if (desc_data[31]) begin
+          header_edges.push_back(cycle);
+        end
+        if (desc_last) begin
+          last_edges.push_back(cycle);
+        end
+      end
+      if (smp_w_valid && smp_w_sop && smp_w_carrier == STRAP && sop_edge < 0) begin
+        sop_edge = cycle;
+      end
+      if (ready_edge >= 0 && u_dut.desc_held && !held_before && held_edge < 0) begin
+        held_edge = cycle - 1;
+      end
+      if ((u_dut.fill_start || u_dut.fill_overrun) && block_start_edge < 0) begin
+        block_start_edge = cycle - 1;
+      end
+    end
+    ready_before = desc_ready;
+    held_before = u_dut.desc_held;
+  end
+
+  // Offer the descriptors in packet order, each once it is described
+  task automatic sweep_link();
+    for (int n = 0; n < SWEEP_PACKETS; n++) begin
+      wait (described > n);
+      send_descriptor(sweep_packet[n]);
+      link_taken = n + 1;
+    end
+  endtask
+
+  // Wait a bounded time for the packets to leave
+  task automatic sweep_wait_out(input string step);
+    longint start_cycle;
+    start_cycle = cycle;
+    while (packets_out < total && cycle - start_cycle < SWEEP_WAIT_CYCLES) begin
+      @(posedge clk_core);
+    end
+    if (packets_out < total) begin
+      fail($sformatf("%s: only %0d of %0d packets came out", step, packets_out, total));
+    end
+  endtask
+
+  // Sixteen overruns in a south stall, then f + 17 starts offset cycles after f is taken
+  // Packet n of the section is packet t + n, so f is 2 and f + 17 is 19.
+  task automatic start_offset_section(input int offset);
+    string  step;
+    string  order;
+    int     errors_before;
+    int     base_tag;
+    longint taken_edge;
+    longint phase;
+    Packet  p [$];
+    errors_before = errors;
+    step = $sformatf("offset %0d", offset);
+
+    // Begin from a core reset
+    discard = 1;
+    reset_core();
+    expect_output.delete();
+    expect_passes.delete();
+    pass_log.delete();
+    pass_packet = null;
+    out_packet = null;
+    counter_done = 0;
+    counter_packet_dropped = 0;
+    counter_descriptor_dropped = 0;
+    counter_fill_errors = 0;
+    total = packets_out;
+    discard = 0;
+
+    // Draw one-user packets t to f + 19 with their own user tags
+    base_tag = (5 * offset + 3) % 16;
+    for (int n = 0; n < SWEEP_PACKETS; n++) begin
+      Packet drawn;
+      drawn = new((base_tag + n) % 16, 1);
+      drawn.user_tag[0] = 8'(8'h40 + n);
+      p.push_back(drawn);
+    end
+    sweep_packet = p;
+    described = 0;
+    link_taken = 0;
+    stall = 1;
+
+    fork
+      sweep_link();
+      begin
+        // Send t and t + 1, each described ahead of its start
+        for (int n = 0; n < 2; n++) begin
+          described = n + 1;
+          repeat (50) @(posedge clk_core);
+          send_packet(p[n], 2048, 0);
+          expect_processed(p[n], 1, SWEEP_NOISE);
+        end
+
+        // Send f into the slot of t once the output of t waits at the south link
+        while (sym_valid !== 1'b1) begin
+          @(posedge clk_core);
+        end
+        described = 3;
+        repeat ($urandom_range(100, 300)) @(posedge clk_core);
+        send_packet(p[2], 2048, 0);
+        expect_processed(p[2], 1, SWEEP_NOISE);
+
+        // Send f + 1 to f + 16, which find no slot free
+        for (int n = 3; n < SWEEP_FIRST_AFTER; n++) begin
+          described = n + 1;
+          repeat ($urandom_range(20, 100)) @(posedge clk_core);
+          if (n == 3 && link_taken < 3) begin
+            fail($sformatf("%s: descriptor of f not taken before f + 1 starts", step));
+          end
+          send_packet(p[n], 2048, 0);
+        end
+        counter_packet_dropped += SWEEP_OVERRUNS;
+        check_status($sformatf("%s, sixteen overruns", step));
+
+        // Release the south link and describe f + 17 behind the waiting descriptors
+        ready_edge = -1;
+        sop_edge = -1;
+        held_edge = -1;
+        block_start_edge = -1;
+        header_edges.delete();
+        last_edges.delete();
+        sweep_watch = 1;
+        stall = 0;
+        described = SWEEP_FIRST_AFTER + 1;
+
+        // Start f + 17 offset cycles after the edge at which f is taken
+        // The consume is seen in the cycle before that edge, so an offset of
+        // 0 drives the first sample at once.
+        do begin
+          @(posedge clk_core);
+          #0.5;
+        end while (u_dut.desc_consume !== 1'b1);
+        taken_edge = cycle;
+        repeat (offset) @(posedge clk_core);
+        send_sample(1'b1, STRAP, 4'(p[SWEEP_FIRST_AFTER].tag), p[SWEEP_FIRST_AFTER].sample_i[0], p[SWEEP_FIRST_AFTER].sample_q[0]);
+        send_packet(p[SWEEP_FIRST_AFTER], 2048, 0, 1);
+        expect_processed(p[SWEEP_FIRST_AFTER], 1, SWEEP_NOISE);
+        counter_descriptor_dropped += SWEEP_OVERRUNS;
+
+        // Check the race as it was met
+        if (ready_edge != taken_edge) begin
+          fail($sformatf("%s: desc_ready rose at edge %0d, f was taken at %0d", step, ready_edge, taken_edge));
+        end
+        if (sop_edge != taken_edge + offset) begin
+          fail($sformatf("%s: f + 17 entered at R + %0d", step, sop_edge - taken_edge));
+        end
+        if (last_edges.size() < 1 || held_edge < 0 || block_start_edge < 0) begin
+          fail($sformatf("%s: descriptor of f + 1 or start of f + 17 not seen after R", step));
+        end else begin
+          phase = block_start_edge - held_edge;
+          if (phase < 0) begin
+            phase_count[0]++;
+            order = "start first";
+          end else if (phase == 0) begin
+            phase_count[1]++;
+            order = "same cycle";
+          end else begin
+            phase_count[2]++;
+            order = "descriptor first";
+          end
+          $display("  %s: f taken at R = %0d, f + 1 described at R + %0d to R + %0d and held from R + %0d, f + 17 starts at R + %0d, %s",
+                   step, taken_edge, header_edges[0] - taken_edge, last_edges[0] - taken_edge, held_edge - taken_edge,
+                   block_start_edge - taken_edge, order);
+          if (header_edges.size() < 2 || header_edges[1] - last_edges[0] > SWEEP_DROP_CYCLES) begin
+            fail($sformatf("%s: descriptor of f + 1 not dropped within %0d cycles of its last beat", step, SWEEP_DROP_CYCLES));
+          end
+        end
+
+        // Send the later packets, each described 300 cycles ahead of its start
+        for (int n = SWEEP_FIRST_AFTER + 1; n < SWEEP_PACKETS; n++) begin
+          repeat (200) @(posedge clk_core);
+          described = n + 1;
+          repeat (300) @(posedge clk_core);
+          send_packet(p[n], 2048, 0);
+          expect_processed(p[n], 1, SWEEP_NOISE);
+        end
+      end
+    join
+
+    // Wait for t, t + 1, f, f + 17 and the later packets, and one pass more for anything else
+    total += 3 + 1 + SWEEP_LATER;
+    sweep_wait_out(step);
+    repeat (3000) @(posedge clk_core);
+    sweep_watch = 0;
+    counter_done += 3 + 1 + SWEEP_LATER;
+    check_status($sformatf("%s, at the end", step));
+    if (expect_output.size() != 0 || expect_passes.size() != 0) begin
+      fail($sformatf("%s: %0d packets expected but not out", step, expect_output.size()));
+    end
+    if (errors != errors_before) begin
+      failing_offsets = $sformatf("%s %0d", failing_offsets, offset);
+    end
+    $display("  %s: %s", step, (errors == errors_before) ? "pass" : "FAIL");
+  endtask
 
   initial begin
     $display("pkt_ctrl bench, EQ_TAPS %0d", EQ_TAPS);
@@ -1001,6 +1232,19 @@ module pkt_ctrl_tb #(
     wait_out(++total, "after a configuration reset");
     counter_done++;
     check_status("packet after a configuration reset");
+
+    // Sweep the start of f + 17 against the release of f
+    $display("start-offset sweep, offsets 0 to %0d", SWEEP_LAST_OFFSET);
+    cfg_write(8'h01, 32'h1);
+    cfg_write(8'h02, 32'(SWEEP_NOISE));
+    for (int offset = 0; offset <= SWEEP_LAST_OFFSET; offset++) begin
+      start_offset_section(offset);
+    end
+    if (phase_count[0] == 0 || phase_count[1] == 0 || phase_count[2] == 0) begin
+      fail($sformatf("start-offset sweep: f + 17 started %0d times before, %0d in and %0d after the cycle in which f + 1 was held",
+                     phase_count[0], phase_count[1], phase_count[2]));
+    end
+    $display("start-offset sweep: offsets failing:%s", (failing_offsets == "") ? " none" : failing_offsets);
 
     repeat (100) @(posedge clk_core);
     if (expect_output.size() != 0 || expect_passes.size() != 0 || pass_log.size() != 0) begin
