@@ -100,8 +100,11 @@ generated files and are not kept in the repository.
 The figures in this guide are those of release 1.8 (commit 0bf8f5b),
 taken from run 47's database. Its figure tables are generated into
 ``doc/guide`` by ``make guide-tables`` from that run's checks, and each
-names the run in its caption. The figures of earlier releases are given
-under Release history.
+names the run in its caption. Release 1.9 (commit a5a3485, run 50) changes
+only packet control, and has the outline, pins and port budgets of release
+1.8. Its own checks of these kinds passed on run 50, and their figures were
+not transcribed into these tables. The figures of earlier releases are
+given under Release history.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1
@@ -549,7 +552,7 @@ stubs and one buffer input. Release 1.0 had no such buffers: its register
 port pins saw up to 232 fF of the block's wire, and ``sg13g2_buf_1`` output
 buffers drove the acknowledge links. Release 1.1's output buffers could
 see slow input ramps, which took two links to 0.102 ns of slew, over the
-range at which the models are checked. Use release 1.8's views.
+range at which the models are checked. Use release 1.9's views.
 
 The fast models use the SRAMs' views at -55 C, since the kit has none at
 -40 C for them. The views cover the ``func`` and ``shift`` modes, and no view

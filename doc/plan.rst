@@ -853,4 +853,5 @@ of the canceller's delay line, and release 1.5 draws 34.28 mW (run 38).
 Release 1.6 draws 35.33 mW (run 41), 1.05 mW more, nearly all of it in a
 clock tree that the tree builder laid out with 181 more buffers. Release
 1.7 draws 34.88 mW (run 44), with a clock network of 12.10 mW, and release
-1.8 draws 34.89 mW (run 47), with a clock network of 12.11 mW.
+1.8 draws 34.89 mW (run 47), with a clock network of 12.11 mW, and release
+1.9 draws 34.76 mW (run 50).

@@ -8,9 +8,9 @@ sweeps, and cancels the users strongest first over up to three iterations.
 Soft symbols leave south. Four copies abut in a row on the gateway chip, with
 samples and register traffic passing from west to east.
 
-![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/47_clean_run.png)
+![siceq routed: chip buffers in two rows, tap store north-west, symbol store south-east, logic along the spine](runs/50_clean_run.png)
 
-The picture is the routed layout of run 47 (release 1.8), 3,188.64 x
+The picture is the routed layout of run 50 (release 1.9), 3,188.64 x
 910.98 um.
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
@@ -25,78 +25,89 @@ recorded in [runs/](runs/).
 
 Each figure names the run that made it. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and "sign-off" means the `signoff` command.
-Run 47 is the `make signoff` of release 1.8, which passes the sign-off
-and every own check (status below).
+Run 50 is the flow, sign-off and own checks of release 1.9, which pass
+(status below). Rows that still name run 47 were not transcribed from run
+50: run 50's own check of the same kind passed, and the figure given is
+release 1.8's.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.066 ns over both modes and all corners, on `u_user_order.user[1]` to `u_user_order.order[18]`; the functional logic's own margin, scan paths left out, is +0.067 ns in the path-group report | 47, `path-groups` |
-| hold at both corners | no violation | sign-off worst hold slack +0.065 ns over both modes and all corners, on the port `smp_w_carrier[0]` into `u_smp_chain.west_carrier[0]` at the fast corner, in both modes | 47 |
-| standard cells | about 34,000 (ceiling 68,000) | 42,797 logic cells and flops, 54,298 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 47 |
+| core clock at the slow corner | 8.333 ns | sign-off worst setup slack +0.116 ns over both modes and all corners | 50 |
+| hold at both corners | no violation | sign-off worst hold slack +0.060 ns over both modes and all corners | 50 |
+| standard cells | about 34,000 (ceiling 68,000) | 43,074 logic cells and flops, 53,931 placed cells with ties, tree, repair, port and ramp buffers and diodes (table below) | 50 |
 | `EQ_TAPS` | 4 to 8 | 4 | 04 |
 | eight users, three iterations | 60,000 cycles | `packet_cycles` 51,684 | bench `test=workload` |
 | sample chain west to east | 3 cycles | `chain_cycles` 2 | every bench run |
 | cancellation loop, read to write-back | 40 cycles, odd | 33 cycles at `EQ_TAPS` 4 (35 and 37 above) | pass engine unit bench |
-| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 47 |
+| outline | 3.5 to 1, long edges north and south, frozen at 2,905,000 um2 | 3,188.64 x 910.98 um, 2,904,787 um2 | 50 |
 | starting utilization | 52% | 54.1% placed (`check-floorplan`, run 44, whose placement run 47 repeats), 56.7% after the ECO with the macros | 44, 47 |
 | west and east pins | same layer and offset | 117 pairs on Metal3, worst offset difference 0.000 um on the LEF and the database | 47, `pin-match` |
 | port pins | one buffer at each signal pin; Liberty pin capacitance at most 10 fF (20 fF on `desc_*` and `sym_*`); every output buffer's input ramp within 0.30 ns at the slow corner | 298 fixed `sg13g2_buf_4`; largest signal pin 5.3 fF (232 fF in release 1.0); output buffer input ramps up to 0.162 ns (`smp_e_q[6]`; 1.481 ns in release 1.1) | 47, `port-caps`, `port-ramps` |
 | scan | eight chains, balanced | 8 chains of 775 or 776 flops with 16 lockup latches, each ending on `clk_core`, flushed in simulation | 47, `scan-flush` |
-| RTL line and branch coverage | 90% | 99.7% and 98.2% | 47, sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 47, sign-off `mutants` |
-| clock insertion | 2.7 ns | 2.485 ns `clk_core`, 2.586 ns `clk_cfg` at the slow corner | 47, `clock-tree` |
-| clock skew at flops | 0.6 ns | 0.434 ns `clk_core`, 0.393 ns `clk_cfg` at the slow corner | 47, `clock-tree` |
+| RTL line and branch coverage | 90% | 99.6% and 98.0% | 50, sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 100% (20 of 20) | 50, sign-off `mutants` |
+| clock insertion | 2.7 ns | 2.508 ns `clk_core`, 2.396 ns `clk_cfg` at the slow corner | 50, `clock-tree` |
+| clock skew at flops | 0.6 ns | 0.500 ns `clk_core`, 0.411 ns `clk_cfg` at the slow corner | 50, `clock-tree` |
 | clock slew | 150 ps at typical; 0.19 ns on every clock-path pin (flow constraints) | 74 ps at typical (sign-off); 0.137 ns at the slow corner, worst of 10,909 pins | 47, `clock-tree` |
-| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.89 mW, 26.6% below release 1.2's 47.52 mW (run 19); clock network 12.11 mW against 22.15 mW | 47, `power-split` |
+| power on the workload, typical corner | at most 40.4 mW, 15% below release 1.2 | 34.76 mW, 26.9% below release 1.2's 47.52 mW (run 19) | 50, `power-split` |
 | static IR drop | 3% per rail | 0.066%, fed over every TopMetal1 pin; every strap and via within its DC current limit | 47, `ir-current` |
 | layers | nothing above TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; routing, antenna, DRC (main rules) and LVS pass; no TopMetal2 shape | 47, `topmetal2` |
-| antennas | the kit's limits: 200 for cumulative metal, 20 for vias, over gate area | no gate at the limit on the final GDS, counting the SRAMs' own metal and gates and a diode or driver only from the metal that joins it; closest 198.6 (99%) on a scan flop's input, SRAM gates at most 132 (66%); 452 gates from half the limit up | 47, `strict-antenna` |
+| antennas | the kit's limits: 200 for cumulative metal, 20 for vias, over gate area | no gate at the limit on the final GDS, counting the SRAMs' own metal and gates and a diode or driver only from the metal that joins it; closest 199.8 (99.9%) on two `sg13g2_buf_1` inputs; 636 gates from half the limit up | 50, `strict-antenna` |
 | Liberty models | within 50 ps of the routed design's timing, at 0.012 and 0.10 ns of input slew | every arc within 39.5 ps: setup and hold within 21.1 ps at 0.012 ns and 39.5 ps at 0.10 ns of input slew, clock to output within 0.4 ps, in both modes at every corner | 47, `liberty-check` |
 | two abutted copies, 0.5 ns between clock pins | setup and hold met on every link; link slew within 0.10 ns, load beyond the pin within 10 fF | setup and hold met on every link in both modes and skew directions (worst hold +0.380 ns with the models, +0.307 ns flat, on the sample chain at the fast corner); load beyond the sending pin at most 5.2 fF; link slew at most 0.043 ns at the slow corner (0.102 ns in release 1.1) | 47, `two-copy` |
 
-Cells by stage and kind in run 47 (from `make cell-counts`; repair
+Cells by stage and kind in run 50 (from `make cell-counts`; repair
 buffers at synthesis are the buffers of ABC's mapping script, which the
 floorplan removes, and the port and ramp buffers count as repair buffers):
 
 | stage | logic | flops | clock gates | ties | clock buffers | repair buffers | hold cells | lockup latches | diodes | total | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| synthesis | 36,591 | 6,206 | 46 | 2 | 0 | 45,151 | 35 | 0 | 0 | 88,031 | 1,159,119 |
-| floorplan | 36,591 | 6,206 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,647 | 800,014 |
-| placement | 36,591 | 6,206 | 46 | 1,563 | 0 | 5,672 | 0 | 16 | 0 | 50,094 | 809,377 |
-| clock tree | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,687 | 438 | 16 | 0 | 53,182 | 872,311 |
-| routed | 36,591 | 6,206 | 92 | 1,563 | 2,589 | 5,789 | 517 | 16 | 746 | 54,109 | 879,033 |
-| ECO | 36,591 | 6,206 | 92 | 1,563 | 2,585 | 5,964 | 519 | 16 | 762 | 54,298 | 883,181 |
+| synthesis | 36,867 | 6,207 | 46 | 2 | 0 | 45,435 | 33 | 0 | 0 | 88,590 | 1,155,174 |
+| floorplan | 36,867 | 6,207 | 46 | 6,804 | 0 | 0 | 0 | 0 | 0 | 49,924 | 805,184 |
+| placement | 36,867 | 6,207 | 46 | 1,591 | 0 | 5,025 | 0 | 13 | 0 | 49,749 | 809,255 |
+| clock tree | 36,867 | 6,207 | 89 | 1,591 | 2,459 | 5,037 | 501 | 13 | 0 | 52,764 | 870,288 |
+| routed | 36,867 | 6,207 | 89 | 1,591 | 2,459 | 5,128 | 614 | 13 | 751 | 53,719 | 877,486 |
+| ECO | 36,867 | 6,207 | 89 | 1,591 | 2,459 | 5,305 | 616 | 13 | 784 | 53,931 | 881,875 |
 
-The plan's estimate of about 34,000 cells compares with the 42,797 logic
-cells and flops. The sign-off's `synth_cells` (88,031) counts the
-synthesized netlist with ABC's buffers. Run 47's stages up to the clock
-tree are those of run 44 (release 1.7) cell for cell. Against run 44, its
-routed design has the 677 diodes at the SRAMs and 656 more diodes in all
-after the ECO, 2 fewer repair buffers and 3,533 um2 more area.
+The plan's estimate of about 34,000 cells compares with the 43,074 logic
+cells and flops. The sign-off's `synth_cells` (88,590) counts the
+synthesized netlist with ABC's buffers. Against run 47 (release 1.8), run
+50 has 276 more logic cells and one more flop, the old-descriptor flag of
+packet control, and the rest of the difference comes from a new synthesis
+and placement, not traced cell by cell.
 
 ## Status
 
-**Release 1.8 is the release to use.** It is commit 0bf8f5b: the RTL,
-constraints and flow of run 47 and its sign-off record (runs/signoff.csv).
-Run 47 built the flow of commit e1a4ea5 to the clock tree in a clean
-checkout with an empty `build/`, on 10 threads, then the route stage and
-the ECO of commit 98d8bd0, whose changes lie in those stages and the own
-checks. `make signoff NUM_CORES=10` there ended in `SIGNOFF PASS` (29
-checks passed, in both modes at every corner, with the kit's main DRC
-rules and LVS, setup +0.066 ns and hold +0.065 ns). Three own checks
-stopped on faults of their own: `strict-antenna` could not save its
-report, and `power-split` and its break test did not know the new diodes.
-At commits caf78f2 and d8a0ef2 all three passed on the same database, and
-every other own check passed in the run itself. Its record is in
-[runs/47_clean_run.rst](runs/47_clean_run.rst). Its release run (run
-49, [runs/49_release.rst](runs/49_release.rst)), `signoff run --release`
-on run 47's GDS from commit 0bf8f5b, ended in `SIGNOFF PASS` with 30
-checks passed, `lock` and `record` among them. The kit's extra DRC
-rules on its GDS (run 48, [runs/48_extra_drc.rst](runs/48_extra_drc.rst))
-found only the 19,984 markers on the SRAM cuts and none elsewhere. `make
-signoff NUM_CORES=10` in a checkout of commit 0bf8f5b rebuilds its layout,
-since a run repeats exactly at a fixed thread count.
+**Release 1.9 is the release to use.** It is commit a5a3485: the RTL,
+constraints and flow of run 50 and its sign-off record (runs/signoff.csv).
+Run 50 ran `make eco NUM_CORES=10` at commit adcc429, whose RTL is that of
+commit e0c4a30, in a clean checkout with an empty `build/`, pinned to ten
+cores, then `signoff run --record` and every own check on the ECO's
+database. The sign-off ended in `SIGNOFF PASS` (29 checks passed, in both
+modes at every corner, with the kit's main DRC rules and LVS, setup
++0.116 ns and hold +0.060 ns), and every own check passed. Its record is in
+[runs/50_clean_run.rst](runs/50_clean_run.rst). The release run
+(`signoff run --release` on run 50's GDS from commit a5a3485) and the
+kit's extra DRC rules on run 50's GDS were not run. `make signoff
+NUM_CORES=10` in a checkout of commit a5a3485 rebuilds its layout, since a
+run repeats exactly at a fixed thread count.
 
+Release 1.9 drops a held descriptor whose packet started 16 or more starts
+of packet before the descriptor was first held, and never binds it to a
+later packet of its tag, whether or not that tag is marked (design plan,
+section Binding). A start in the cycle in which the descriptor is first
+held counts as coming before it. The bench's `sixteen_race` and
+`long_race` sections and the control unit bench's start-offset sweep
+fail on release 1.8's packet control and pass on release 1.9's.
+
+**Release 1.8** is commit 0bf8f5b: the RTL, constraints and flow of run 47
+and its sign-off record. Its release run (run 49,
+[runs/49_release.rst](runs/49_release.rst)) ended in `SIGNOFF PASS` with 30
+checks passed, and run 48 ran the extra DRC rules on its GDS. After
+sixteen or more overruns in a row during a south stall, its packet control
+binds a packet that starts while the waiting descriptors are taken to the
+descriptor of the packet 16 before it, with `STATUS` counts that look
+correct, so it is superseded, as is release 1.7, whose RTL is the same.
 Release 1.8 puts an antenna diode beside every SRAM input and every cell
 input that an SRAM output drives (design plan, section Antennas), and adds
 the own check `strict-antenna`, which judges every gate of the final GDS,
@@ -121,8 +132,9 @@ descriptor's packet has started and which marks to clear. A descriptor
 whose packet started 16 or more starts ago clears no mark, since a mark on
 its tag then belongs to a later packet. After two starts with no descriptor
 held, the descriptors in between are taken as lost. Sixteen or more
-overruns in a row during a south stall therefore no longer bind later
-packets to the descriptors of the packets 16 before them. The bench's
+overruns in a row during a south stall then no longer bind later packets
+to the descriptors of the packets 16 before them, except a packet that
+starts while the waiting descriptors are taken, which release 1.9 mends. The bench's
 `overrun_sixteen` and `overrun_long` sections fail on release 1.6's RTL and
 pass on release 1.7's, and `malformed_long` covers seventeen lost
 descriptors in a row. Release 1.7 draws 34.88 mW on the workload, 0.45 mW
@@ -240,19 +252,14 @@ What was not run or stays weak:
   can double that ramp's load (run 31). Only `port-ramps`, after the
   sign-off, judges the ramps with the final extraction; a miss there
   needs another ECO round by hand.
-- Release 1.8's worst setup path is in the user order,
-  `u_user_order.user[1]` to `u_user_order.order[18]`, at +0.066 ns at the
-  slow corner (+0.095 ns on `user[0]` in run 44). It was not traced
-  further, and the 29 ps lost against run 44, whose placement and tree are
-  the same, was not traced to the diodes or to the route.
-- Release 1.8's worst hold is +0.065 ns, from the port `smp_w_carrier[0]`
-  into `u_smp_chain.west_carrier[0]` at the fast corner in both modes, and
-  the tap SRAM's data is at +0.071 ns. Both lie near the ECO's 0.05 ns hold
-  margin, so hold margin is thin there.
-- `clk_core` insertion is 2.485 ns and skew 0.434 ns at the slow corner in
-  run 47, and `clk_cfg` insertion 2.586 ns and skew 0.393 ns, against the
-  2.7 and 0.6 ns limits. Before the ECO moved two late clock pins, they
-  arrived at 2.70 ns. In runs 41, 44 and 47 the tree builder fed the reset
+- Release 1.9's worst setup slack is +0.116 ns and its worst hold slack
+  +0.060 ns at sign-off (run 50). The paths behind them were not read for
+  this record. Hold lies near the ECO's 0.05 ns hold margin, so hold margin
+  is thin.
+- `clk_core` insertion is 2.508 ns and skew 0.500 ns at the slow corner in
+  run 50, and `clk_cfg` insertion 2.396 ns and skew 0.411 ns, against the
+  2.7 and 0.6 ns limits. Run 50's ECO moved no late clock pin. In runs 41,
+  44 and 47 the tree builder fed the reset
   synchronizers beside the `clk_cfg` pin from a leaf 1.4 to 1.9 mm to the
   west, and the tree step itself does not prevent that. Only the ECO's
   step for late clock pins mends it, within 60 um and onto a register that
@@ -261,9 +268,9 @@ What was not run or stays weak:
   run 41 and 11.6 mW in run 38. The tree builder's choices were not traced
   further.
 - Antenna margin is thin on nets that the router repaired. The closest
-  gate of run 47 is at 198.6, 99% of the limit, on a scan flop's input,
-  and 452 gates are at half the limit or over, all but 8 of them in
-  standard cells. The router's antenna repair works to the
+  gates of run 50 are at 199.8, 99.9% of the limit, on two `sg13g2_buf_1`
+  inputs, and 636 gates are at half the limit or over (452 and 198.6 in
+  run 47). The router's antenna repair works to the
   limit itself, with no ratio margin, and a margin there was not tried.
 - SRAM inputs that a tie cell drives (1,069 in run 47) have no diode of
   their own (design plan, section Antennas), and only the strict antenna
@@ -271,10 +278,10 @@ What was not run or stays weak:
   at 124.3 to 131.2, were not traced to their pins.
 - The strict antenna check names each gate by its place and the cell that
   holds it, not by its net.
-- The sign-off's coverage reads 99.7% of lines and 98.2% of branches in
-  run 47, against 99.6% and 98.0% in run 44, with the same RTL and
-  benches. The difference was not traced.
-- Run 47's detailed route took 75 minutes, 42 of them in four rounds of
+- The sign-off's coverage reads 99.6% of lines and 98.0% of branches in
+  run 50, as in run 44, against 99.7% and 98.2% in run 47 with run 44's
+  RTL and benches. The difference was not traced.
+- Run 50's detailed route took about 40 minutes. Run 47's took 75 minutes, 42 of them in four rounds of
   the router's own antenna repair after the first route, each with a
   detailed route of its own. Why the router needed four rounds was not
   traced.
@@ -298,10 +305,15 @@ What was not run or stays weak:
   nor descriptors out of packet order. The lost-mark and other binding
   sections always begin at the same tags, so their seed changes only the
   data.
-- `overrun_sixteen` checks that the descriptor of `f + 1` is taken before
-  `f + 17` starts, which it is about 800 cycles ahead in every run. When
-  `f + 17` starts first, `f + 1` is 16 starts old, outside the plan's
-  range, and that case is not tested.
+- `overrun_sixteen` and `overrun_long` take the descriptor of `f + 1`
+  about 800 cycles before the first packet after the stall starts.
+  `sixteen_race` starts `f + 17` in the cycle in which the last beat of
+  the descriptor of `f + 1` is taken, two cycles after `f` is taken, and
+  `long_race` starts `f + 34` 30 cycles after `f` is taken. Each tries
+  that one offset with one seed. Both require each dropped descriptor to
+  go within 8 cycles of the one before, a bound of the bench's own, and
+  with release 1.8's packet control they stop at that check, before any
+  soft symbol is compared.
 - `overrun_stall` sends `f` only once the output of `t` is offered, since
   the ports do not show when `t`'s slot is free, and it checks which
   packets leave and the final `STATUS`, not that each of the fifteen
@@ -311,10 +323,11 @@ What was not run or stays weak:
 - The sign-off takes at most twelve bench runs, so the `single_path`,
   `stall`, `cut_short`, `lost_mark_reset`, `lost_mark_malformed`,
   `second_displacement`, `overrun_stall`, `malformed_run`,
-  `late_after_reset`, `overrun_sixteen`, `overrun_long` and
-  `malformed_long` tests are sections at the end of the `corner`, `r1`,
-  `errors`, `r4`, `errors`, `corner`, `r2`, `r1`, `corner`, `r2`, `corner`
-  and `r1` runs, and also run alone under their own plusargs.
+  `late_after_reset`, `overrun_sixteen`, `overrun_long`,
+  `malformed_long`, `sixteen_race` and `long_race` tests are sections at
+  the end of the `corner`, `r1`, `errors`, `r4`, `errors`, `corner`, `r2`,
+  `r1`, `corner`, `r2`, `corner`, `r1`, `test_mode` and `registers` runs,
+  and also run alone under their own plusargs.
   In `stall`, one-user packets arrive every 2,148 to 2,448 cycles against
   about 2,430 cycles of processing each, so after the stall one packet
   can still be dropped as an overrun. The test checks that every packet
