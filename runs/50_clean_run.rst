@@ -101,7 +101,6 @@ clock-path slew is 0.148 ns.
 Not run
 -------
 
-The release run (``signoff run --release``) on this GDS, the kit's extra
-DRC rules, the power tables by kind and unit, ``make guide-tables`` and
+The kit's extra DRC rules on this GDS, the power tables by kind and unit, ``make guide-tables`` and
 ``check-floorplan`` were not run for this record, so the integration
 guide's tables still give run 47.

@@ -71,6 +71,7 @@ run                   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC  
 48 extra DRC, 1.8     extra DRC  n/a       n/a       n/a        n/a        0    883,181
 49 release 1.8        sign-off   0.066     0.000     0.065      n/a        0    883,181
 50 clean run, 1.9     sign-off   0.116     0.000     0.060      n/a        0    881,875
+51 release 1.9        sign-off   0.116     0.000     0.060      n/a        0    881,875
 ====================  =========  ========  ========  =========  =========  ===  ==========
 
 The synthesis area counts every flop at its scan twin's area and leaves out

@@ -86,9 +86,11 @@ cores, then `signoff run --record` and every own check on the ECO's
 database. The sign-off ended in `SIGNOFF PASS` (29 checks passed, in both
 modes at every corner, with the kit's main DRC rules and LVS, setup
 +0.116 ns and hold +0.060 ns), and every own check passed. Its record is in
-[runs/50_clean_run.rst](runs/50_clean_run.rst). The release run
-(`signoff run --release` on run 50's GDS from commit a5a3485) and the
-kit's extra DRC rules on run 50's GDS were not run. `make signoff
+[runs/50_clean_run.rst](runs/50_clean_run.rst). Its release run (run
+51, [runs/51_release.rst](runs/51_release.rst)), `signoff run --release`
+on run 50's GDS from commit a5a3485, ended in `SIGNOFF PASS` with 30
+checks passed, `lock` and `record` among them. The kit's extra DRC rules
+were not run on run 50's GDS. `make signoff
 NUM_CORES=10` in a checkout of commit a5a3485 rebuilds its layout, since a
 run repeats exactly at a fixed thread count.
 
@@ -232,7 +234,7 @@ What was not run or stays weak:
   1.1's, run 21 on release 1.2's, run 34 on release 1.3's, run 36 on
   release 1.4's, run 39 on release 1.5's, run 42 on release 1.6's, run 45
   on release 1.7's, run 48 on release 1.8's, 31 to 62 minutes each on
-  five or six cores).
+  five or six cores). They were not run on release 1.9's GDS.
   Every marker of those runs lies on the cut edge of an SRAM abstract, 30
   um inside its outline, where the bare abstract draws the same marker.
   The check now counts such markers as its own and fails on any other, and
